@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 56000
 
 [limits]
 ir_drop_pct = 2.5
@@ -65,3 +65,7 @@ max = 2
 [[goal]]
 figure = "bench_ifft_cycles_max"
 max = 1400
+
+[[goal]]
+figure = "die_area_um2"
+max = 32874
