@@ -24,12 +24,12 @@ LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildc
 MACRO_LIBERTY := $(KIT_LIB)/fakeram7_64x256.lib
 
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so that a stage is redone on
-# content and not on dates.
+# content and not on dates. Its scratch copy is named by process, so that runs side by side can share a stamp.
 define stamp
 @mkdir -p $(dir $@)
-@sha256sum $(1) > $@.new
-@echo '$(2)' >> $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@sha256sum $(1) > $@.$$PPID.new
+@echo '$(2)' >> $@.$$PPID.new
+@if cmp -s $@.$$PPID.new $@; then rm $@.$$PPID.new; else mv $@.$$PPID.new $@; fi
 endef
 
 # synthesis
