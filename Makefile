@@ -2,7 +2,7 @@ include tools/tools.mk
 
 SHELL := bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final eqcheck early ci-flow signoff clean FORCE \
+.PHONY: synth floorplan place cts route final eco eqcheck early ci-flow signoff clean FORCE \
 	ci model-check bench lanes2 unit-accum unit-ifft four-state floorplan-check scan-check placed-check gated-share
 
 TOP := cde
@@ -63,13 +63,14 @@ FLOW_STAMP := $(FLOW_DIR)/$(FLOW_VARIANT).sha256
 RESULTS := $(abspath $(FLOW_DIR))/results/$(FLOW_RUN)
 VIEWS := $(FLOW_DIR)/views/$(FLOW_VARIANT)
 FINAL_DIR := build/cde/final$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
+HANDOFF_DIR := build/cde/views$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
 	SDC_FILE=$(abspath $(SDC)) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 $(FLOW_STAMP): $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC) $(sort $(wildcard flow/*.mk flow/*.tcl)),)
+	$(call stamp,$(NETLIST) $(SDC) $(filter-out $(ECO_FILES),$(sort $(wildcard flow/*.mk flow/*.tcl))),)
 
 $(RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
 	rm -rf $(foreach folder,results logs reports objects,$(FLOW_DIR)/$(folder)/$(FLOW_RUN)) $(VIEWS) $(FINAL_DIR)
@@ -89,18 +90,37 @@ cts: $(RESULTS)/1_2_yosys.v
 route: $(RESULTS)/1_2_yosys.v
 	$(ORFS) route
 
-final: $(RESULTS)/1_2_yosys.v
+# ECO stage
+# The stage runs inside the finish stage on the routed database. Its script and settings have a stamp of their own,
+# and a change there clears only the finish stage and what is built from it, so that the stock flow redoes that
+# stage from 5_route.odb. ECO_TEST_SDC names constraints for the ECO alone and is meant for tests of the stage.
+ECO_FILES := flow/eco.tcl flow/eco.mk
+ECO_STAMP := $(FLOW_DIR)/$(FLOW_VARIANT)_eco.sha256
+ECO_TEST_SDC ?=
+clear_finish = rm -rf $(foreach folder,results logs reports,$(FLOW_DIR)/$(folder)/$(FLOW_RUN)/6_*) $(FINAL_DIR) $(HANDOFF_DIR)
+
+$(ECO_STAMP): FORCE
+	$(call stamp,$(ECO_FILES) $(ECO_TEST_SDC),$(ECO_TEST_SDC))
+
+$(RESULTS)/6_1_fill.odb: $(ECO_STAMP)
+	$(clear_finish)
+
+final: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_1_fill.odb
 	$(ORFS) finish
 	mkdir -p $(FINAL_DIR)
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
 	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def $(ROUTER_RUN) scripts/export_layout.tcl \
 		> $(FINAL_DIR)/export.log 2>&1 || { tail -20 $(FINAL_DIR)/export.log; exit 1; }
 
+# the ECO stage alone, again from the routed database
+eco:
+	rm -f $(RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory final
+
 # hand-off views
 # Each corner's Liberty is written in a session of its own, because with several corners loaded every view gets the
 # slow clock-to-output. Its constraints leave out the driving cell, which would add its delay to every arc.
 .PHONY: views
-HANDOFF_DIR := build/cde/views$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 HANDOFF_CORNERS := ss tt ff
 RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .sdc $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef))

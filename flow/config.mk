@@ -83,3 +83,7 @@ export MEMORY_CLOCK_TAP_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_report.tcl
+
+# finish
+export POST_DENSITY_FILL_TCL = $(FLOW_SCRIPTS)/eco.tcl
+include $(FLOW_SCRIPTS)/eco.mk
