@@ -132,5 +132,12 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+if {$::env(SCAN_ORDER_BY_LEAF)} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+}
+set hold_stage before
+source [file join [file dirname [info script]] hold_classes.tcl]
 repair_timing_helper
 detailed_placement
+set hold_stage after
+source [file join [file dirname [info script]] hold_classes.tcl]

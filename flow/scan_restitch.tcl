@@ -1,0 +1,92 @@
+# scan order against the built clock tree
+# The stitch after global placement follows location alone, so consecutive
+# flops often hang on different branches of the tree. Their hold check then
+# carries the derates of both branches below the point where they part, and
+# hold repair pads the link with buffers. With the tree built, each chain keeps
+# its flops, its first and its last, and takes the flops between them leaf net
+# by leaf net, latest leaf first, each leaf in its old order. A link then
+# either stays on one leaf, where the paths share all but the last wire, or
+# runs from a later leaf to an earlier one.
+set block [ord::get_db_block]
+
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set relinked 0
+set chain 0
+while {[set input_buffer [$block findInst scan_in_buffer_$chain]] ne "NULL"} {
+  set output_buffer [$block findInst scan_out_buffer_$chain]
+
+  # chain as stitched
+  set order {}
+  set flop [scan_successor [[$input_buffer findITerm Y] getNet]]
+  while {$flop ne ""} {
+    lappend order $flop
+    set flop [scan_successor [[$flop findITerm QN] getNet]]
+  }
+  if {[[$output_buffer findITerm A] getNet] ne [[[lindex $order end] findITerm QN] getNet]} {
+    error "scan chain $chain does not end at its output buffer"
+  }
+
+  # units: a flop, or a synchronizer's first stage with its second
+  set units {}
+  for {set position 0} {$position < [llength $order]} {incr position} {
+    set flop [lindex $order $position]
+    set next [lindex $order [expr {$position + 1}]]
+    if {[string match *stage1_q* [$flop getName]] && $next ne "" && [string match *stage2_q* [$next getName]]} {
+      lappend units [list $flop $next]
+      incr position
+    } else {
+      lappend units [list $flop]
+    }
+  }
+
+  # middle units by leaf net, latest leaf first
+  set leaves [dict create]
+  set arrivals [dict create]
+  foreach unit [lrange $units 1 end-1] {
+    set flop [lindex $unit 0]
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf $unit
+    dict lappend arrivals $leaf [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+  }
+  set ranked {}
+  dict for {leaf values} $arrivals {
+    lappend ranked [list $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  set middle {}
+  foreach entry [lsort -real -decreasing -index 1 $ranked] {
+    lappend middle {*}[dict get $leaves [lindex $entry 0]]
+  }
+  set new_order {}
+  foreach unit [concat [lrange $units 0 0] $middle [lrange $units end end]] {
+    lappend new_order {*}$unit
+  }
+  if {[llength $new_order] != [llength $order]} {
+    error "scan chain $chain lost flops in its new order"
+  }
+
+  # relink every SI whose predecessor changed
+  set previous [[$input_buffer findITerm Y] getNet]
+  foreach flop $new_order {
+    set scan_input [$flop findITerm SI]
+    if {[$scan_input getNet] ne $previous} {
+      $scan_input disconnect
+      $scan_input connect $previous
+      incr relinked
+    }
+    set previous [[$flop findITerm QN] getNet]
+  }
+  if {[[$output_buffer findITerm A] getNet] ne $previous} {
+    error "scan chain $chain: the last flop moved"
+  }
+  puts [format "scan order: chain %d, %d flops on %d leaf nets" $chain [llength $order] [dict size $leaves]]
+  incr chain
+}
+puts "scan order: $relinked scan inputs relinked in $chain chains"
