@@ -55,16 +55,23 @@ export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 # blockages over the input strip and the channel, which must take logic.
 export MACRO_PLACE_HALO = 0 0
 export NARROW_GAP = 5
+# strip kept free beyond the halo in front of the spectrum banks' pins
+export PIN_FACE_CLEARANCE = 1
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+# pitch of the M5 straps that take the rails' vias
+export RAIL_STRAP_PITCH = 5.4
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_pins.tcl
 
 # placement
 export PLACE_DENSITY = 0.6
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slices.tcl
+# slice flops side by side in each accumulator column at least, so that
+# every other row stays open for wires across the channel
+export SLICE_CHANNEL_ABREAST = 2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_report.tcl
 
@@ -88,6 +95,15 @@ export MEMORY_CLOCK_TAP_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+# Timing-driven global routing sent the critical nets of the accumulator path
+# straight through the channel, where they took the last free tracks. Timing is
+# repaired after the route instead.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
+export PIN_LAYER_ROUTING_RESERVE = 0.25
+export UPPER_LAYER_ROUTING_RESERVE = 0.1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_gate_start.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_gate.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_report.tcl
 
 # finish

@@ -19,7 +19,9 @@ set region_west [dict create \
 # slice registers by name, lane and bit
 set owner {}
 set column_x {}
+set column_region {}
 foreach {column region offset registers} $columns {
+  dict set column_region $column $region
   foreach register $registers {
     dict set owner $register $column
   }
@@ -160,6 +162,9 @@ foreach slot [lsort -index 3 -integer $slots] {
   lassign $slot column inst lane position
   set count [dict get $slot_count $column]
   set abreast [expr {int(ceil($count / double($band_rows)))}]
+  if {[dict get $column_region $column] eq "channel"} {
+    set abreast [expr {max($abreast, $::env(SLICE_CHANNEL_ABREAST))}]
+  }
   set height [expr {int(ceil($count / double($abreast)))}]
   set row [expr {$first_row + $lane * $band_rows + ($position / $abreast) * $band_rows / $height}]
   set width [[$inst getMaster] getWidth]

@@ -48,6 +48,25 @@ foreach gap [lsort -unique $gaps] {
   }
 }
 
+# pin faces of the spectrum banks
+# Each bank brings its 512 data pins on M4 to its east edge, and the write
+# data reaches them from the input register over the bank on M5 and M6, so a
+# strip in front of the pins is kept free of cells beyond the halo for the vias
+# and the escape wires. The accumulator memories get none, because the channel
+# between them holds the accumulator path.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK" || [string match *u_acc_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set east [expr {[$box xMax] / double($dbu) + $halo}]
+  set low [expr {max(0, [$box yMin] / double($dbu) - $halo)}]
+  set high [expr {min($die_height, [$box yMax] / double($dbu) + $halo)}]
+  set clear [snap [expr {$east + $::env(PIN_FACE_CLEARANCE)}] $site_width up]
+  puts [format "pin face kept free: %.3f %.3f %.3f %.3f" $east $low $clear $high]
+  keep_out $east $low $clear $high
+}
+
 # taps and end caps
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
