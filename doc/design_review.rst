@@ -27,7 +27,8 @@ specification and the test or run that covers it. Runs are the testbench runs
        counted.
      - ``block_count_1``, ``block_count_2`` (whole sweeps, bit-exact), RTL
        assertion that the accumulate path never touches a copy under
-       transform
+       transform, and the testbench's count of accesses at each macro's pins
+       for every pass and transform
    * - R2
      - With N = 6, L = 4, E = 256 and every odd block cut to one beat, slots
        arrive every 129 cycles and offset 2 overwrites copy A during its

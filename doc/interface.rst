@@ -151,9 +151,15 @@ If ``reg_req`` is still 1 in the cycle after ``reg_ack``, that is a new
 request. Only one request is outstanding at a time. Accesses to an address
 that is not listed below are acknowledged, read as 0 and have no effect.
 ``reg_ack`` is 0 while the register domain is in reset, so a request made then
-waits and is served once the reset has ended. A read of a counter is
-acknowledged once its snapshot has crossed from the core, which takes a few
-cycles of each clock.
+waits and is served once the reset has ended.
+
+Outside a register reset, a request first sampled at a rising edge of
+``reg_clk`` is acknowledged at that edge, so ``reg_ack`` is 1 in the cycle
+that the edge starts and back-to-back accesses take two cycles each. A read of
+a counter is the exception. It is acknowledged once its snapshot has crossed
+from the core, which takes a few cycles of each clock, and it waits first for
+a command in flight to finish. A STATUS read acknowledged at edge n shows the
+state of the cycle before that edge.
 
 Registers
 ---------
@@ -292,11 +298,17 @@ acknowledge. ``CMD_BUSY`` is 1 from the write until the core's acknowledge has
 been seen low again.
 
 START is accepted when no sweep runs, the result FIFO is empty and the
-configuration is in range. A START that is both out of range and refused for a
-running sweep or waiting results sets both ``REFUSED`` and ``CFG_ERROR``. A
-counter read waits for a command in flight to finish. The core then clears the counters and starts the
+configuration is in range. The core then clears the counters and starts the
 sweep with the copied configuration, and ``STARTED`` is set. Otherwise
-``REFUSED`` or ``CFG_ERROR`` is set and nothing else changes.
+``REFUSED`` or ``CFG_ERROR`` is set and nothing else changes. A START that is
+both out of range and refused for a running sweep or waiting results sets both
+``REFUSED`` and ``CFG_ERROR``.
+
+The flag that reports the core's answer (``STARTED``, ``REFUSED`` or
+``CFG_ERROR``), or ``LOST``, is set at the same edge at which ``CMD_BUSY``
+falls, so the first STATUS read that shows ``CMD_BUSY`` = 0 also shows the
+outcome. A ``CONTROL`` write refused at the register side, because
+``CMD_BUSY`` or ``CORE_RESET`` is 1, sets ``REFUSED`` at its own edge.
 
 ABORT stops a running sweep at once. Results already in the FIFO stay there,
 and a result not yet in the FIFO is discarded. ABORT while no sweep runs has no
@@ -305,20 +317,48 @@ effect. An ABORT is always accepted.
 Resets
 ------
 
+Each reset input passes through a two-flop synchronizer and a register of its
+own domain, so the domain enters reset at the third rising edge of its clock
+after the input falls and leaves it at the third rising edge after the input
+rises. The edges are counted from the first one at which the synchronizer sees
+the new level.
+
 A core reset alone (``rst_n``):
 
 * aborts the sweep, empties the result FIFO and clears the counters,
 * holds ``res_valid`` at 0 and ignores the stream while it lasts,
-* leaves every register of the register domain as it was.
+* leaves every register of the register domain as it was, and leaves the
+  register port serving requests throughout.
 
 A command whose handshake a core reset cuts at any point before ``CMD_BUSY``
 falls is withdrawn by the register side and reported with ``LOST``. Once the
 core has left reset it takes no command until it has seen the request low and
 at least 32 core cycles have passed, and ``CORE_RESET`` stays 1 until then. The
 32 cycles let the register side see even the shortest core reset, which holds
-while the register clock period is below nine core periods (both modes). A command written while ``CORE_RESET`` is 1 is refused. A core reset
-therefore never starts a sweep and never loses a command without ``LOST`` or
+while the register clock period is below nine core periods (both modes). A
+command written while ``CORE_RESET`` is 1 is refused. A core reset therefore
+never starts a sweep and never loses a command without ``LOST`` or
 ``REFUSED``.
+
+The register port sees a core reset as follows, in ``reg_clk`` cycles:
+
+* Every STATUS read acknowledged at the fourth rising edge after ``rst_n``
+  falls, or later, shows ``CORE_RESET`` = 1.
+* If a STATUS read acknowledged at edge n is the first to show ``CORE_RESET``
+  = 1, every read acknowledged at edge n + 2 or later shows ``CMD_BUSY`` = 0,
+  however long ``rst_n`` stays low. A command cut by the reset has then set
+  ``LOST``. ``CMD_BUSY`` therefore falls while the core is still in reset,
+  and it is 0 whenever ``CORE_RESET`` is cleared.
+* Once the request is low, every read acknowledged at the thirteenth rising
+  edge after ``rst_n`` rises, or later, shows ``CORE_RESET`` = 0 (with both
+  clocks at their functional periods). From the
+  first read that shows it 0, every command is taken to the core.
+
+An access in the first ``reg_clk`` cycle after ``rst_n`` rises, that is, first
+sampled at the next rising edge, is acknowledged at that edge as usual.
+``CORE_RESET`` is still 1 then, so a configuration read returns the value
+written before the reset, a counter read returns 0 at once and a ``CONTROL``
+write is refused with ``REFUSED``.
 
 A register reset alone (``reg_rst_n``):
 
@@ -334,34 +374,156 @@ Until that handshake has closed, ``CMD_BUSY`` stays 1. An access whose
 acknowledge falls into the first cycle of the register reset is served again
 after the reset, so a repeated ``CONTROL`` write is then refused.
 
+An access in the first ``reg_clk`` cycle after ``reg_rst_n`` rises waits for
+the register domain to leave reset and is acknowledged at the fourth rising
+edge after ``reg_rst_n`` rises, three cycles later than outside a reset. It is
+then served as in normal operation: a read returns the reset value, and a
+write takes effect.
+
 At power-up both resets must be asserted together for a few register clock
 cycles, so that the command request starts from a known state.
 
 Collisions
 ----------
 
+Every place where two requests can meet on one address or resource is listed
+below with its outcome. The last column names the testbench run
+(``+test=NAME``) or the check that covers the row.
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 45 25
 
-   * - Events in the same cycle or window
+   * - Meeting
      - Outcome
-   * - configuration write during a sweep
-     - accepted; takes effect at the next START
-   * - configuration write while a START is in flight
-     - accepted; the START uses the values copied at its ``CONTROL`` write
-   * - ``CONTROL`` write while ``CMD_BUSY`` is 1
-     - refused, ``REFUSED`` set
-   * - START while a sweep runs or results wait
-     - refused, ``REFUSED`` set
-   * - counter read during a sweep
-     - returns a value taken between the request and the acknowledge
-   * - W1C write and a new event on the same sticky bit
-     - the bit stays set
-   * - ABORT and the last result of a sweep
-     - either order; ``BUSY`` falls, and the result is in the FIFO or discarded
-   * - core reset and a result transfer in the same cycle
-     - no transfer
-   * - core reset and a command in flight
-     - command withdrawn, ``LOST`` set
-   * - register reset and a command in flight
-     - the handshake completes; ``BUSY`` shows whether a START was accepted
+     - Checked by
+   * - A configuration write while a sweep runs
+     - Accepted and read back at once. The sweep keeps the configuration
+       copied at its START, and the new value takes effect at the next START.
+     - ``reg_reset``
+   * - A configuration write while a START is in flight
+     - The START uses the values copied at its ``CONTROL`` write.
+     - ``reg_reset``
+   * - A ``CONTROL`` write while ``CMD_BUSY`` is 1
+     - Refused at the register side with ``REFUSED``. The command in flight
+       goes on.
+     - ``reg_reset`` (ABORT behind a START)
+   * - A START while a sweep runs
+     - Refused by the core. ``REFUSED`` is set as ``CMD_BUSY`` falls, and the
+       sweep goes on.
+     - ``reg_reset``
+   * - A START while results wait
+     - Refused with ``REFUSED``.
+     - ``back_pressure``
+   * - A START out of range while results wait or a sweep runs
+     - Refused with both ``REFUSED`` and ``CFG_ERROR``.
+     - ``back_pressure`` (results waiting), unchecked while a sweep runs
+   * - An ABORT while no sweep runs
+     - No effect and no flag.
+     - ``reg_reset``
+   * - An ABORT during a sweep
+     - ``BUSY`` falls. Results already in the FIFO stay there and later ones
+       are discarded.
+     - ``reg_reset``
+   * - An ABORT and the last result of a sweep
+     - The order is free. ``BUSY`` falls, and the result is either in the
+       FIFO or discarded.
+     - Unchecked
+   * - A counter read during a sweep
+     - Returns a value taken between the request and the acknowledge.
+     - ``reg_reset``
+   * - A counter read behind a command in flight
+     - Waits until ``CMD_BUSY`` of that command falls and then takes its own
+       snapshot, so the command's outcome is already in STATUS when the read
+       is acknowledged.
+     - ``reg_reset``
+   * - A ``CONTROL`` write right behind a counter read
+     - Accepted, because the read's handshake has closed by the time it is
+       acknowledged.
+     - ``reg_reset`` (ABORT behind counter reads)
+   * - A W1C write and the setting of the same sticky bit at one edge
+     - The bit stays set. A W1C one cycle later clears it.
+     - ``reg_reset`` (W1C of ``REFUSED`` two cycles and one cycle before, at,
+       and one cycle after the edge that sets it)
+   * - ``res_ready`` low during a sweep
+     - Results wait in the 16-entry FIFO in order, ``res_valid`` and
+       ``res_data`` hold, and the sweep never stalls.
+     - ``back_pressure`` (no ``res_ready`` for a whole sweep, then a slow
+       drain)
+   * - Result transfers when a core reset begins
+     - Transfers before the reset acts deliver results in order. From then
+       until the first cycle after the reset ``res_valid`` is 0, and the FIFO
+       is left empty.
+     - ``core_reset`` (results leaving at a slow rate), ``back_pressure`` (16
+       results held)
+   * - A ``spec_sob`` before the 128th beat of a slot
+     - The slot is dropped and counted in ``DROPPED`` and never reaches the
+       accumulator. The new block is a candidate.
+     - ``early_sob``, ``short_blocks``
+   * - A capture write and a pass read on one spectrum macro
+     - They never meet, because a candidate whose first low-window write
+       could come before the last read of the running pass is skipped.
+     - ``short_blocks``, ``workload`` on the two-lane build, RTL assertions,
+       macro access counts
+   * - An accumulator read and write on one macro
+     - They never meet, because the read-to-write distance is odd.
+     - RTL assertion in every run
+   * - The accumulate path and the inverse FFT on one copy, or two transforms
+       on the engine
+     - They never meet, because of the six-slot rule.
+     - ``block_count_1``, ``block_count_2``, RTL assertions, macro access
+       counts
+   * - Stream beats while the core is in reset or no sweep runs
+     - Ignored. No macro is accessed.
+     - ``core_reset``, macro access counts between sweeps
+   * - A core reset during traffic
+     - The sweep is aborted, the FIFO emptied and the counters cleared. The
+       registers keep their values.
+     - ``core_reset``, ``back_pressure``
+   * - A core reset and a command in flight
+     - The command is withdrawn and ``LOST`` is set. ``CMD_BUSY`` reads 0
+       from the second cycle after ``CORE_RESET`` first reads 1.
+     - ``core_reset`` (START cut by a reset held for 50 cycles)
+   * - A core reset and a counter read in flight
+     - The read is answered with its snapshot or with 0, and never sets
+       ``LOST``.
+     - ``back_pressure``
+   * - A command or a counter read while ``CORE_RESET`` is 1
+     - The command is refused with ``REFUSED``. The counter read returns 0 at
+       once.
+     - ``core_reset``
+   * - An access in the first cycle after ``rst_n`` rises
+     - Acknowledged at once. A configuration read returns the value from
+       before the reset, a counter read returns 0 and a ``CONTROL`` write is
+       refused.
+     - ``core_reset`` (configuration read, ``CONTROL`` write),
+       ``back_pressure`` (counter read)
+   * - A command right after the first read of ``CORE_RESET`` = 0
+     - Accepted.
+     - ``core_reset``
+   * - A register reset during a sweep
+     - The registers return to their reset values and the sticky bits clear.
+       The sweep, the FIFO and the counters go on.
+     - ``reg_reset``
+   * - A register reset and a command in flight
+     - The handshake completes and ``CMD_BUSY`` stays 1 until it closes.
+       ``BUSY`` shows whether a START was accepted.
+     - ``reg_reset``
+   * - A request made during a register reset
+     - Waits and is served after the reset.
+     - ``reg_reset``
+   * - An access acknowledged in the first cycle of a register reset
+     - The acknowledge is withdrawn and the access is served again after the
+       reset, so a repeated START is refused while the first one runs.
+     - ``reg_reset``
+   * - An access in the first cycle after ``reg_rst_n`` rises
+     - Acknowledged at the fourth rising edge of ``reg_clk`` and served
+       normally. A write takes effect.
+     - ``reg_reset``
+   * - Both resets together
+     - The power-up sequence described above.
+     - Every run
+   * - A core reset and a register reset that overlap a command in flight
+     - Each reset acts as it does alone, and no sweep starts from the
+       command. Whether ``LOST`` is reported is not specified.
+     - Unchecked

@@ -152,11 +152,12 @@ In pass cycle c the lanes take high bins i = cL to cL + L − 1. The low partner
 of high bin i is low bin j = i − offset. A partner outside 0 to 255 gives a zero
 product.
 
-Each pass cycle reads one row of each low bank and row ⌊cL/8⌋ of
-``u_spec_hi``. The two low rows are the consecutive rows m and m + 1 with
+Each pass cycle reads row ⌊cL/8⌋ of ``u_spec_hi`` and one row of each low
+bank. The two low rows are the consecutive rows m and m + 1 with
 m = ⌊(cL − offset)/8⌋, one of them even and one odd, so the 16 bins hold every
-partner of the cycle at any alignment. The rotation crossbar selects the L
-partners in one registered stage. Both operands reach the lane operand
+partner of the cycle at any alignment. A bank whose row lies outside 0 to 31
+holds no partner and is not read in that cycle. The rotation crossbar selects
+the L partners in one registered stage. Both operands reach the lane operand
 register two cycles after their read, within the limit of four.
 
 Lane arithmetic
@@ -257,6 +258,84 @@ From the first FFT read of an offset to its result entering the result FIFO
 takes at most 1,400 cycles. Results wait in a 16-entry FIFO, so a sweep never
 stalls on the result port. The sweep ends when the result of offset 15 enters
 the FIFO.
+
+Memory accesses
+---------------
+
+Each macro is accessed only by the capture of active slots, by the product
+passes and by the inverse FFT, one word per access. An access is a cycle in
+which ``ce`` is asserted at the macro, and a write is one in which ``we`` is
+asserted as well. A read and a write never share a cycle on one macro. Before
+the first block of a sweep, after its last result and while no sweep runs,
+every ``ce`` stays low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Macro
+     - Reads
+     - Writes
+   * - capture of an active slot
+     - ``u_spec_lo_even``, ``u_spec_lo_odd``
+     - 0
+     - 16 each
+   * -
+     - ``u_spec_hi``
+     - 0
+     - 32
+   * - product pass
+     - ``u_spec_hi``
+     - 256/L
+     - 0
+   * -
+     - ``u_spec_lo_even``, ``u_spec_lo_odd``
+     - one for each pass cycle whose row of that bank lies in 0 to 31
+     - 0
+   * -
+     - both macros of the copy, first slot of an offset
+     - 0
+     - 32 each
+   * -
+     - both macros of the copy, later slots
+     - 32 each
+     - 32 each
+   * - inverse FFT
+     - macro 0 of the copy (``u_acc_a0`` or ``u_acc_b0``)
+     - 160
+     - 128
+   * -
+     - macro 1 of the copy (``u_acc_a1`` or ``u_acc_b1``)
+     - 128
+     - 96
+
+A pass or a transform of one copy never accesses the other copy.
+
+The capture counts follow from the windows, 32 low rows alternating between
+the banks and 32 high rows. A slot that ends early has written only the rows
+whose beats arrived: low row m at beat (E − 256)/8 + m, and high row m at beat
+(E − 256 + S − r)/8 + m, or one beat later when r ≠ 0. Idle slots, skipped
+candidates and odd blocks write nothing.
+
+The low-bank reads of a pass depend on the offset. At L = 4 an offset of 0
+gives 62 reads of ``u_spec_lo_even`` and 64 of ``u_spec_lo_odd``, and an
+offset of −8 gives 60 and 62.
+
+The accumulator counts follow from the 64 rows of a copy, which alternate
+between its two macros. The first slot of an offset writes its products
+without reading.
+
+The inverse FFT keeps its points in the copy it transforms. A point is 32 bits
+(16-bit I and Q), eight to a word, so the 256 points of one stage fill 32
+words, which are kept in words 32 to 63. Stage 0 reads each of the 32 sum
+words of both macros once and writes its points to macro 0. Each later stage
+reads the 32 words that the stage before it wrote, and stages 1 to 6 write
+their points to the other macro. Stage 7 feeds the peak search and writes
+nothing. Stages 0, 2, 4 and 6 therefore write macro 0 and stages 1, 3 and 5
+write macro 1, while stages 1, 3, 5 and 7 read macro 0 and stages 2, 4 and 6
+read macro 1. Macro 0 is read 32 + 4 × 32 = 160 times and written 4 × 32 = 128
+times, and macro 1 is read 32 + 3 × 32 = 128 times and written 3 × 32 = 96
+times, so a transform has 512 accesses.
 
 Stream generator
 ----------------

@@ -41,6 +41,7 @@ module cde_tb;
   localparam int EVENT_IDLE_SOB = 2;
   localparam int EVENT_IDLE_END = 3;
   localparam int EVENT_LIMIT    = 1024;
+  localparam int SLOT_LIMIT     = 512;
 
   localparam longint WATCHDOG_CYCLES = 250000;
 
@@ -195,6 +196,12 @@ module cde_tb;
   realtime reg_edge_time;
   bit      reg_port_busy = 1'b0;
   bit      reg_drive_now = 1'b0;
+  longint  reg_cycle = 0;
+  longint  reg_accept_edge;
+  int      reg_waited;
+
+  always @(posedge reg_clk)
+    reg_cycle = reg_cycle + 1;
 
   task automatic reg_access(input logic write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] value);
@@ -216,6 +223,8 @@ module cde_tb;
       if (waited > 4000)
         fail($sformatf("no reg_ack for address 0x%04h", address));
     end while (reg_ack !== 1'b1);
+    reg_accept_edge = reg_cycle;
+    reg_waited = waited;
     value = reg_rdata;
     reg_req = 1'b0;
     reg_we = 1'b0;
@@ -462,6 +471,13 @@ module cde_tb;
   bit     offset_ended [16];
   longint event_cycle [4][EVENT_LIMIT];
   int     event_count [4];
+  int     slot_records;
+  longint record_sob [SLOT_LIMIT];
+  longint record_end [SLOT_LIMIT];
+  int     record_beats [SLOT_LIMIT];
+  int     record_offset [SLOT_LIMIT];
+  bit     record_first [SLOT_LIMIT];
+  bit     record_last [SLOT_LIMIT];
 
   function automatic void record_event(int kind, longint at);
     if (event_count[kind] < EVENT_LIMIT)
@@ -508,6 +524,26 @@ module cde_tb;
     end
     for (int kind = 0; kind < 4; kind++)
       event_count[kind] = 0;
+    slot_records = 0;
+  endfunction
+
+  // a slot of the schedule, whether it completes, is idle or is dropped
+  function automatic void open_record(int index);
+    int first_index;
+    int last_index;
+    if (slot_records >= SLOT_LIMIT) begin
+      report_error("more slots than the bench records");
+      return;
+    end
+    first_index = block_count >= 6 ? index - index % block_count : index - index % 6;
+    last_index = first_index + block_count - 1;
+    record_sob[slot_records] = cycle;
+    record_end[slot_records] = -1;
+    record_beats[slot_records] = 0;
+    record_offset[slot_records] = slot_offset(index);
+    record_first[slot_records] = index == first_index;
+    record_last[slot_records] = index == last_index;
+    slot_records++;
   endfunction
 
   function automatic void track_beat(bit sob);
@@ -530,17 +566,22 @@ module cde_tb;
           block_slot = 1'b1;
           have_slot_sob = 1'b1;
           slot_sob_cycle = cycle;
+          open_record(slots_done);
         end
       end
     end
     if (block_number < 0 || !block_open)
       return;
     block_beats++;
+    if (block_slot && slot_records > 0 && slot_records <= SLOT_LIMIT)
+      record_beats[slot_records - 1] = block_beats;
     if (block_beats < 128)
       return;
     block_open = 1'b0;
     if (!block_slot)
       return;
+    if (slot_records > 0 && slot_records <= SLOT_LIMIT)
+      record_end[slot_records - 1] = cycle;
     offset = slot_offset(slots_done);
     slots_done++;
     if (slots_done == slots_total)
@@ -637,9 +678,192 @@ module cde_tb;
     end
   end
 
+  // memory accesses at the macro pins
+  localparam int LO_EVEN = 0;
+  localparam int LO_ODD  = 1;
+  localparam int HI      = 2;
+  localparam int ACC     = 3;
+  localparam int HISTORY = WATCHDOG_CYCLES + 2;
+
+  // the last pass of an offset and its transform lie within this many cycles of the slot's 128th beat
+  localparam int TRANSFORM_WINDOW = 1600;
+
+  localparam int PASS_ROWS       = 32;
+  localparam int FFT_READS [2]   = '{160, 128};
+  localparam int FFT_WRITES [2]  = '{128, 96};
+
+  int     reads_until [fakeram7_activity::MACROS][HISTORY];
+  int     writes_until [fakeram7_activity::MACROS][HISTORY];
+  bit     activity_on = 1'b0;
+  bit     memory_quiet = 1'b0;
+  longint unknown_before [fakeram7_activity::MACROS];
+  longint activity_before;
+  longint scoring_start;
+
+  always @(negedge clk) begin
+    longint total;
+    if (activity_on) begin
+      total = 0;
+      for (int m = 0; m < fakeram7_activity::MACROS; m++) begin
+        if (cycle < HISTORY) begin
+          reads_until[m][cycle] = int'(fakeram7_activity::reads[m]);
+          writes_until[m][cycle] = int'(fakeram7_activity::writes[m]);
+        end
+        total += fakeram7_activity::reads[m] + fakeram7_activity::writes[m] + fakeram7_activity::unknown[m];
+        if (fakeram7_activity::unknown[m] != unknown_before[m])
+          report_error($sformatf("ce_in or we_in of %s unknown", fakeram7_activity::NAMES[m]));
+        unknown_before[m] = fakeram7_activity::unknown[m];
+      end
+      if (memory_quiet && total != activity_before)
+        report_error($sformatf("%0d memory accesses while no block is being captured or processed", total - activity_before));
+      activity_before = total;
+    end
+  end
+
+  task automatic start_activity();
+    for (int m = 0; m < fakeram7_activity::MACROS; m++)
+      if (fakeram7_activity::instances[m] != 1)
+        fail($sformatf("%0d instances of the SRAM model found for %s", fakeram7_activity::instances[m],
+                       fakeram7_activity::NAMES[m]));
+    activity_before = 0;
+    for (int m = 0; m < fakeram7_activity::MACROS; m++) begin
+      activity_before += fakeram7_activity::reads[m] + fakeram7_activity::writes[m] + fakeram7_activity::unknown[m];
+      unknown_before[m] = fakeram7_activity::unknown[m];
+    end
+    activity_on = 1'b1;
+    memory_quiet = 1'b1;
+  endtask
+
+  function automatic int reads_between(int macro_index, longint from, longint to);
+    return reads_until[macro_index][to] - reads_until[macro_index][from];
+  endfunction
+
+  function automatic int writes_between(int macro_index, longint from, longint to);
+    return writes_until[macro_index][to] - writes_until[macro_index][from];
+  endfunction
+
+  function automatic int rows_from(int beats, int first_beat);
+    if (beats <= first_beat)
+      return 0;
+    return beats - first_beat > 32 ? 32 : beats - first_beat;
+  endfunction
+
+  // reads of one low bank in a pass: row m and m + 1 in each cycle, skipping rows outside 0 to 31
+  function automatic int low_reads(int offset_value, int parity);
+    int total;
+    int row;
+    total = 0;
+    for (int c = 0; c < 256 / lanes; c++) begin
+      row = (c * lanes - offset_value) >>> 3;
+      if (row[0] != parity[0])
+        row++;
+      if (row >= 0 && row < 32)
+        total++;
+    end
+    return total;
+  endfunction
+
+  function automatic int signed_offset_first();
+    return offset_first >= 256 ? offset_first - 512 : offset_first;
+  endfunction
+
+  // a count of -1 is left out
+  task automatic expect_accesses(input int macro_index, input longint from, input longint to, input int reads,
+                                 input int writes, input string what);
+    int counted_reads;
+    int counted_writes;
+    counted_reads = reads < 0 ? reads : reads_between(macro_index, from, to);
+    counted_writes = writes < 0 ? writes : writes_between(macro_index, from, to);
+    if (counted_reads != reads)
+      report_error($sformatf("%s: %s has %0d reads in cycles %0d to %0d, expected %0d",
+                             what, fakeram7_activity::NAMES[macro_index], counted_reads, from + 1, to, reads));
+    if (counted_writes != writes)
+      report_error($sformatf("%s: %s has %0d writes in cycles %0d to %0d, expected %0d",
+                             what, fakeram7_activity::NAMES[macro_index], counted_writes, from + 1, to, writes));
+  endtask
+
+  // every capture, pass and transform of a finished sweep, then the totals, so that no access goes unexplained
+  task automatic check_memory_activity(input string what);
+    longint now;
+    longint window_end;
+    longint next_end;
+    int     low_first;
+    int     high_first;
+    int     low_rows;
+    int     high_rows;
+    int     offset_value;
+    int     copy;
+    int     pass_reads;
+    int     expected_reads [fakeram7_activity::MACROS];
+    int     expected_writes [fakeram7_activity::MACROS];
+    string  label;
+    now = cycle - 1;
+    if (now >= HISTORY || slot_records == 0) begin
+      report_error($sformatf("%s: no memory activity recorded", what));
+      return;
+    end
+    for (int m = 0; m < fakeram7_activity::MACROS; m++) begin
+      expected_reads[m] = 0;
+      expected_writes[m] = 0;
+    end
+    low_first = (band_edge - 256) / 8;
+    high_first = (band_edge + spacing - 256 - spacing % 8) / 8 + (spacing % 8 != 0 ? 1 : 0);
+    for (int r = 0; r < slot_records; r++) begin
+      label = $sformatf("%s slot at cycle %0d", what, record_sob[r]);
+
+      // capture
+      low_rows = record_offset[r] < 0 ? 0 : rows_from(record_beats[r], low_first);
+      high_rows = record_offset[r] < 0 ? 0 : rows_from(record_beats[r], high_first);
+      window_end = record_sob[r] + 256 < now ? record_sob[r] + 256 : now;
+      expect_accesses(LO_EVEN, record_sob[r], window_end, -1, (low_rows + 1) / 2, {label, " capture"});
+      expect_accesses(LO_ODD, record_sob[r], window_end, -1, low_rows / 2, {label, " capture"});
+      expect_accesses(HI, record_sob[r], window_end, -1, high_rows, {label, " capture"});
+      expected_writes[LO_EVEN] += (low_rows + 1) / 2;
+      expected_writes[LO_ODD] += low_rows / 2;
+      expected_writes[HI] += high_rows;
+      if (record_end[r] < 0 || record_offset[r] < 0)
+        continue;
+
+      // product pass
+      offset_value = signed_offset_first() + record_offset[r];
+      next_end = now;
+      for (int later = r + 1; later < slot_records; later++)
+        if (record_end[later] >= 0 && record_offset[later] >= 0) begin
+          next_end = record_end[later];
+          break;
+        end
+      window_end = record_end[r] + 256 / lanes + 16;
+      window_end = window_end < next_end ? window_end : next_end;
+      expect_accesses(LO_EVEN, record_end[r], window_end, low_reads(offset_value, 0), -1, {label, " pass"});
+      expect_accesses(LO_ODD, record_end[r], window_end, low_reads(offset_value, 1), -1, {label, " pass"});
+      expect_accesses(HI, record_end[r], window_end, 256 / lanes, -1, {label, " pass"});
+      expected_reads[LO_EVEN] += low_reads(offset_value, 0);
+      expected_reads[LO_ODD] += low_reads(offset_value, 1);
+      expected_reads[HI] += 256 / lanes;
+
+      // accumulation, and on the last slot of an offset its transform
+      copy = record_offset[r] % 2;
+      pass_reads = record_first[r] ? 0 : PASS_ROWS;
+      window_end = record_end[r] + (record_last[r] ? TRANSFORM_WINDOW : 256);
+      window_end = window_end < now ? window_end : now;
+      for (int bank = 0; bank < 2; bank++) begin
+        expect_accesses(ACC + 2 * copy + bank, record_end[r], window_end,
+                        pass_reads + (record_last[r] ? FFT_READS[bank] : 0),
+                        PASS_ROWS + (record_last[r] ? FFT_WRITES[bank] : 0),
+                        {label, record_last[r] ? " pass and transform" : " pass"});
+        expected_reads[ACC + 2 * copy + bank] += pass_reads + (record_last[r] ? FFT_READS[bank] : 0);
+        expected_writes[ACC + 2 * copy + bank] += PASS_ROWS + (record_last[r] ? FFT_WRITES[bank] : 0);
+      end
+    end
+    for (int m = 0; m < fakeram7_activity::MACROS; m++)
+      expect_accesses(m, scoring_start, now, expected_reads[m], expected_writes[m], {what, " whole sweep"});
+  endtask
+
   // sweep steps
   task automatic begin_scoring(input int limit);
     scoring = 1'b1;
+    memory_quiet = 1'b0;
+    scoring_start = cycle;
     results_seen = 0;
     results_limit = limit;
     reset_tracker();
@@ -649,6 +873,7 @@ module cde_tb;
   task automatic end_scoring();
     scoring = 1'b0;
     tracker_on = 1'b0;
+    memory_quiet = activity_on;
   endtask
 
   task automatic wait_cycles(input int count);
@@ -744,6 +969,7 @@ module cde_tb;
       report_error($sformatf("%s: %0d results, expected 16", what, results_seen));
     if (ready_mode == READY_ALWAYS)
       expect_status(RESULTS | BUSY, 32'h0, {what, " FIFO empty"});
+    check_memory_activity(what);
     end_scoring();
   endtask
 
@@ -763,12 +989,6 @@ module cde_tb;
       @(negedge clk);
     res_quiet = 1'b1;
     tracker_on = 1'b0;
-  endtask
-
-  task automatic core_reset_end();
-    @(negedge clk);
-    #(period_ns * 0.17);
-    rst_n = 1'b1;
   endtask
 
   task automatic register_reset(input int cycles);
@@ -852,6 +1072,7 @@ module cde_tb;
     if (results_seen != 16)
       report_error($sformatf("workload: %0d results, expected 16", results_seen));
     expect_status(RESULTS | BUSY, 32'h0, "workload FIFO empty");
+    check_memory_activity("workload");
     end_scoring();
   endtask
 
@@ -882,6 +1103,7 @@ module cde_tb;
   endtask
 
   task automatic run_back_pressure();
+    logic [31:0] value;
     configure_case();
     ready_mode = READY_NEVER;
     start_sweep("back_pressure first");
@@ -900,6 +1122,7 @@ module cde_tb;
     wait_cycles(100);
     expect_status(RESULTS | BUSY, 32'h0, "back_pressure drained");
     check_counters("back_pressure first");
+    check_memory_activity("back_pressure first");
     end_scoring();
 
     ready_mode = READY_NEVER;
@@ -910,11 +1133,32 @@ module cde_tb;
     stop_stream();
     wait_cycles(20);
     expect_status(RESULTS | BUSY, RESULTS, "back_pressure second sweep held");
-    core_reset_begin();
+
+    // a START out of range while results wait is refused for both reasons
+    reg_write(ADDR_BLOCK_COUNT, 32'h0);
+    start_refused(REFUSED | CFG_ERROR, "START out of range while results wait");
+    reg_write(ADDR_BLOCK_COUNT, 32'(block_count));
+    clear_sticky();
+
+    // a counter read in flight when the core reset begins is answered, and is never reported LOST
+    fork
+      reg_read(ADDR_SKIPPED, value);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge reg_clk);
+        core_reset_begin();
+      end
+    join
+    if (value !== 32'h0 && value !== 32'(case_mem[27]))
+      report_error($sformatf("SKIPPED reads %0d across a core reset", value));
     wait_cycles(30);
-    core_reset_end();
+
+    // a counter read in the first reg_clk cycle after rst_n rises reads 0 at once
+    core_reset_end_with_access(1'b0, ADDR_SKIPPED, 32'h0, value, "back_pressure");
+    if (value !== 32'h0)
+      report_error($sformatf("SKIPPED reads %0d in the first cycle after a core reset", value));
     wait_status(CORE_RESET, 32'h0, 0, 100, "CORE_RESET after the reset");
-    expect_status(RESULTS | BUSY | CMD_BUSY | STICKY, STARTED, "after a core reset with 16 results held");
+    expect_status(RESULTS | BUSY | CMD_BUSY | STICKY, 32'h0, "after a core reset with 16 results held");
     expect_configuration("configuration after a core reset");
     expect_counters_zero("counters after a core reset");
     ready_mode = READY_ALWAYS;
@@ -923,6 +1167,8 @@ module cde_tb;
       report_error("results left the port after a core reset");
     end_scoring();
   endtask
+
+  longint core_reset_fall_edge;
 
   task automatic start_with_core_reset();
     int waited;
@@ -940,6 +1186,7 @@ module cde_tb;
         fail("no reg_ack for the START write");
     end while (reg_ack !== 1'b1);
     rst_n = 1'b0;
+    core_reset_fall_edge = reg_cycle;
     reg_req = 1'b0;
     reg_we = 1'b0;
     reg_addr = 16'h0;
@@ -951,19 +1198,62 @@ module cde_tb;
     res_quiet = 1'b1;
   endtask
 
+  // STATUS is read every second reg_clk cycle while rst_n is held low. CORE_RESET must read 1 four cycles after
+  // rst_n fell, and from the second cycle after its first read of 1 every read must show CMD_BUSY = 0 and LOST.
+  task automatic watch_core_reset(input longint fall_edge, input int reads, input string what);
+    logic [31:0] status;
+    longint reset_edge;
+    reset_edge = -1;
+    for (int i = 0; i < reads; i++) begin
+      read_status(status);
+      if ((status & CORE_RESET) == 0) begin
+        if (reset_edge >= 0)
+          report_error($sformatf("%s: CORE_RESET fell while rst_n is low", what));
+        else if (reg_accept_edge >= fall_edge + 4)
+          report_error($sformatf("%s: CORE_RESET still 0 %0d reg_clk cycles after rst_n fell", what,
+                                 reg_accept_edge - fall_edge));
+      end else if (reset_edge < 0) begin
+        reset_edge = reg_accept_edge;
+      end else if (reg_accept_edge >= reset_edge + 2 && (status & (CMD_BUSY | LOST)) != LOST) begin
+        report_error($sformatf("%s: STATUS 0x%03h %0d reg_clk cycles after CORE_RESET first read 1", what, status,
+                               reg_accept_edge - reset_edge));
+      end
+    end
+    if (reset_edge < 0)
+      report_error($sformatf("%s: CORE_RESET never read 1", what));
+  endtask
+
+  longint core_reset_rise_edge;
+
+  // rst_n rises just after a falling edge of reg_clk, and the access is driven at once, so that the next
+  // rising edge samples it
+  task automatic core_reset_end_with_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                                            output logic [31:0] value, input string what);
+    @(negedge reg_clk);
+    #0.3;
+    rst_n = 1'b1;
+    core_reset_rise_edge = reg_cycle;
+    reg_drive_now = 1'b1;
+    reg_access(write, address, data, value);
+    if (reg_waited != 1)
+      report_error($sformatf("%s: the access in the first reg_clk cycle after a core reset waited %0d cycles",
+                             what, reg_waited));
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] value;
+    int reads;
 
-    // core reset in mid-traffic
+    // core reset in mid-traffic, with results leaving the port
     configure_case();
-    ready_mode = READY_NEVER;
+    ready_mode = READY_SLOW;
     start_sweep("core_reset first");
     begin_scoring(16);
     launch_stream();
-    while (res_valid !== 1'b1) begin
+    while (results_seen == 0) begin
       @(negedge clk);
       if (cycle > longint'(sweep_limit()))
-        fail("core_reset: no result waits before the reset");
+        fail("core_reset: no result taken before the reset");
     end
     wait_cycles(300);
 
@@ -975,12 +1265,8 @@ module cde_tb;
     wait_command_done("START during a core reset");
     expect_status(STICKY | BUSY, REFUSED, "START during a core reset");
 
-    // the read goes out in the first reg_clk cycle after rst_n rises
-    @(negedge reg_clk);
-    #0.3;
-    rst_n = 1'b1;
-    reg_drive_now = 1'b1;
-    reg_read(ADDR_BAND_EDGE, value);
+    // a configuration read in the first reg_clk cycle after rst_n rises
+    core_reset_end_with_access(1'b0, ADDR_BAND_EDGE, 32'h0, value, "core_reset first");
     if (value !== 32'(band_edge))
       report_error($sformatf("BAND_EDGE reads 0x%03h in the first cycle after a core reset", value));
     expect_configuration("configuration after a core reset");
@@ -990,17 +1276,39 @@ module cde_tb;
     stop_stream();
     ready_mode = READY_ALWAYS;
     wait_cycles(200);
+    if (results_seen >= 16)
+      report_error("core_reset: the sweep ended before the reset");
     end_scoring();
 
-    // core reset during a START handshake
+    // core reset during a START handshake, held for 50 reg_clk cycles
     clear_sticky();
     start_with_core_reset();
-    wait_cycles(20);
-    core_reset_end();
-    wait_status(CORE_RESET | CMD_BUSY, 32'h0, 0, 100, "CORE_RESET after a reset during START");
-    expect_status(STICKY | BUSY, LOST, "core reset during a START handshake");
-    wait_cycles(300);
-    expect_status(BUSY | RESULTS, 32'h0, "no sweep after a lost START");
+    watch_core_reset(core_reset_fall_edge, 24, "core reset during a START handshake");
+
+    // a CONTROL write in the first reg_clk cycle after rst_n rises is refused, since CORE_RESET is still 1
+    core_reset_end_with_access(1'b1, ADDR_CONTROL, START, value, "core reset during a START handshake");
+    reads = 0;
+    do begin
+      read_status(value);
+      if ((value & CMD_BUSY) != 0)
+        report_error("CMD_BUSY while CORE_RESET is 1 after a core reset");
+      reads++;
+      if (reads > 100)
+        fail("timeout waiting for CORE_RESET to fall after a reset during START");
+      if ((value & CORE_RESET) != 0 && reg_accept_edge >= core_reset_rise_edge + 13)
+        report_error($sformatf("CORE_RESET still 1 %0d reg_clk cycles after rst_n rose",
+                               reg_accept_edge - core_reset_rise_edge));
+    end while ((value & CORE_RESET) != 0);
+    if ((value & (STICKY | BUSY | RESULTS)) !== (LOST | REFUSED))
+      report_error($sformatf("core reset during a START handshake: STATUS 0x%03h, expected LOST and REFUSED", value));
+
+    // a START right behind the first read of CORE_RESET = 0 is accepted
+    reg_write(ADDR_CONTROL, START);
+    wait_command_done("START right after CORE_RESET fell");
+    expect_status(STICKY | BUSY, LOST | REFUSED | STARTED | BUSY, "START right after CORE_RESET fell");
+    reg_write(ADDR_CONTROL, ABORT);
+    wait_command_done("ABORT of a sweep with no stream");
+    wait_status(BUSY, 32'h0, 0, 20, "BUSY after ABORT");
     clear_sticky();
 
     // full sweep after both
@@ -1038,9 +1346,42 @@ module cde_tb;
       report_error($sformatf("CONTROL write without command bits gives STATUS 0x%03h", status));
   endtask
 
+  // reg_clk cycles from the acceptance of a START that the running sweep refuses to the first STATUS read
+  // showing CMD_BUSY = 0, polled once in each phase
+  task automatic refusal_latency_into(output int latency);
+    logic [31:0] status;
+    longint start_edge;
+    int reads;
+    latency = 1000;
+    for (int phase = 0; phase < 2; phase++) begin
+      reg_write(ADDR_CONTROL, START);
+      start_edge = reg_accept_edge;
+      if (phase == 1) begin
+        repeat (2)
+          @(negedge reg_clk);
+        reg_drive_now = 1'b1;
+      end
+      reads = 0;
+      do begin
+        read_status(status);
+        reads++;
+        if (reads > 100)
+          fail("timeout waiting for the answer to a START while busy");
+      end while ((status & CMD_BUSY) != 0);
+      if ((status & REFUSED) == 0)
+        report_error("a START while busy was not refused");
+      if (reg_accept_edge - start_edge < latency)
+        latency = int'(reg_accept_edge - start_edge);
+      reg_write(ADDR_STATUS, REFUSED);
+    end
+    $display("START while busy: CMD_BUSY reads 0 %0d reg_clk cycles after the write", latency);
+  endtask
+
   task automatic run_reg_reset();
     logic [31:0] value;
-    int seen_set;
+    int answer;
+    longint start_edge;
+    longint target;
 
     check_register_map();
 
@@ -1074,22 +1415,33 @@ module cde_tb;
     expect_status(STICKY | BUSY, REFUSED | BUSY, "START while busy and ABORT while CMD_BUSY");
     clear_sticky();
 
-    // W1C race over the write delay
-    seen_set = 0;
-    for (int delay = 0; delay < 8; delay++) begin
+    // a counter read behind a START waits for its answer, and the W1C meeting the REFUSED that the answer sets
+    refusal_latency_into(answer);
+    reg_write(ADDR_CONTROL, START);
+    start_edge = reg_accept_edge;
+    check_counter_live(ADDR_SKIPPED, EVENT_SKIP, EVENT_SKIP, "counter read behind a START");
+    if (reg_accept_edge < start_edge + answer)
+      report_error("a counter read was answered before the START in flight ahead of it");
+    expect_status(REFUSED | CMD_BUSY, REFUSED, "counter read behind a START while busy");
+    reg_write(ADDR_STATUS, REFUSED);
+    for (int shift = -2; shift <= 1; shift++) begin
       reg_write(ADDR_CONTROL, START);
-      repeat (delay)
+      target = reg_accept_edge + answer - 1 + shift;
+      while (reg_cycle < target - 1)
         @(negedge reg_clk);
+      reg_drive_now = 1'b1;
       reg_write(ADDR_STATUS, REFUSED);
+      if (reg_accept_edge != target)
+        fail($sformatf("W1C taken at reg_clk edge %0d, meant for %0d", reg_accept_edge, target));
       wait_command_done("START while busy in the W1C race");
       read_status(value);
-      if ((value & REFUSED) != 0)
-        seen_set++;
+      if (((value & REFUSED) != 0) != (shift <= 0))
+        report_error($sformatf("W1C %0d reg_clk cycles after REFUSED is set leaves it %s", shift,
+                               (value & REFUSED) != 0 ? "set" : "clear"));
       if ((value & BUSY) == 0)
         report_error("the sweep stopped during the W1C race");
       reg_write(ADDR_STATUS, REFUSED);
     end
-    $display("W1C race: REFUSED left set at %0d of 8 write delays", seen_set);
     reg_write(ADDR_CONTROL, START);
     wait_command_done("START while busy before a late W1C");
     reg_write(ADDR_STATUS, REFUSED);
@@ -1120,6 +1472,15 @@ module cde_tb;
     clear_sticky();
     reg_write(ADDR_CONTROL, START);
     register_reset(3);
+
+    // a write in the first reg_clk cycle after reg_rst_n rises waits for the end of the reset and takes effect
+    @(negedge reg_clk);
+    reg_drive_now = 1'b1;
+    reg_write(ADDR_BAND_EDGE, 32'(band_edge));
+    if (reg_waited != 4)
+      report_error($sformatf("a write in the first cycle after a register reset was acknowledged after %0d cycles",
+                             reg_waited));
+    expect_register(ADDR_BAND_EDGE, 32'(band_edge), "write in the first cycle after a register reset");
     wait_command_done("START across a register reset");
     read_status(value);
     if ((value & BUSY) != 0)
@@ -1155,6 +1516,25 @@ module cde_tb;
     reg_write(ADDR_CONTROL, ABORT);
     wait_command_done("ABORT with no sweep");
     expect_status(32'hFFF, 32'h0, "ABORT with no sweep");
+
+    // a START acknowledged in the first cycle of a register reset is served again after it: the first one
+    // starts a sweep and the repeat is refused
+    fork
+      register_reset(3);
+      begin
+        wait (reg_rst_n === 1'b0);
+        @(negedge reg_clk);
+        reg_drive_now = 1'b1;
+        reg_write(ADDR_CONTROL, START);
+        if (reg_waited < 4)
+          report_error("a START acknowledged in the first cycle of a register reset was not withdrawn");
+      end
+    join
+    wait_command_done("START served again after a register reset");
+    expect_status(REFUSED | BUSY, REFUSED | BUSY, "START served again after a register reset");
+    reg_write(ADDR_CONTROL, ABORT);
+    wait_command_done("ABORT after the repeated START");
+    wait_status(BUSY, 32'h0, 0, 20, "BUSY after ABORT");
   endtask
 
   // top sequence
@@ -1210,6 +1590,7 @@ module cde_tb;
     read_lanes();
     load_case(test_name);
     wait_status(CORE_RESET, 32'h0, 0, 100, "CORE_RESET after the first reset");
+    start_activity();
 
     if (test_name == "workload")
       run_workload();
