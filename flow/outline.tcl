@@ -55,8 +55,10 @@ proc ports_matching {pattern} {
 set stream [concat [ports_matching spec_valid] [ports_matching spec_sob] [ports_matching spec_data*]]
 place_edge_pins $stream west M4 1.0 [expr {$die_height - 1.0}]
 
-# register port under the lane region
-place_edge_pins [ports_matching reg_*] south M3 [expr {$spec_right + $halo}] [expr {$left_x - $halo}]
+# register port under the lane region, clear of the strip kept free in front
+# of the low banks' pins
+place_edge_pins [ports_matching reg_*] south M3 [expr {$spec_right + $halo + $::env(PIN_FACE_CLEARANCE)}] \
+  [expr {$left_x - $halo}]
 
 # core clock, reset and scan in the middle
 set middle [concat [ports_matching clk] [ports_matching rst_n] [ports_matching scan_*]]
