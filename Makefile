@@ -165,6 +165,20 @@ views: $(HANDOFF_FILES)
 	$(PYTHON) scripts/check_views.py --views $(HANDOFF_DIR) --def $(FINAL_DIR)/$(TOP).def --gds $(FINAL_DIR)/$(TOP).gds \
 		--layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --corners $(HANDOFF_CORNERS)
 
+# The views as a parent reads them with the standard open tools, first with the kit's technology LEF as it is and then
+# with its OVERLAP layer restored. It reads what make views left and builds nothing itself.
+.PHONY: parent-read
+parent-read:
+	mkdir -p $(HANDOFF_DIR)/parent_read
+	for stage in kit overlap; do \
+		rm -f $(HANDOFF_DIR)/parent_read/$$stage.rpt; \
+		PARENT_VIEWS=$(HANDOFF_DIR) PARENT_DIR=$(HANDOFF_DIR)/parent_read PARENT_STAGE=$$stage \
+			openroad -exit -no_init -threads $(THREADS) scripts/parent_read.tcl \
+			> $(HANDOFF_DIR)/parent_read/$$stage.log 2>&1; status=$$?; \
+		cat $(HANDOFF_DIR)/parent_read/$$stage.rpt; \
+		test $$status -eq 0 || { tail -3 $(HANDOFF_DIR)/parent_read/$$stage.log; exit 1; }; \
+	done
+
 # placed views
 $(VIEWS)/placed.sha256: place
 	$(call stamp,$(RESULTS)/3_3_place_gp.odb,)

@@ -464,13 +464,19 @@ against the register mean, from the routed layout and the flow's extraction.
 Slice columns
 -------------
 
-Every crossbar, lane and accumulator-path register is placed and fixed at a
-computed site before global placement. Each pipeline stage is a column, and the
-columns run from west to east along the data flow. Within a column the bits run
-from south to north by lane, then by component, then by bit, so that each lane
-is one horizontal band through every column.
+The bins of one pass travel from west to east. The low banks and
+``u_spec_hi`` read eight bins each toward the lane region, the crossbar picks
+each lane's low partner and high bin, the lanes multiply and sum them, and the
+products pass the left accumulator macros into the accumulator channel, where
+they are added to the row read from the copy being accumulated and written
+back. Every crossbar, lane and accumulator-path register of this path is
+placed and fixed at a computed site before global placement, and the placer
+fills the logic in between around them. Each pipeline stage is a column, and
+the columns stand in the order of the pipeline.
 
-.. list-table:: Slice columns
+.. renew from the release run
+
+.. list-table:: Slice columns, from west to east
    :header-rows: 1
 
    * - Column
@@ -498,11 +504,11 @@ is one horizontal band through every column.
      - 85.266
      - 36
    * - accumulate
-     - ``u_accum.product_q``
+     - ``u_accum.product_q``, two flops abreast
      - 126.954
      - 36
    * - read
-     - ``u_accum.read_data_q``
+     - ``u_accum.read_data_q``, two flops abreast
      - 130.950
      - 64
    * - sum
@@ -512,19 +518,127 @@ is one horizontal band through every column.
 
 The lane columns are measured from the west edge of the lane region less the
 halo (43.296 um), and the accumulator columns from that of the channel
-(125.970 um). The select copies sit just east of the low banks' pins, with the
+(125.970 um). The select copies, one per lane so that each drives only its
+own lane's multiplexers, sit just east of the low banks' pins, with the
 crossbar's multiplexers between them and the macros. The widest gap, between
-the operand and partial columns, holds the 8 × 8 multipliers.
+the operand and partial columns, holds the 8 × 8 multipliers, and the gap
+after it is left to the adders of the conjugate product. In the channel the
+accumulate column takes the lanes' products, the read column the row read
+from the copy, and the sum column the 33-bit sums, whose saturated values go
+back to the copy's write pins. Every channel column stands at least two flops
+abreast, in every other row of its band, because a column of one flop in every
+row formed a wall of pins across the channel that the global route overflowed
+(see the run record on global-route overflow).
+
+Each lane is a horizontal band through every column, lane 0 lowest. With four
+lanes the accumulator row holds one bin per lane, so bin k of the row lies in
+band k in the channel as well, and a product keeps its band from the lane to
+the sum. A register that holds all lanes (``u_xbar`` and ``u_accum``) is split
+into bands by its index, a lane's share of bits after another's. Within a
+band the slots are numbered from south to north, register after register in
+the order of the table, component after component and bit after bit, with
+bit 0 lowest:
+
+.. list-table:: Slot order within a band
+   :header-rows: 1
+
+   * - Column
+     - Slots, from south to north
+   * - select
+     - low partner select (4), inside flag (1), high row select (1)
+   * - crossbar
+     - low partner bin (32), then high bin (32)
+   * - operand
+     - low operand (32), then high operand (32)
+   * - partial
+     - the eight 16-bit byte products, X I·X I, X Q·X Q, Y I·Y I, Y Q·Y Q,
+       then the four cross products, two flops abreast
+   * - product, accumulate
+     - in-phase sum (18), then quadrature sum (18)
+   * - read
+     - in-phase sum read back (32), then quadrature (32)
+   * - sum
+     - in-phase (33), then quadrature (33), two flops abreast
+
+A bin's 32 bits hold X I, X Q, Y I and Y Q from the low byte, as in the
+stream. The crossbar and operand columns have one flop per row and put slot j
+in row j of the band, so the crossbar and operand registers of the same bit
+share a row, and the wire between them runs straight east. The memories
+stand in R0 or MY only, so their data pins also run bit 0 lowest, in the
+order of the bands.
 
 A band is half the widest column, 64 rows or 17.28 um, and no column stacks
 more than two flops abreast. A column with fewer flops spreads them evenly over
-the band. The four bands take 69.12 um and are centred on the read pins of
+the band, so that slot s of a column with n slots a band lies about s/n of the
+way up. The four bands take 69.12 um and are centred on the read pins of
 ``u_spec_lo_odd``, from y 18.63 to 87.75 um. They must end below the halo of
 any macro over the lane region, here ``u_spec_hi`` at 90.208 um, and are moved
 south if they would reach it. A site that falls on a tap cell moves to the
-nearest free site in its row. The scripted sites are kept, and a report per
-column gives how many registers lie within 1 um of their site, at placement
-and again after routing. At least 95% of them must.
+nearest free site in its row. The scripted sites are kept in the flow's
+results, and ``flow/slice_report.tcl`` reports per column how many registers
+lie within 1 um of their site, at placement and again after routing. At least
+95% of them must, which ``scripts/check_slices.py`` holds the routed report
+to.
+
+.. renew from the release run
+
+.. list-table:: Slice columns after routing (snapshot of commit 77d1b55, ``make views``)
+   :header-rows: 1
+
+   * - Column
+     - Registers
+     - Within 1 um
+     - Share
+     - Worst displacement (um)
+   * - select
+     - 24
+     - 24
+     - 100%
+     - 0.000
+   * - crossbar
+     - 256
+     - 256
+     - 100%
+     - 0.000
+   * - operand
+     - 256
+     - 256
+     - 100%
+     - 0.000
+   * - partial
+     - 512
+     - 512
+     - 100%
+     - 0.000
+   * - product
+     - 144
+     - 144
+     - 100%
+     - 0.000
+   * - accumulate
+     - 144
+     - 144
+     - 100%
+     - 0.000
+   * - read
+     - 256
+     - 256
+     - 100%
+     - 0.000
+   * - sum
+     - 264
+     - 264
+     - 100%
+     - 0.000
+   * - all
+     - 1,856
+     - 1,856
+     - 100%
+     -
+
+The registers are fixed at their sites before global placement, so a
+displacement shows only where a later step has moved or replaced one. None
+was missing from the routed layout.
 
 Checks
 ------

@@ -3,9 +3,14 @@ Sokoto-CDE integration
 
 ``cde`` is a flat ASAP7 hard macro with an L-shaped outline. Its bounding box
 is 236.412 um wide and 139.050 um high, and the north-east corner is left to
-the carrier-recovery block. The signal pins lie on the west and south edges,
-and the supply is taken from M8 and M9 straps that cover the whole L. This is
-what the chip integrator needs to place, connect and time the block.
+the carrier-recovery block. The spectrum stream enters on the west edge, the
+result and register ports leave on the south edge, and the supply is taken
+from M8 and M9 straps that cover the L. This document gives the chip
+integrator what is needed to place, connect, power and time the block.
+
+Unless a table names another run, every figure here comes from the views of
+the snapshot of commit 77d1b55 built by ``make views`` and read by
+``make parent-read``.
 
 Views
 -----
@@ -24,8 +29,9 @@ to ``build/cde/views/`` from the final database of the layout flow.
      - copy of the GDS of ``make final``
    * - Abstract
      - ``cde.lef``
-     - abstract of the final database, with every layer in use obstructed over
-       the L and the notch cut out by ``scripts/lef_notch.py``
+     - abstract of the final database, with the obstructions of every layer
+       cut to the L by ``scripts/lef_notch.py`` and the L outline added on
+       the OVERLAP layer
    * - Timing
      - ``cde_ss.lib``, ``cde_tt.lib``, ``cde_ff.lib``
      - timing model of one corner, each written in a session of its own with
@@ -58,21 +64,20 @@ to ``build/cde/views/`` from the final database of the layout flow.
 
 The kit's RC rules have one corner, so the three parasitic files are the same
 extraction under each corner's name. The views carry the same 5% derate on
-cells and wires as the block's own sign-off.
-
-Each corner's model is written with only that corner loaded. With several
-corners in one session, the fast model can take the slow corner's
-clock-to-output, which would hide hold misses at the parent. The constraints of
-the views leave out the driving cell of the block's own sign-off, because it
-would add its delay to every arc.
+cells and wires as the block's own sign-off. Each corner's model is written
+with only that corner loaded, because with several corners in one session the
+fast model can take the slow corner's clock-to-output and hide hold misses at
+the parent. The constraints of the views leave out the driving cell of the
+block's own sign-off, which would add its delay to every arc, so every
+model counts from the clock edge at the block's own clock pin.
 
 ``make views`` ends with ``scripts/check_views.py``, which fails when any of
 these does not hold:
 
 * the abstract has the die's size and exactly the DEF's pins, with the same
   direction, layer, shape and edge,
-* no obstruction or pin of the abstract lies in the notch, and every
-  obstructed layer covers exactly the L,
+* no obstruction or pin of the abstract lies in the notch, every obstructed
+  layer covers exactly the L, and the OVERLAP outline is the last obstruction,
 * every model has every signal port with its direction, flags ``clk`` and
   ``reg_clk`` as clocks, and times every output from the clock of its
   constraint,
@@ -81,144 +86,392 @@ these does not hold:
 * the GDS equals the final one and holds no shape of the kit's layers in the
   notch.
 
-Outline and keep-out
---------------------
+``make parent-read``, run after ``make views``, reads the views as a parent
+does, with a parent's standard open tool (OpenROAD) rather than the router of
+the block's own flow, and with nothing of the project beyond the views and
+``scripts/parent_read.sdc``. It reads the kit's technology, cell and SRAM
+LEFs and ``cde.lef``, places the block as a fixed instance 21.6 um inside a
+larger parent die with rows over the whole parent core, and reads
+``cde_ss.lib`` under the parent constraints described below. It fails when a
+view cannot be read, when a shape of the block lies in the notch or an
+obstruction leaves part of the L open on a routing layer, when the notch
+lacks parent rows or holds a placement blockage, when a parent macro placed
+in the notch touches a shape of the block, when a timed port of the model is
+left unconstrained, or when a port group misses its budget. It then reads
+everything again with the OVERLAP layer restored in a copy of the technology
+LEF, and fails if the placer then moves a parent cell out of the notch or
+leaves one on the L. Its reports are in ``build/cde/views/parent_read/``.
 
-The notch is the part of the bounding box at x ≥ 177.282 um and
-y ≥ 83.430 um (59.130 × 55.620 um), measured from the south-west corner. The
-block places no cell, pin or metal there, and its own layout carries a routing
-obstruction from M1 to Pad over it. The parent may place the carrier-recovery
-block there and route over it.
+Placement and orientation
+-------------------------
 
-The abstract's ``SIZE`` is the bounding box. On every layer the block uses,
-from the threshold-voltage layers to Pad, its obstruction covers the L and
-ends at the notch edges. The L itself is given as a polygon on the ``OVERLAP``
-layer, so that a placer that reads it lets the neighbour into the notch. The
-kit's technology LEF has that layer commented out. A parent that wants the L
-footprint reads a run-time copy of the technology LEF in which the layer is
-defined. With the kit's file as it is, the reader warns once about the
-undefined layer and the bounding box stands as the footprint. The polygon is
-kept last among the obstructions, because a reader without the layer drops
-every obstruction that follows it.
+The block is placed as a fixed instance in orientation R0. Any other
+orientation moves the notch out of the north-east corner and the stream pins
+off the west edge, which the equalizer abuts. The block is 4,378 sites of
+0.054 um wide and 515 rows of 0.27 um high, and its pins lie on the M3 and M4
+tracks of its own origin. Its origin should therefore stand at a multiple of
+0.108 um in x (site and M3 pitch) and of 2.16 um in y (row and M4 pitch) from
+the parent's row and track origin, so that the parent's rows run on above and
+below it and its tracks meet the pins.
 
 Shapes of the block reach up to 23 nm beyond its south and north edges (M5
 straps), and the supply pins up to 9 nm. The obstructions include this, so a
 block abutting these edges keeps its spacing from the obstruction, not from the
-bounding box. The GDS also holds the notch's placement blockage as a box on
-layer 31/0, which the kit's layer map does not name and which carries no mask
-data.
+bounding box.
+
+Notch
+-----
+
+The notch is the part of the bounding box at x ≥ 177.282 um and
+y ≥ 83.430 um from the block's origin (59.130 × 55.620 um). The block places
+no cell, pin or metal there, and its own layout carries a routing obstruction
+from M1 to Pad over it. The GDS also holds the notch's placement blockage as a
+box on layer 31/0, which the kit's layer map does not name and which carries no
+mask data. The notch belongs to the parent, which may place the
+carrier-recovery block or its own cells there and route across it on every
+layer.
+
+The abstract's ``SIZE`` is the bounding box. On every layer the block uses,
+from the threshold-voltage layers to Pad, its obstructions cover the L and end
+at the notch edges, so a parent router sees the notch free on every layer. The
+L is also given as a polygon on the OVERLAP layer, the LEF form that tells a
+placer the footprint of a non-rectangular block.
+
+.. renew from the release run
+
+The kit's technology LEF has its OVERLAP layer commented out. OpenROAD then
+reads ``cde.lef`` with one warning (``ODB-0176 error: undefined layer
+(OVERLAP) referenced``), drops the polygon and keeps every other obstruction.
+The polygon stands last among the obstructions on purpose, because the reader
+drops every obstruction that follows an undefined layer. Without the
+polygon, the placer takes the bounding box as the block's footprint. In the
+parent read, four flops placed at the corners of the notch were all moved out
+of it by ``detailed_placement``, the one at the inner corner by 55.6 um. No
+form of the block's own LEF can carry the L past this. The reader ignores a
+layer defined in a macro LEF, so the footprint needs the layer in the
+technology. A parent that places cells in the notch must therefore do one of
+these:
+
+* read a copy of the kit's technology LEF with its three commented OVERLAP
+  lines restored. The placer then takes the L, and in the parent read the four
+  flops at the notch's corners kept their places.
+* place only fixed blocks there, such as the carrier-recovery block as a hard
+  macro. The legalizer allows one block over another's bounding box, and in
+  the parent read a fakeram7_64x256 placed fixed in the notch passed
+  ``check_placement`` and touched no shape of ``cde``.
+
+Two OpenROAD commands take the bounding box even with the OVERLAP layer
+defined. ``cut_rows`` cuts the parent's rows around the whole box, notch
+included, so the notch's rows must be made again after it or left uncut.
+``check_placement`` reports ``cde`` in its padding check whenever a cell stands
+in the notch, since that check walks the bounding box, and such a report is
+not an overlap.
 
 Pins
 ----
 
-.. list-table::
+Every signal pin is a 0.2 um stub of its layer's minimum width at the die edge,
+on a routing track. No pin lies on the north or east edge or on an edge of the
+notch.
+
+.. renew from the release run
+
+.. list-table:: Signal pins, centres in um from the block's origin
    :header-rows: 1
 
    * - Edge
      - Layer
      - Pins
-     - Ports
+     - Ports, in order
+     - Span
    * - west
      - M4
      - 258
-     - ``spec_valid``, ``spec_sob``, ``spec_data``
+     - ``spec_valid``, ``spec_sob``, ``spec_data[0]`` to ``[255]``, from south
+       to north, 0.528 um apart
+     - y 1.260 to 137.772
    * - south
      - M3
-     - 186
-     - ``reg_*`` (85), then ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,
-       ``scan_out`` (35), then ``res_*`` (66), from west to east
+     - 85
+     - ``reg_ack``, ``reg_addr``, ``reg_clk``, ``reg_rdata``, ``reg_req``,
+       ``reg_rst_n``, ``reg_wdata``, ``reg_we``, from west to east, 0.54 um
+       apart
+     - x 43.569 to 88.461
+   * - south
+     - M3
+     - 35
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[0]`` to ``[15]``,
+       ``scan_out[0]`` to ``[15]``, from west to east, 0.9 um apart
+     - x 102.897 to 133.497
+   * - south
+     - M3
+     - 66
+     - ``res_data[0]`` to ``[63]``, ``res_ready``, ``res_valid``, from west to
+       east, below the notch
+     - x 177.705 to 234.981
 
-Every signal pin is a 0.2 um stub of its layer's minimum width at the die edge,
-on a routing track. Their spans are given in the floorplan (Sokoto-CDE
-floorplan, section Pins). No pin lies on the north or east edge or on an edge of
-the notch.
+Supply straps
+-------------
 
-``VDD`` and ``VSS`` are pins on M8 (east-west) and M9 (north-south), straps
-1.6 um wide with a VDD and VSS pair every 10.8 um. They cover the L and stop
-1 um short of the notch. The parent joins them from above. The block obstructs
-every layer from M1 to Pad over the L, so parent signals never cross it.
+.. renew from the release run
 
-Clocks and resets
+``VDD`` and ``VSS`` are pins on M8 (east-west) and M9 (north-south) only.
+The straps are 1.6 um wide, and each rail has a strap every 5.4 um on both
+layers, the VSS straps 2.6 um from the VDD ones. They cover the L and stop
+1 um short of the notch. The M9 straps over the notch's columns end at
+y = 82.430 um, and the M8 straps in the notch's rows end at x = 176.282 um.
+The parent joins them from above through V9 and its Pad layer. The block
+obstructs every layer from M1 to Pad over the L, so parent signals never cross
+it.
+
+Power and IR drop
 -----------------
 
-.. list-table::
+.. renew from the release run
+
+The static drop may reach 2.5% of the supply on each rail, and the drops of
+the block and of the parent add, so the limit holds for their sum. The
+block's own drop was analysed at the typical supply of 0.7 V with the
+workload's activity, 58.44 mW in all (est.), and each memory at its budget
+of 4 mW. The power and the drops are estimates, because the memories have no
+power model.
+
+.. list-table:: Static drop in the block, sign-off of commit cf07f8b (``signoff run signoff/cde.toml --record``)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 0.7 V
+     - Worst point (um)
+   * - VDD
+     - 7.31 mV (est.)
+     - 1.04% (est.)
+     - (40.7, 95.9)
+   * - VSS
+     - 8.86 mV (est.)
+     - 1.27% (est.)
+     - (40.7, 96.1)
+
+The parent's share is therefore 1.23% (est.) at most, for its bumps, pads,
+Pad-layer routing and the vias into the block's M9 straps. The layout of the
+snapshot of commit 77d1b55 has the same grid as that sign-off, since the
+layout's inputs are unchanged since cf07f8b, and the feed points generated
+from the snapshot's DEF equal those of the sign-off configuration.
+
+The drop assumes the parent's flip-chip bumps that follow. They form a square
+array at a pitch of 50 um, centred on the block, 5 columns by 3 rows, with
+VDD and VSS alternating in both directions and the south-west bump on VDD. The
+bump over the notch at (218.2, 119.5) um serves the carrier-recovery block,
+which leaves 7 bumps on each rail. Each bump sits on a 20 um square pad that
+is joined by V9 vias to every M9 strap of its rail lying wholly under it,
+three or four straps. A pad is modelled by 12 feed points along each such
+strap, 300 points on VDD and 264 on VSS, which ``scripts/power_sources.py
+--pitch 50 --pad 20`` generates from the final DEF. A parent whose bumps
+differ must analyse the block's drop again with feed points at its own bumps.
+
+Clocks
+------
+
+.. renew from the release run
+
+.. list-table:: Clocks, with insertion delays at SS from the block's clock pin (snapshot of commit 77d1b55, ``scripts/clock_report.tcl`` with the views' SS parasitics and constraints)
    :header-rows: 1
 
    * - Port
      - Function
-     - Constraint
+     - Period
+     - Uncertainty (setup, hold)
+     - Mean register arrival
+     - Register arrivals
    * - ``clk``
      - core clock
-     - 1.000 ns, uncertainty 30 ps setup and 8 ps hold
+     - 1.000 ns (1.0 GHz), 10.000 ns in scan shift
+     - 30 ps, 8 ps
+     - 209.4 ps
+     - 195.6 to 226.5 ps, skew 30.9 ps
    * - ``reg_clk``
      - register clock, asynchronous to ``clk``
-     - 4.000 ns, uncertainty 100 ps setup and 8 ps hold
-   * - ``rst_n``
-     - core reset, active low
-     - at most 1 ns to the first synchronizer stage, no hold check
-   * - ``reg_rst_n``
-     - register reset, active low
-     - at most 1 ns to the first synchronizer stage, no hold check
-   * - ``scan_en``
-     - scan shift enable
-     - held at 0 in the functional mode
+     - 4.000 ns (250 MHz), 10.000 ns in scan shift
+     - 100 ps, 8 ps
+     - 85.4 ps
+     - 83.1 to 87.2 ps, skew 4.1 ps
 
 Every crossing between the two clocks lies inside the block, so the parent
-needs no relation between them. The models carry each clock's insertion delay
-into the block.
+needs no relation between them and treats them as asynchronous. Each arrival
+is midway between the early and late arrival of a register, and the port
+budgets count from the mean of them. The models give the insertion delay as
+clock-tree-path arcs. At an ideal edge on the pin they span 144.7 to 234.0 ps
+on ``clk`` and 79.8 to 90.8 ps on ``reg_clk``. The shortest on ``clk`` lies
+among the early arrivals of the memory branches (137.4 to 150.1 ps), below
+every register's (179.5 ps and later).
 
-Each reset is asserted asynchronously and released through its own two-flop
-synchronizer. The checks that the models give these ports come only from the
-1 ns bound on their wires, not from a synchronous requirement. At power-up both
-resets must be asserted together for a few register clock cycles, so that the
-command handshake between the domains starts from a known state (Sokoto-CDE
-interface, section Resets). Either reset alone may be asserted later with the
-outcome that the interface specifies.
+The seven memories are clocked ahead of the registers on their own branches
+of the ``clk`` tree, so that their 50 ps hold is met without delay cells and
+their read paths gain the time. At SS their late arrivals lie 54.8 to 70.7 ps
+(est.) ahead of the mean late register arrival. These are estimates, because
+the load of each memory's clock pin comes from its typical-only view. The
+lead is internal and asks nothing of the parent.
 
-The scan-shift mode, with both clocks at 10 ns, has no view.
+In scan shift both clocks run at 100 MHz. The views model the functional
+mode only, so shift mode is timed at the parent from the block's own
+sign-off. It gave +624 ps (est.) of setup slack in shift mode (sign-off of
+commit cf07f8b, ``signoff run signoff/cde.toml --record``), with the scan
+ports budgeted at 2.0 ns in and out. The slack is an estimate, because the
+worst of all paths includes those through the memories.
 
-Port budgets
-------------
+Resets
+------
 
-.. list-table::
+Both resets are active low and asynchronous to the clocks. Each enters a
+two-flop synchronizer on its own clock, and every other flop of its domain is
+reset synchronously behind it, because no ASAP7 scan flop has an asynchronous
+reset. A reset therefore acts only on edges of its own clock. That clock must
+run while the reset is asserted, and the reset must stay low for at least two
+of its cycles, since the first synchronizer stage may miss one edge.
+
+A core reset alone (``rst_n``) aborts a running sweep, empties the result
+FIFO and clears the counters. While it lasts ``res_valid`` is 0 and the stream
+is ignored. The register domain keeps every register. A command whose
+handshake it cuts is withdrawn and reported as ``LOST``. After the reset the
+core takes no command until it has seen the command request low and 32 core
+cycles have passed, and ``STATUS.CORE_RESET`` stays 1 until then, so a command
+written in that time is refused.
+
+A register reset alone (``reg_rst_n``) returns every register to its reset
+value and clears the sticky status bits. While it lasts ``reg_ack`` is 0, and a
+request made then waits and is served after it. A running sweep, the result
+FIFO and the counters are left alone, and a command already in flight
+completes its handshake.
+
+At power-up both resets must be asserted together, with both clocks running,
+so that the command request between the domains starts from a known state.
+The testbench holds both low for six cycles of ``reg_clk``, and the parent
+must hold them at least as long. Either reset may later be asserted alone with
+the outcomes above (Sokoto-CDE interface, section Resets).
+
+The models time each reset against its clock only as the bound of one core
+period (1 ns) on the wire to the first synchronizer stage, with no hold check.
+The parent read bounds each at 1 ns from the parent's port in the same way,
+with 934.8 ps of slack.
+
+Scan
+----
+
+Full scan uses 16 chains, each joined to ``scan_in[i]`` and ``scan_out[i]``.
+A chain holds flops of one clock only and shifts on that clock.
+
+.. renew from the release run
+
+.. list-table:: Chains (snapshot of commit 77d1b55, chain report of the layout flow)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 2, 4 to 14
+     - ``clk``
+     - 399
+   * - 15
+     - ``clk``
+     - 395
+   * - 3
+     - ``reg_clk``
+     - 157
+
+The chains hold all 6,138 flops. ``scan_en`` at 1 selects shift, and it also
+opens every clock gate through its test enable, so every flop shifts. The scan
+flops have an inverting output only, so a chain inverts at every stage. All
+lengths are odd, so each ``scan_out[i]`` gives the bit shifted into
+``scan_in[i]`` a chain length of cycles earlier, inverted. ``scan_en`` is a
+static mode input that the block's sign-off holds constant in each mode and
+times no path from, so the tester must change it only while both clocks are
+stopped. In the functional mode ``scan_en`` must be 0.
+
+Port timing
+-----------
+
+The block's sign-off budgets the time outside the block at each port, counted
+from the mean arrival of the port's clock at the block's own registers. The
+smallest delays outside are 0. The block was closed with a BUFx2_ASAP7_75t_L
+driving every input and 10 fF on every port.
+
+The parent read times the SS model under these budgets with
+``scripts/parent_read.sdc``. There the clocks reach the block's pins straight
+from the parent's ports with an ideal edge, the parent's registers at the
+ports are clocked at the block's mean register arrival of the table above,
+each port gets its budget as the largest and 0 as the smallest delay outside,
+and the drivers, loads and clock uncertainties are those of the block's
+sign-off. The slacks below are what remains when the parent takes its whole
+budget.
+
+.. renew from the release run
+
+.. list-table:: SS model against the budgets (snapshot of commit 77d1b55, ``make views``, then ``make parent-read``), worst port of each group, ps
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - Budget
+     - Setup or clock-to-output
+     - Hold or earliest clock-to-output
+     - Setup slack
+     - Hold slack
    * - ``spec_valid``, ``spec_sob``, ``spec_data``
      - ``clk``
-     - 400 ps
-     -
+     - 400 in
+     - setup 132.8
+     - hold 169.5
+     - 225.9
+     - 33.4
    * - ``res_ready``
      - ``clk``
-     - 550 ps
-     -
+     - 550 in
+     - setup 90.6
+     - hold 144.5
+     - 109.7
+     - 66.6
    * - ``res_valid``, ``res_data``
      - ``clk``
-     -
-     - 550 ps
-   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - 550 out
+     - 407.7
+     - 310.8
+     - 221.7
+     - 93.4
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata[15:0]``
      - ``reg_clk``
-     - 1.8 ns
-     -
+     - 1,800 in
+     - setup 520.3
+     - hold 61.4
+     - 1,492.8
+     - 17.4
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
-     -
-     - 1.8 ns
-   * - ``scan_in``, ``scan_out`` (functional mode)
-     - clock of the chain's flops
-     - a fifth of its period
-     - a fifth of its period
+     - 1,800 out
+     - 311.4
+     - 201.8
+     - 1,874.0
+     - 108.4
+   * - ``scan_in`` (functional mode)
+     - the chain's
+     - a fifth of the period, in
+     - setup −13.0
+     - hold 179.8
+     - 620.9
+     - 14.0
+   * - ``scan_out`` (functional mode)
+     - the chain's
+     - a fifth of the period, out
+     - 385.3
+     - 208.4
+     - 594.1
+     - 99.2
 
-These are the largest delays outside the block. The smallest are 0. Each counts
-from the mean arrival of the clock at the block's own registers, so the block's
-insertion delay is not part of the parent's share. The constraints name the
-register nearest that mean as the reference, and since it differs between
-corners, each model uses its own corner's and ``cde.sdc`` holds the slow
-corner's. The block was closed with a BUFx2_ASAP7_75t_L driving every input and
-10 fF on every port.
+Every figure is the model's own, counted from an ideal clock edge at the
+block's pin. A parent tree's real slew at the pin moves them along the
+model's clock transition axis. The model has no arc for ``reg_wdata[31:16]``,
+which the register map ignores, or for ``scan_en``, which is held by case
+analysis. No port path starts or ends at a memory, so none of these figures
+rests on the memories' typical-only view.
 
 Memory timing
 -------------
@@ -226,37 +479,57 @@ Memory timing
 The seven fakeram7_64x256 memories have one timing view, at the typical
 corner, and it stands for them at every corner. Their cell delays carry a 10%
 derate (0.90 early, 1.10 late), twice that of the cells, so every figure on a
-memory path is an estimate in all three models. No path from or to a port
-passes through a memory, so the port timing of the models does not rest on that
-view. The block's internal slack on memory paths does.
+memory path is an estimate in all three models. The block's internal slack on
+memory paths rests on that view, and its port timing does not.
 
-Power and IR drop
------------------
+Constraints for the parent
+--------------------------
 
-The static drop may reach 2.5% of the supply on each rail, with each memory
-budgeted at 4 mW. The drops of the block and of the parent add, so the parent's
-grid gets 2.5% less the block's own drop. The block's drop was found with the
-grid fed over every M9 strap, not at the parent's bumps, so the parent should
-feed the block's M9 pins from its bump positions in its own analysis and keep
-the sum within the limit.
+The parent applies these to the block, and ``scripts/parent_read.sdc``
+writes them for OpenSTA:
+
+* ``clk`` at 1.000 ns and ``reg_clk`` at 4.000 ns, asynchronous to each other,
+  with at most 30 ps and 100 ps of setup uncertainty and 8 ps of hold
+  uncertainty at the block's pins,
+* the port budgets above, counted from the block's mean register arrival,
+  with 0 as the smallest delay outside,
+* no input driven more weakly than by a BUFx2_ASAP7_75t_L, and no more than
+  10 fF on any port, or else the port is timed again with the model,
+* ``rst_n`` and ``reg_rst_n`` within one core period (1 ns) of the parent's
+  reset source, with no hold check, and asserted as the section Resets
+  requires,
+* ``scan_en`` at 0 in the functional mode, and in scan shift both clocks at
+  10 ns with 2.0 ns in and out at the scan ports,
+* the block in orientation R0 on the grid of the section Placement and
+  orientation, with the notch handled as the section Notch requires,
+* the parent's own static drop within 2.5% less the block's.
 
 Figures and their runs
 ----------------------
+
+.. renew from the release run
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run
-   * - clock-to-output, setup and hold of every port, pin capacitance
-     - the models, from ``make views`` on the final database of the commit
-       that is handed off
-   * - slack of the block at the slow and fast corners
-     - sign-off of r04 (Runs)
-   * - IR drop fed over every M9 strap
-     - the layout flow's final report (Sokoto-CDE floorplan, section Power
-       grid)
-   * - IR drop fed over every supply pin
-     - sign-off of r04 (Runs)
-   * - pin, notch and supply geometry
-     - the final DEF, checked against the abstract by ``make views``
+     - Commit
+     - Command
+   * - notch, obstructions, pins, reader's handling of OVERLAP, placement in
+       the notch, port timing
+     - snapshot of commit 77d1b55
+     - ``make views``, then ``make parent-read``
+   * - clock insertion delays, memory clock lead
+     - snapshot of commit 77d1b55
+     - ``make views``, then ``scripts/clock_report.tcl`` at SS on the final
+       DEF with the views' SS parasitics and ``timing.sdc``
+   * - scan chains
+     - snapshot of commit 77d1b55
+     - the chain report of the layout flow (``make views``)
+   * - IR drop, power, scan shift slack
+     - cf07f8b
+     - ``signoff run signoff/cde.toml --record`` (Runs, Sign-off of the
+       routed layout)
+   * - bump feed points
+     - snapshot of commit 77d1b55
+     - ``scripts/power_sources.py --pitch 50 --pad 20`` on the final DEF
