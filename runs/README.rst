@@ -52,7 +52,7 @@ capacity. Area is the die and the standard-cell area after the last stage.
      - +45.4
      - 0
      - +6.0 (FF)
-     -
+     - not recorded
      - 0 (router)
      - 236.412 × 139.050 um
    * - :doc:`r06_signoff`
@@ -61,13 +61,47 @@ capacity. Area is the die and the standard-cell area after the last stage.
      - +47.4
      - 0
      - +5.7 (FF)
-     -
+     - not recorded
      - 0 (sampled deck)
      - 236.412 × 139.050 um, 5,128 um²
+   * - base rebuilt for :doc:`r09_hold_classes` and :doc:`r10_overflow`
+     - 77d1b55
+     - ``signoff run``, SIGNOFF PASS
+     - +47.4
+     - 0
+     - +5.7 (FF)
+     - 162
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um, 5,128 um²
+   * - :doc:`r08_eco_stage`, planted miss
+     - 5a37acf
+     - routed, ECO, GDS (flow variant)
+     - +0.3 (flow, 950 ps clock)
+     - 0
+     - +3.6 (FF, flow)
+     - 162
+     - 0 (router)
+     - 236.412 × 139.050 um
+   * - sign-off of the hold and overflow fixes
+     - 423d25d
+     - ``signoff run``, all but ``record``
+     - +43.5
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um, 4,987 um²
 
 Records of runs that decided something without a layout:
-:doc:`r01_trial_synthesis` (lane count), :doc:`r03_mutants` (mutant
-survivors).
+:doc:`r01_trial_synthesis` (lane count), :doc:`r03_mutants` and
+:doc:`r07_mutants` (mutant survivors).
+
+The base layout of commit 77d1b55 was rebuilt on this machine as the
+reference for the hold and overflow work. Its sign-off run gave SIGNOFF PASS
+with every figure equal to r06's, so the r06 layout had 162 overflowed
+edges too. The planted-miss row of r08 gives the flow's own extraction. The sign-off of commit 423d25d failed ``record`` only, because
+its cell area and wire length moved by more than 2% from r06's; the figures
+were recorded anew for the release.
 
 The sign-off run of r04 failed three checks: ``structure`` (the unread upper
 write-data bits, now allowed with the register map as reason), ``electrical``
