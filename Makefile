@@ -117,6 +117,13 @@ eco:
 	rm -f $(RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory final
 
+# the layout picture of the README, from the final layout
+.PHONY: picture
+picture: final
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(FINAL_DIR)/$(TOP).def \
+		PICTURE_PNG=doc/layout.png PICTURE_WIDTH=800 openroad -exit -no_init flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+		|| { tail -5 $(FINAL_DIR)/picture.log; exit 1; }
+
 # hand-off views
 # Each corner's Liberty is written in a session of its own, because with several corners loaded every view gets the
 # slow clock-to-output. Its constraints leave out the driving cell, which would add its delay to every arc.

@@ -6,7 +6,7 @@ foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1600 \
+save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
