@@ -63,6 +63,19 @@ foreach inst [$block getInsts] {
   set low [expr {max(0, [$box yMin] / double($dbu) - $halo)}]
   set high [expr {min($die_height, [$box yMax] / double($dbu) + $halo)}]
   set clear [snap [expr {$east + $::env(PIN_FACE_CLEARANCE)}] $site_width up]
+
+  # the strip ends at the halo of a memory in its way, u_spec_hi above the
+  # low pair
+  foreach other $macros {
+    lassign $other ox1 oy1 ox2 oy2
+    if {$ox1 < $clear && $ox2 > $east && $oy1 < $high && $oy2 > $low} {
+      if {$oy1 + $oy2 > ([$box yMin] + [$box yMax]) / double($dbu)} {
+        set high [expr {min($high, $oy1 - $halo)}]
+      } else {
+        set low [expr {max($low, $oy2 + $halo)}]
+      }
+    }
+  }
   puts [format "pin face kept free: %.3f %.3f %.3f %.3f" $east $low $clear $high]
   keep_out $east $low $clear $high
 }
