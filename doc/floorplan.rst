@@ -194,6 +194,18 @@ another macro, the notch or the die edge. Here these are the 2.154 um strips
 above both columns of the cluster and the 2.012 um gap between
 ``u_spec_lo_odd`` and ``u_spec_hi``, which lies within their halos.
 
+A strip 1 um wide beyond the halo, rounded up to a site, is kept free in the
+same way in front of the pin face of every spectrum bank. Each bank brings its
+512 data pins to its east edge on M4, and the write data reaches them from the
+input register over the bank on M5 and M6, so the vias and escape wires there
+need room that placed cells would otherwise take. The strip runs over the
+bank's height and halo and ends at the halo of a memory in its way. In front
+of the low pair it lies from x 43.296 to 44.334 um, from the south edge up to
+the halo of ``u_spec_hi`` at y 90.208 um, and in front of ``u_spec_hi`` from
+x 78.558 to 79.596 um, from y 90.208 um to the north edge. The accumulator
+memories get no strip, because the channel between them holds the accumulator
+path.
+
 Gaps thinner than a row, such as those between stacked macros, the 0.042 um
 above ``u_spec_hi`` and the 0.014 um between the cluster and the notch, hold
 no row anyway. Tap cells (TAPCELL_ASAP7_75t_L) stand every 25 um in every row,
@@ -220,7 +232,8 @@ M4, which carry no supply straps.
    * - ``reg_*``, including ``reg_clk`` and ``reg_rst_n``
      - 85
      - south, M3
-     - x 43.296 to 88.720, under the lane region
+     - x 44.296 to 88.720, under the lane region, east of the strip in
+       front of the low banks' pins
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 35
      - south, M3, 0.9 um apart
@@ -261,11 +274,11 @@ Power grid
    * - M8
      - straps, east-west, supply pins
      - 1.6
-     - 10.8
+     - 5.4
    * - M9
      - straps, north-south, supply pins
      - 1.6
-     - 10.8
+     - 5.4
    * - M5 over each macro
      - straps over the macro's M4 rails
      - 0.12
@@ -278,10 +291,13 @@ V8 spacing rules of the kit's deck that the default arrays break. The platform
 gives M8 and M9 no resistance, so the flow sets them to the values of the
 extraction rules, without which its own drop analysis stops.
 
-The flow's drop analysis, fed over every M9 strap, gives 11.0 mV on VDD and
-9.7 mV on VSS, 1.7% of the 0.63 V supply. This is an estimate, since the
-memories have a typical view only and sign-off feeds the grid at the parent's
-bumps with each memory at 4 mW.
+The flow's own drop analysis runs at the slow corner on the flow's power
+estimate and feeds the grid over every M9 strap. On the layout of commit
+586ef09 (``make views``) it took 61.9 mW and gave 9.7 mV on VDD and 8.1 mV on
+VSS, at most 1.54% of the 0.63 V supply.
+This is an estimate, since the memories have a typical view only, and it is
+not the sign-off figure, which feeds the grid at the parent's bumps with each
+memory at 4 mW.
 
 Only the M8 and M9 straps are supply pins. The core fills the die, so the grid
 meets the die edge on every layer, and the lower layers' edge shapes are
@@ -301,8 +317,8 @@ pillars at this node, with VDD and VSS alternating in both directions. Each
 rail then has one bump per 5,000 um², and the nearest bumps of one rail are
 70.7 um apart. Each bump sits on a 20 um square pad in the Pad layer, which is
 joined by V9 vias to every M9 strap of its rail that lies wholly under it. The
-centres of such straps fall within 18.4 um across the pad, against the 10.8 um
-pitch of one rail's straps, so each pad feeds one or two straps.
+centres of such straps fall within 18.4 um across the pad, against the 5.4 um
+pitch of one rail's straps, so each pad feeds three or four straps.
 
 The array is centred on the die, with as many columns and rows as keep every
 pad inside it. There are 5 columns, since (236.412 − 20) / 50 = 4.3 spaces,
@@ -312,7 +328,7 @@ and 3 rows, since (139.050 − 20) / 50 = 2.4 spaces. The first column is then a
 (218.206, 119.525) lies over the notch and serves the carrier-recovery block,
 which leaves seven bumps on each rail.
 
-.. list-table:: Bumps (rail, and M9 straps under the pad)
+.. list-table:: Bumps (rail, and M9 straps under the pad, final DEF of commit 586ef09)
    :header-rows: 1
 
    * - y (um)
@@ -322,27 +338,27 @@ which leaves seven bumps on each rail.
      - x 168.206
      - x 218.206
    * - 119.525
-     - VDD, 2
-     - VSS, 1
-     - VDD, 2
-     - VSS, 2
+     - VDD, 4
+     - VSS, 3
+     - VDD, 3
+     - VSS, 3
      - notch
    * - 69.525
-     - VSS, 2
-     - VDD, 1
-     - VSS, 2
-     - VDD, 2
-     - VSS, 1
+     - VSS, 3
+     - VDD, 3
+     - VSS, 4
+     - VDD, 4
+     - VSS, 3
    * - 19.525
-     - VDD, 2
-     - VSS, 1
-     - VDD, 2
-     - VSS, 2
-     - VDD, 2
+     - VDD, 4
+     - VSS, 3
+     - VDD, 3
+     - VSS, 3
+     - VDD, 4
 
 A pad is modelled by source points along each strap under it, one strap width
 (1.6 um) apart, 12 to a strap, so that the strap is held at the supply over the
-whole 20 um. This gives 156 points on VDD and 132 on VSS. They are generated
+whole 20 um. This gives 300 points on VDD and 264 on VSS. They are generated
 from the routed DEF by ``scripts/power_sources.py``, which finds the M9 straps
 and the notch by query, and they stand in the sign-off configuration as the
 power sources. They must be generated again whenever the grid changes.
@@ -352,7 +368,7 @@ cell. The parent keeps 0.5% for its pads, its own Pad-layer routing and the
 vias into the block's straps, and the block is held to 2.0%. Sign-off analyses
 the drop at the typical supply of 0.7 V, so the block's share is 14 mV.
 
-.. list-table:: Static drop at the bumps, 58.8 mW (workload activity, each memory at 4 mW)
+.. list-table:: Static drop at the bumps, 58.6 mW (workload activity, each memory at 4 mW), sign-off of commit 586ef09 (``signoff run signoff/cde.toml --record``)
    :header-rows: 1
 
    * - Rail
@@ -360,23 +376,20 @@ the drop at the typical supply of 0.7 V, so the block's share is 14 mV.
      - Share of supply
      - Worst point (um)
    * - VDD
-     - 12.2
-     - 1.74%
+     - 6.95 (est.)
+     - 0.99% (est.)
      - supply pin of ``u_acc_a1`` (160.6, 113.6)
    * - VSS
-     - 13.6
-     - 1.94%
+     - 7.65 (est.)
+     - 1.09% (est.)
      - supply pin of ``u_spec_lo_even`` (24.7, 23.1)
 
-These are the power and ir checks of sign-off on the routed layout. Both rails
-meet the block's share, VSS by 0.4 mV. Each worst point is a memory with no
-bump of its rail above it. Three quarters of the drop (9.5 mV on VDD, 10.1 mV
-on VSS) is already present in the M9 straps above the memory, across the M8 and
-M9 mesh from the nearest pads of its rail. The vias and the M5 and M6 straps
-down to the memory's M4 rails add the rest. Fed over every M9 strap instead, as
-sign-off does without sources, the drop is 0.93%, because that feed
-leaves out the drop across the top straps. The figures are estimates, since the
-memories have a typical view only and draw the power budgeted for them.
+These are the power and ir checks of that sign-off on the routed layout. Both
+rails meet the block's share of 14 mV, VSS by 6.4 mV. Each worst point is a
+memory with no bump of its rail above it, so its current reaches it across
+the M8 and M9 mesh from the nearest pads of its rail. The figures are
+estimates, since the memories have a typical view only and draw the power
+budgeted for them.
 
 Scan
 ----
@@ -395,6 +408,17 @@ south through its east half, so that both ends lie near the scan pins. The
 chains are numbered from west to east and joined to ``scan_in[i]`` and
 ``scan_out[i]``, and every SE pin is joined to ``scan_en``, which placement
 then buffers.
+
+Once the clock tree is built, each chain is ordered again by the leaf nets of
+the tree. It keeps its flops, its first and its last, and takes the flops
+between them leaf net by leaf net, the latest leaf first and each leaf in its
+previous order, with a synchronizer's two stages kept together. A link then
+stays on one leaf or runs from a later leaf to an earlier one. Ordered by
+location alone, consecutive flops often hung on different branches, so that
+their hold check carried the derates of both branches below the point where
+they part, and hold repair padded the link. In the layout of commit 586ef09
+(``make views``) the new order relinked 2,732 scan inputs, with 13 to 65 leaf
+nets to a chain.
 
 The last flop of a chain drives ``scan_out[i]`` through a buffer placed beside
 it. Its QN also drives functional logic, and joined directly, the port's load
@@ -444,22 +468,36 @@ memories clocked like the registers, 19 ps of hold would be missing, and the
 5% derates on the clock paths below their common point widen that by up to
 about 10 ps. The memories therefore need about 30 ps of lead at the fast
 corner. The lead is made of tree delay, which is 1.8 times longer at the slow
-corner (261 ps of mean register latency against 146 ps), so 30 ps at the fast
+corner (260 ps of mean register latency against 148 ps), so 30 ps at the fast
 corner is 53 ps at the slow one. The target is 60 ps there, which leaves room
 for the spread between the branches.
 
 The lead is taken from the write paths into the memories and given to their
 read paths. A write path has 1,000 ps less 30 ps of setup uncertainty, 50 ps
-of memory setup and the lead, and after routing the tightest one keeps 129 ps
-of slack at the slow corner. A read path starts with 240 ps of access time
-(218 ps with the 10% derate of the typical-only view) and gains the lead.
+of memory setup and the lead. In the routed layout of commit 586ef09 the
+tightest path into a memory (to the chip enable of ``u_spec_hi``) keeps
+120 ps (est.) of slack at the slow corner. A read path starts with 240 ps of
+access time (218 ps with the 10% derate of the typical-only view) and gains
+the lead.
 
-After routing, the branches clock the memories 55 to 66 ps ahead of the mean
-register arrival at the slow corner and 28 to 36 ps ahead at the fast corner,
-and hold repair puts no delay cell on any memory input. ``make clock-report``
-prints, for each corner and clock, the insertion delay and skew at the
-registers, the spread of the registers at the ports and each memory's arrival
-against the register mean, from the routed layout and the flow's extraction.
+After routing, the branches clock the memories 39 to 66 ps (est.) ahead of
+the mean register arrival at the slow corner and 20 to 40 ps (est.) ahead at
+the fast corner, in the layout of commit 586ef09 (``make views``) with the
+flow's extraction. Four branches thus end short of the 30 ps estimated above
+at the fast corner, and still no memory input misses hold before hold repair.
+
+Hold repair runs with a margin just under zero (``HOLD_SLACK_MARGIN``), so
+that it repairs only endpoints that miss hold. With a margin of zero or more,
+the repair padded every endpoint that met hold by less than the router's own
+allowance for coupling and variation, which no limit asks for and which filled
+the lanes and the channel with delay cells. In the layout of commit 586ef09,
+263 endpoints missed hold before repair, 253 of them at input ports and 10 at
+scan inputs, and the repair added 740 buffers (``flow/hold_classes.tcl``).
+
+``make clock-report`` prints, for each corner and clock, the insertion delay
+and skew at the registers, the spread of the registers at the ports and each
+memory's arrival against the register mean, from the routed layout and the
+flow's extraction.
 
 Slice columns
 -------------
@@ -474,9 +512,7 @@ placed and fixed at a computed site before global placement, and the placer
 fills the logic in between around them. Each pipeline stage is a column, and
 the columns stand in the order of the pipeline.
 
-.. renew from the release run
-
-.. list-table:: Slice columns, from west to east
+.. list-table:: Slice columns, from west to east (sites as placed in the layout of commit 586ef09, ``make views``)
    :header-rows: 1
 
    * - Column
@@ -526,9 +562,10 @@ after it is left to the adders of the conjugate product. In the channel the
 accumulate column takes the lanes' products, the read column the row read
 from the copy, and the sum column the 33-bit sums, whose saturated values go
 back to the copy's write pins. Every channel column stands at least two flops
-abreast, in every other row of its band, because a column of one flop in every
-row formed a wall of pins across the channel that the global route overflowed
-(see the run record on global-route overflow).
+abreast (``SLICE_CHANNEL_ABREAST``), so that it takes at most every other row
+of its band, because a column of one flop in every row formed a wall of pins
+across the channel that the global route overflowed (see the run record on
+global-route overflow).
 
 Each lane is a horizontal band through every column, lane 0 lowest. With four
 lanes the accumulator row holds one bin per lane, so bin k of the row lies in
@@ -580,9 +617,7 @@ lie within 1 um of their site, at placement and again after routing. At least
 95% of them must, which ``scripts/check_slices.py`` holds the routed report
 to.
 
-.. renew from the release run
-
-.. list-table:: Slice columns after routing (snapshot of commit 77d1b55, ``make views``)
+.. list-table:: Slice columns after routing (views of commit 586ef09, ``make views``, routed slice report of the layout flow)
    :header-rows: 1
 
    * - Column

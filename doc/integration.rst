@@ -9,8 +9,9 @@ from M8 and M9 straps that cover the L. This document gives the chip
 integrator what is needed to place, connect, power and time the block.
 
 Unless a table names another run, every figure here comes from the views of
-the snapshot of commit 77d1b55 built by ``make views`` and read by
-``make parent-read``.
+commit 586ef09 (``make views``), read by ``make parent-read``. The sign-off of
+commit 586ef09 (``signoff run signoff/cde.toml --record``) judged the same
+final DEF and GDS as those views.
 
 Views
 -----
@@ -137,20 +138,18 @@ at the notch edges, so a parent router sees the notch free on every layer. The
 L is also given as a polygon on the OVERLAP layer, the LEF form that tells a
 placer the footprint of a non-rectangular block.
 
-.. renew from the release run
-
 The kit's technology LEF has its OVERLAP layer commented out. OpenROAD then
 reads ``cde.lef`` with one warning (``ODB-0176 error: undefined layer
 (OVERLAP) referenced``), drops the polygon and keeps every other obstruction.
 The polygon stands last among the obstructions on purpose, because the reader
 drops every obstruction that follows an undefined layer. Without the
 polygon, the placer takes the bounding box as the block's footprint. In the
-parent read, four flops placed at the corners of the notch were all moved out
-of it by ``detailed_placement``, the one at the inner corner by 55.6 um. No
-form of the block's own LEF can carry the L past this. The reader ignores a
-layer defined in a macro LEF, so the footprint needs the layer in the
-technology. A parent that places cells in the notch must therefore do one of
-these:
+parent read of the views of commit 586ef09, four flops placed at the corners
+of the notch were all moved out of it by ``detailed_placement``, the one at
+the inner corner by 55.6 um. No form of the block's own LEF can carry the L
+past this. The reader ignores a layer defined in a macro LEF, so the
+footprint needs the layer in the technology. A parent that places cells in
+the notch must therefore do one of these:
 
 * read a copy of the kit's technology LEF with its three commented OVERLAP
   lines restored. The placer then takes the L, and in the parent read the four
@@ -174,9 +173,7 @@ Every signal pin is a 0.2 um stub of its layer's minimum width at the die edge,
 on a routing track. No pin lies on the north or east edge or on an edge of the
 notch.
 
-.. renew from the release run
-
-.. list-table:: Signal pins, centres in um from the block's origin
+.. list-table:: Signal pins, centres in um from the block's origin (views of commit 586ef09, ``make views``)
    :header-rows: 1
 
    * - Edge
@@ -188,15 +185,15 @@ notch.
      - M4
      - 258
      - ``spec_valid``, ``spec_sob``, ``spec_data[0]`` to ``[255]``, from south
-       to north, 0.528 um apart
+       to north, about 0.53 um apart
      - y 1.260 to 137.772
    * - south
      - M3
      - 85
      - ``reg_ack``, ``reg_addr``, ``reg_clk``, ``reg_rdata``, ``reg_req``,
-       ``reg_rst_n``, ``reg_wdata``, ``reg_we``, from west to east, 0.54 um
-       apart
-     - x 43.569 to 88.461
+       ``reg_rst_n``, ``reg_wdata``, ``reg_we``, from west to east, about
+       0.52 um apart
+     - x 44.541 to 88.461
    * - south
      - M3
      - 35
@@ -213,13 +210,12 @@ notch.
 Supply straps
 -------------
 
-.. renew from the release run
-
 ``VDD`` and ``VSS`` are pins on M8 (east-west) and M9 (north-south) only.
-The straps are 1.6 um wide, and each rail has a strap every 5.4 um on both
-layers, the VSS straps 2.6 um from the VDD ones. They cover the L and stop
-1 um short of the notch. The M9 straps over the notch's columns end at
-y = 82.430 um, and the M8 straps in the notch's rows end at x = 176.282 um.
+In the views of commit 586ef09 the straps are 1.6 um wide, and each rail has
+a strap every 5.4 um on both layers, the VSS straps 2.6 um from the VDD ones.
+They cover the L and stop 1 um short of the notch. The M9 straps over the
+notch's columns end at y = 82.430 um, and the M8 straps in the notch's rows
+end at x = 176.282 um.
 The parent joins them from above through V9 and its Pad layer. The block
 obstructs every layer from M1 to Pad over the L, so parent signals never cross
 it.
@@ -227,16 +223,14 @@ it.
 Power and IR drop
 -----------------
 
-.. renew from the release run
-
 The static drop may reach 2.5% of the supply on each rail, and the drops of
 the block and of the parent add, so the limit holds for their sum. The
 block's own drop was analysed at the typical supply of 0.7 V with the
-workload's activity, 58.44 mW in all (est.), and each memory at its budget
+workload's activity, 58.57 mW in all (est.), and each memory at its budget
 of 4 mW. The power and the drops are estimates, because the memories have no
 power model.
 
-.. list-table:: Static drop in the block, sign-off of commit cf07f8b (``signoff run signoff/cde.toml --record``)
+.. list-table:: Static drop in the block, sign-off of commit 586ef09 (``signoff run signoff/cde.toml --record``)
    :header-rows: 1
 
    * - Rail
@@ -244,19 +238,18 @@ power model.
      - Share of 0.7 V
      - Worst point (um)
    * - VDD
-     - 7.31 mV (est.)
-     - 1.04% (est.)
-     - (40.7, 95.9)
+     - 6.95 mV (est.)
+     - 0.99% (est.)
+     - supply pin of ``u_acc_a1`` (160.6, 113.6)
    * - VSS
-     - 8.86 mV (est.)
-     - 1.27% (est.)
-     - (40.7, 96.1)
+     - 7.65 mV (est.)
+     - 1.09% (est.)
+     - supply pin of ``u_spec_lo_even`` (24.7, 23.1)
 
-The parent's share is therefore 1.23% (est.) at most, for its bumps, pads,
-Pad-layer routing and the vias into the block's M9 straps. The layout of the
-snapshot of commit 77d1b55 has the same grid as that sign-off, since the
-layout's inputs are unchanged since cf07f8b, and the feed points generated
-from the snapshot's DEF equal those of the sign-off configuration.
+The parent's share is therefore 1.41% (est.) at most, for its bumps, pads,
+Pad-layer routing and the vias into the block's M9 straps. The feed points
+generated from the final DEF of commit 586ef09 equal those of the sign-off
+configuration.
 
 The drop assumes the parent's flip-chip bumps that follow. They form a square
 array at a pitch of 50 um, centred on the block, 5 columns by 3 rows, with
@@ -272,9 +265,7 @@ differ must analyse the block's drop again with feed points at its own bumps.
 Clocks
 ------
 
-.. renew from the release run
-
-.. list-table:: Clocks, with insertion delays at SS from the block's clock pin (snapshot of commit 77d1b55, ``scripts/clock_report.tcl`` with the views' SS parasitics and constraints)
+.. list-table:: Clocks, with insertion delays at SS from the block's clock pin (views of commit 586ef09, ``make views``, then ``scripts/clock_report.tcl`` with the views' SS parasitics and constraints)
    :header-rows: 1
 
    * - Port
@@ -287,35 +278,35 @@ Clocks
      - core clock
      - 1.000 ns (1.0 GHz), 10.000 ns in scan shift
      - 30 ps, 8 ps
-     - 209.4 ps
-     - 195.6 to 226.5 ps, skew 30.9 ps
+     - 215.4 ps
+     - 204.6 to 239.2 ps, skew 34.7 ps
    * - ``reg_clk``
      - register clock, asynchronous to ``clk``
      - 4.000 ns (250 MHz), 10.000 ns in scan shift
      - 100 ps, 8 ps
-     - 85.4 ps
-     - 83.1 to 87.2 ps, skew 4.1 ps
+     - 87.9 ps
+     - 80.4 to 91.4 ps, skew 11.0 ps
 
 Every crossing between the two clocks lies inside the block, so the parent
 needs no relation between them and treats them as asynchronous. Each arrival
 is midway between the early and late arrival of a register, and the port
 budgets count from the mean of them. The models give the insertion delay as
-clock-tree-path arcs. At an ideal edge on the pin they span 144.7 to 234.0 ps
-on ``clk`` and 79.8 to 90.8 ps on ``reg_clk``. The shortest on ``clk`` lies
-among the early arrivals of the memory branches (137.4 to 150.1 ps), below
-every register's (179.5 ps and later).
+clock-tree-path arcs. At an ideal edge on the pin they span 155.0 to 249.1 ps
+on ``clk`` and 76.9 to 95.5 ps on ``reg_clk``, before the 5% derate. The
+shortest on ``clk`` lies among the early arrivals of the memory branches
+(147.2 to 167.5 ps), below every register's (186.4 ps and later).
 
 The seven memories are clocked ahead of the registers on their own branches
 of the ``clk`` tree, so that their 50 ps hold is met without delay cells and
-their read paths gain the time. At SS their late arrivals lie 54.8 to 70.7 ps
+their read paths gain the time. At SS their late arrivals lie 39.4 to 66.1 ps
 (est.) ahead of the mean late register arrival. These are estimates, because
 the load of each memory's clock pin comes from its typical-only view. The
 lead is internal and asks nothing of the parent.
 
 In scan shift both clocks run at 100 MHz. The views model the functional
 mode only, so shift mode is timed at the parent from the block's own
-sign-off. It gave +624 ps (est.) of setup slack in shift mode (sign-off of
-commit cf07f8b, ``signoff run signoff/cde.toml --record``), with the scan
+sign-off. It gave +620 ps (est.) of setup slack in shift mode (sign-off of
+commit 586ef09, ``signoff run signoff/cde.toml --record``), with the scan
 ports budgeted at 2.0 ns in and out. The slack is an estimate, because the
 worst of all paths includes those through the memories.
 
@@ -351,8 +342,8 @@ the outcomes above (Sokoto-CDE interface, section Resets).
 
 The models time each reset against its clock only as the bound of one core
 period (1 ns) on the wire to the first synchronizer stage, with no hold check.
-The parent read bounds each at 1 ns from the parent's port in the same way,
-with 934.8 ps of slack.
+The parent read of the views of commit 586ef09 bounds each at 1 ns from the
+parent's port in the same way, with 934.3 ps of slack.
 
 Scan
 ----
@@ -360,9 +351,7 @@ Scan
 Full scan uses 16 chains, each joined to ``scan_in[i]`` and ``scan_out[i]``.
 A chain holds flops of one clock only and shifts on that clock.
 
-.. renew from the release run
-
-.. list-table:: Chains (snapshot of commit 77d1b55, chain report of the layout flow)
+.. list-table:: Chains (views of commit 586ef09, chain report of the layout flow that ``make views`` builds)
    :header-rows: 1
 
    * - Chains
@@ -404,9 +393,7 @@ and the drivers, loads and clock uncertainties are those of the block's
 sign-off. The slacks below are what remains when the parent takes its whole
 budget.
 
-.. renew from the release run
-
-.. list-table:: SS model against the budgets (snapshot of commit 77d1b55, ``make views``, then ``make parent-read``), worst port of each group, ps
+.. list-table:: SS model against the budgets (views of commit 586ef09, ``make views``, then ``make parent-read``), worst port of each group, ps
    :header-rows: 1
 
    * - Ports
@@ -419,52 +406,52 @@ budget.
    * - ``spec_valid``, ``spec_sob``, ``spec_data``
      - ``clk``
      - 400 in
-     - setup 132.8
-     - hold 169.5
-     - 225.9
-     - 33.4
+     - setup 105.0
+     - hold 191.4
+     - 245.9
+     - 27.4
    * - ``res_ready``
      - ``clk``
      - 550 in
-     - setup 90.6
-     - hold 144.5
-     - 109.7
-     - 66.6
+     - setup 91.0
+     - hold 147.7
+     - 105.3
+     - 67.3
    * - ``res_valid``, ``res_data``
      - ``clk``
      - 550 out
-     - 407.7
-     - 310.8
-     - 221.7
-     - 93.4
+     - 404.5
+     - 312.6
+     - 230.9
+     - 89.2
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata[15:0]``
      - ``reg_clk``
      - 1,800 in
-     - setup 520.3
-     - hold 61.4
-     - 1,492.8
-     - 17.4
+     - setup 517.1
+     - hold 68.5
+     - 1,493.6
+     - 12.7
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 1,800 out
-     - 311.4
-     - 201.8
-     - 1,874.0
-     - 108.4
+     - 306.7
+     - 202.2
+     - 1,881.2
+     - 106.3
    * - ``scan_in`` (functional mode)
      - the chain's
      - a fifth of the period, in
-     - setup −13.0
-     - hold 179.8
-     - 620.9
-     - 14.0
+     - setup −16.7
+     - hold 199.4
+     - 630.0
+     - 9.4
    * - ``scan_out`` (functional mode)
      - the chain's
      - a fifth of the period, out
-     - 385.3
-     - 208.4
-     - 594.1
-     - 99.2
+     - 401.2
+     - 214.5
+     - 584.2
+     - 95.7
 
 Every figure is the model's own, counted from an ideal clock edge at the
 block's pin. A parent tree's real slew at the pin moves them along the
@@ -507,29 +494,27 @@ writes them for OpenSTA:
 Figures and their runs
 ----------------------
 
-.. renew from the release run
-
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Commit
      - Command
-   * - notch, obstructions, pins, reader's handling of OVERLAP, placement in
-       the notch, port timing
-     - snapshot of commit 77d1b55
+   * - notch, obstructions, pins, supply straps, reader's handling of
+       OVERLAP, placement in the notch, port timing, reset slack
+     - 586ef09
      - ``make views``, then ``make parent-read``
-   * - clock insertion delays, memory clock lead
-     - snapshot of commit 77d1b55
+   * - clock insertion delays, memory clock lead (est.)
+     - 586ef09
      - ``make views``, then ``scripts/clock_report.tcl`` at SS on the final
        DEF with the views' SS parasitics and ``timing.sdc``
    * - scan chains
-     - snapshot of commit 77d1b55
+     - 586ef09
      - the chain report of the layout flow (``make views``)
-   * - IR drop, power, scan shift slack
-     - cf07f8b
-     - ``signoff run signoff/cde.toml --record`` (Runs, Sign-off of the
-       routed layout)
+   * - IR drop (est.), power (est.), scan shift slack (est.)
+     - 586ef09
+     - ``signoff run signoff/cde.toml --record`` on the same final DEF and
+       GDS as the views
    * - bump feed points
-     - snapshot of commit 77d1b55
+     - 586ef09
      - ``scripts/power_sources.py --pitch 50 --pad 20`` on the final DEF

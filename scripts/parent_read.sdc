@@ -11,11 +11,11 @@ set_clock_groups -asynchronous -group clk -group reg_clk
 set_propagated_clock [all_clocks]
 
 # The parent's registers at the ports are clocked at the mean arrival of the block's own registers, from which the
-# block's budgets count. That arrival is the block's mean insertion delay from its clock pin at SS, as the clock
-# report gives it on the views' parasitics and constraints.
-# renew from the release run
-set insertion(clk) 209.4
-set insertion(reg_clk) 85.4
+# block's budgets count. That arrival is the block's mean insertion delay from its clock pin at SS, the mean latency
+# that scripts/clock_report.tcl prints for the final DEF of commit 586ef09 with the views' cde_ss.spef and timing.sdc.
+# It must be taken again whenever the views are rebuilt from another layout.
+set insertion(clk) 215.4
+set insertion(reg_clk) 87.9
 
 proc budget {clock delay ports} {
     set arrival $::insertion($clock)
