@@ -42,7 +42,7 @@ capacity. Area is the die and the standard-cell area after the last stage.
      - +33.8
      - 0
      - +4.8 (FF)
-     -
+     - 180 (r04's layout)
      - 0 (sampled deck)
      - 236.412 × 139.050 um, 5,151 um²
 
@@ -91,7 +91,33 @@ capacity. Area is the die and the standard-cell area after the last stage.
      - 0
      - 0 (sampled deck)
      - 236.412 × 139.050 um, 4,987 um²
-
+   * - :doc:`r11_release`, recorded
+     - 586ef09
+     - ``signoff run --record``, SIGNOFF PASS
+     - +41.8
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um, 5,038 um²
+   * - :doc:`r11_release`, ``make signoff``
+     - 1f785f5
+     - ``make signoff``, SIGNOFF PASS, own floorplan check failed
+     - +41.8
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um, 5,038 um²
+   * - :doc:`r11_release`, release
+     - bd37e08
+     - ``make signoff`` and ``signoff run --release``, SIGNOFF PASS
+     - +41.8
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um, 5,038 um²
 Records of runs that decided something without a layout:
 :doc:`r01_trial_synthesis` (lane count), :doc:`r03_mutants` and
 :doc:`r07_mutants` (mutant survivors).
@@ -99,9 +125,10 @@ Records of runs that decided something without a layout:
 The base layout of commit 77d1b55 was rebuilt on this machine as the
 reference for the hold and overflow work. Its sign-off run gave SIGNOFF PASS
 with every figure equal to r06's, so the r06 layout had 162 overflowed
-edges too. The planted-miss row of r08 gives the flow's own extraction. The sign-off of commit 423d25d failed ``record`` only, because
-its cell area and wire length moved by more than 2% from r06's; the figures
-were recorded anew for the release.
+edges too. The planted-miss row of r08 gives the flow's own extraction.
+The sign-off of commit 423d25d failed ``record`` only, because its cell area
+and wire length moved by more than 2% from r06's; the figures were recorded
+anew for the release (:doc:`r11_release`).
 
 The sign-off run of r04 failed three checks: ``structure`` (the unread upper
 write-data bits, now allowed with the register map as reason), ``electrical``
