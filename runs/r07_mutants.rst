@@ -79,9 +79,9 @@ can show them:
   sequence of inputs makes the accumulate path need copy B while ``fft_copy``
   is 1 and the engine is idle, so no testbench case can be built.
 
-Each was then given to the equivalence checker, as ``tools/tools.mk`` runs it:
-the mutated RTL copy synthesized with ``tools/synth.tcl``, and the job of
-``tools/eqcheck.yaml`` against a reference of the RTL in which each macro's
+Each was then given to the equivalence checker, as the make include in
+``tools/`` runs it: the mutated RTL copy synthesized with the project's
+synthesis script, and the project's equivalence job against a reference of the RTL in which each macro's
 ``we_in`` and ``addr_in`` are don't-care while ``ce_in`` is low, and ``wd_in``
 unless ``ce_in`` and ``we_in`` are both high. The unmutated RTL's netlist
 proves equal to that reference in 13 s. No mutant gave an answer:

@@ -48,8 +48,8 @@ Padding of met endpoints
 The repair at global route found 26 to 32 endpoints below zero in the layouts
 built here, yet inserted some 1,000 buffers. The router's repair pads every
 endpoint that meets hold by less than its own allowance for coupling and
-variation (RSZ-9495: "914 endpoints meet hold too narrowly for coupling and
-variation"). No limit of the specification asks for that margin, and the
+variation, 914 endpoints in one layout (the router's own message is in the
+tool notes' log excerpts). No limit of the specification asks for that margin, and the
 sign-off times hold without coupling. ``HOLD_SLACK_MARGIN`` is now -0.01 ps,
 which the router reads as "repair misses only". A miss of under 0.01 ps at the
 flow's extraction could pass through, and the ECO stage (r08) times the routed
