@@ -177,8 +177,8 @@ Registers
      - ``ID``
      - RO
      - 31:0
-     - 0xCDE1000L
-     - identification, L the lane count
+     - 0xCDE100RL
+     - identification, R the revision, L the lane count
    * - 0x04
      - ``CONTROL``
      - WO
@@ -239,10 +239,24 @@ Registers
      - 15:0
      - 0
      - idle slots
+   * - 0x2C
+     - ``CLIPPED``
+     - RO
+     - 15:0
+     - 0
+     - bit k: the input scaling of offset k's inverse FFT saturated (revision 1)
 
 Unused bits read as 0 and are ignored on writes. The counters saturate at
 0xFFFF, are cleared by an accepted START and by a core reset, and read as 0
 while ``STATUS.CORE_RESET`` is 1.
+
+The revision R in bits 7:4 of ``ID`` is 0 in release 1.0 and 1 in release 1.1,
+which is release 1.0 with ECO 1. ECO 1 adds ``CLIPPED``, which reads as 0 in
+release 1.0 like any unlisted address. ``CLIPPED`` is read like a counter: it
+is cleared by an accepted START and by a core reset, reads as 0 while
+``STATUS.CORE_RESET`` is 1, and a read returns a snapshot of the 16 bits taken
+by the core between the request and the acknowledge. A register reset leaves
+it alone. The specification (section Input clipping) says when a bit is set.
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -527,3 +541,20 @@ below with its outcome. The last column names the testbench run
      - Each reset acts as it does alone, and no sweep starts from the
        command. Whether ``LOST`` is reported is not specified.
      - Unchecked
+   * - A ``CLIPPED`` read during the transform that sets a bit (revision 1)
+     - Returns the bits at the core's snapshot, with or without the new bit.
+       Bits only rise during a sweep, so a later read shows it.
+     - @CLIP_READ@
+   * - A START that clears ``CLIPPED`` and a bit set at the same edge
+       (revision 1)
+     - They never meet, because a START is accepted only when no sweep runs.
+       Were they to meet, the clear would win.
+     - RTL assertion in every run of the revision 1 bench
+   * - An ABORT during a transform (revision 1)
+     - No bit is set after the edge at which ``BUSY`` falls. The aborted
+       offset's bit may be set or not, earlier bits stay until the next
+       accepted START, and a START refused for any reason leaves them.
+     - @CLIP_ABORT@
+   * - A core reset during a transform (revision 1)
+     - ``CLIPPED`` is cleared and reads as 0 while ``CORE_RESET`` is 1.
+     - @CLIP_RESET@

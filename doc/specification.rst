@@ -230,6 +230,33 @@ group uses the same twiddle. The arithmetic is:
 The 256 outputs are y[n] = (y_I, y_Q), lag n = 0 to 255. The result equals
 ``numpy.fft.ifft`` of the shifted sums apart from rounding.
 
+Input clipping
+~~~~~~~~~~~~~~
+
+From revision 1 (release 1.1), the engine reports when the input scaling
+saturates. A component of bin q clips when ``(sum[q] + R) >> SHIFT`` lies
+outside −32,768 to 32,767, that is, when ``sat16`` changes its value. Offset k
+has clipped when at least one component (I or Q) of at least one of its 256
+bins clips, and bit k of ``CLIPPED`` is then set. Here k is the offset's
+position in the sweep (0 to 15), not its signed offset value. With SHIFT = s, a
+sum clips when it is at least 2^(s+15) − R or below −2^(s+15) − R, so 32,768
+and −32,769 clip at SHIFT = 0, and at SHIFT = 16 only sums of 0x7FFF8000 and
+more clip. The saturation inside the stages (``half``) never sets a bit.
+
+The bit index is taken from the transform's own offset, which the sweep
+control loads when it launches the transform and which also forms the offset
+index of the result word. Offset k's transform runs while offset k+1
+accumulates, so the index of the accumulating offset must not be used.
+
+``CLIPPED`` is cleared by a START that the core accepts, at the edge at which
+it clears the counters, and by a core reset. A refused START leaves it alone.
+ABORT stops the transform and clears its pipeline in the same cycle, so no
+bit is set after the edge at which ``BUSY`` falls. The bit of the aborted
+offset may or may not be set by then, and every bit set earlier stays set
+until the next accepted START. A START can only be accepted once the sweep has
+ended or been aborted, so a clear and a set never fall on one edge. Were they
+to meet, the clear would win.
+
 Peak search and mean
 --------------------
 
