@@ -326,6 +326,43 @@ signoff: final views
 		gated='LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/gated_share.tcl' \
 		clocks='$(MAKE) --no-print-directory clock-report'
 
+# ECO 1
+# The frozen RTL and testbench are copied and patched under build/, and the patched RTL is synthesized as the
+# reference of the ECO. The layout is not rebuilt from it: flow/eco1.tcl edits the routed 1.0 database.
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/cde_eco1_*.patch))
+FROZEN_RTL := $(RTL_FILES)
+ECO1_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(FROZEN_RTL))
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
+
+$(ECO1_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(FROZEN_RTL) $(wildcard tb/*.sv tb/models/*.sv) $(ECO1_PATCHES),)
+
+$(ECO1_SRC)/patched: $(ECO1_SRC)/inputs.sha256
+	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco1-sources eco1-synth
+eco1-sources: $(ECO1_SRC)/patched
+
+$(ECO1_SYNTH_DIR)/inputs.sha256: $(ECO1_SRC)/patched FORCE
+	$(call stamp,$(ECO1_RTL) $(SDC) $(SYNTH_SDC) tools/synth.tcl,$(TOP) $(LIBERTY) $(MACRO_LIBERTY))
+
+$(ECO1_NETLIST): RTL_FILES := $(ECO1_RTL)
+$(ECO1_NETLIST): $(ECO1_SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(ECO1_SYNTH_DIR))
+
+$(ECO1_SYNTH_DIR)/cells.txt: $(ECO1_NETLIST) scripts/cell_report.tcl
+	@tclsh scripts/cell_report.tcl $< $(MAX_SLVT_PERCENT) $(LIBERTY) $(MACRO_LIBERTY) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+eco1-synth: $(ECO1_SYNTH_DIR)/cells.txt
+
 clean:
 	rm -rf build/cde/synth* build/cde/eqcheck* build/cde/final* build/cde/views* build/sim build/scan_check build/ci
 	rm -rf $(addprefix $(FLOW_DIR)/,results logs reports objects views *.sha256)
