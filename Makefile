@@ -338,12 +338,16 @@ ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
 ECO1_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
 
 $(ECO1_SRC)/inputs.sha256: FORCE
-	$(call stamp,$(FROZEN_RTL) $(wildcard tb/*.sv tb/models/*.sv) $(ECO1_PATCHES),)
+	$(call stamp,design.json $(FROZEN_RTL) $(wildcard tb/*.sv tb/models/*.sv) $(ECO1_PATCHES),)
 
 $(ECO1_SRC)/patched: $(ECO1_SRC)/inputs.sha256
 	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
 	cp -r rtl tb $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	$(PYTHON) -c 'import json, sys; \
+		text = json.dumps(json.load(open("design.json")), indent=2); \
+		text = text.replace("\"rtl/", "\"$(ECO1_SRC)/rtl/").replace("\"tb/", "\"$(ECO1_SRC)/tb/"); \
+		open("$(ECO1_SRC)/design.json", "w").write(text + "\n")'
 	touch $@
 
 .PHONY: eco1-sources eco1-synth
@@ -362,6 +366,19 @@ $(ECO1_SYNTH_DIR)/cells.txt: $(ECO1_NETLIST) scripts/cell_report.tcl
 	@cat $@
 
 eco1-synth: $(ECO1_SYNTH_DIR)/cells.txt
+
+# checks of ECO 1 on the patched copy
+.PHONY: eco1-bench eco1-unit-ifft eco1-four-state
+eco1-bench: $(ECO1_SRC)/patched
+	signoff run signoff/cde_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco1-bench
+
+eco1-unit-ifft: $(ECO1_SRC)/patched
+	$(call simulate,cde_ifft_tb,$(SIM_DIR)/eco1_ifft,$(addprefix $(ECO1_SRC)/,$(CELL_MODELS) rtl/cde_clock_gate.sv \
+		rtl/cde_sram_64x256.sv rtl/cde_twiddle_rom.sv rtl/cde_butterfly.sv rtl/cde_ifft.sv rtl/cde_peak.sv tb/cde_ifft_tb.sv),)
+
+eco1-four-state: $(ECO1_SRC)/patched
+	$(call simulate,cde_tb,$(SIM_DIR)/eco1_four_state,$(addprefix $(ECO1_SRC)/,$(CELL_MODELS)) $(ECO1_RTL) \
+		$(ECO1_SRC)/tb/cde_tb.sv,+test=core_reset)
 
 clean:
 	rm -rf build/cde/synth* build/cde/eqcheck* build/cde/final* build/cde/views* build/sim build/scan_check build/ci
