@@ -367,6 +367,56 @@ $(ECO1_SYNTH_DIR)/cells.txt: $(ECO1_NETLIST) scripts/cell_report.tcl
 
 eco1-synth: $(ECO1_SYNTH_DIR)/cells.txt
 
+# The netlist patch names the registers whose inputs ECO 1 changes: the register port's acknowledge, read data
+# bits 15:0 (ID revision and the CLIPPED read), the command request, state, code and snapshot, and the clock gate of
+# the command copy. Synthesis restructures logic far from the change, so the list is not taken from a comparison of
+# the two netlists, and equivalence with the patched RTL proves it complete.
+ECO1_TARGETS := 'u_reg_if\.reg_ack_q\$$.*' 'u_reg_if\.reg_rdata_q\[([0-9]|1[0-5])\]\$$.*' 'u_reg_if\.cmd_req_q\$$.*' \
+	'u_reg_if\.cmd_state_q\[[01]\]\$$.*' 'u_reg_if\.cmd_code_q\[[0-2]\]\$$.*' \
+	'u_reg_if\.cmd_snapshot_q\[([0-9]|1[0-5])\]\$$.*' 'u_reg_if\.u_copy_gate\.u_icg'
+ECO1_PATCH := $(ECO1_DIR)/patch.tcl
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+BASE_RESULTS := $(abspath $(FLOW_DIR))/results/asap7/$(TOP)/base
+ECO1_RESULTS := $(abspath $(FLOW_DIR))/results/asap7/$(TOP)/eco1
+ECO1_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/eco1
+ECO1_FINAL_DIR := build/cde/final_eco1
+ECO1_STAMP := $(FLOW_DIR)/eco1.sha256
+ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=eco1 OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
+	SDC_FILE=$(abspath $(SDC)) SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
+
+$(ECO1_PATCH): $(NETLIST) $(ECO1_NETLIST) build/cde/final/$(TOP).def scripts/eco_patch.py Makefile
+	$(PYTHON) scripts/eco_patch.py --frozen $(NETLIST) --patched $(ECO1_NETLIST) \
+		--lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(KIT_LEF)/fakeram7_64x256.lef --layout build/cde/final/$(TOP).def --prefix eco1_ --targets $(ECO1_TARGETS) --out $@ > $(ECO1_DIR)/patch.log \
+		|| { cat $(ECO1_DIR)/patch.log; rm -f $@; exit 1; }
+	head -1 $(ECO1_DIR)/patch.log
+
+$(ECO1_STAMP): $(ECO1_PATCH) FORCE
+	@test -f $(BASE_RESULTS)/6_final.odb || $(MAKE) --no-print-directory final FLOW_VARIANT=base
+	$(call stamp,$(BASE_RESULTS)/6_final.odb $(ECO1_PATCH) $(sort $(wildcard flow/*.mk flow/*.tcl)),)
+
+# the edit on the 1.0 database, then the ECO stage, fill and GDS of the finish stage
+$(ECO1_FINAL_DIR)/$(TOP).def: $(ECO1_STAMP)
+	rm -rf $(foreach folder,results logs reports objects,$(FLOW_DIR)/$(folder)/asap7/$(TOP)/eco1) $(ECO1_FINAL_DIR)
+	mkdir -p $(ECO1_RESULTS) $(ECO1_FINAL_DIR)
+	cp $(BASE_RESULTS)/6_final.odb $(ECO1_RESULTS)/5_eco1_start.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_eco1_start.sdc
+	cp $(BASE_RESULTS)/slice_sites.tsv $(ECO1_RESULTS)/
+	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1.tcl) RUN_LOG_NAME_STEM=5_eco1 ECO1_PATCH=$(abspath $(ECO1_PATCH)) \
+		> $(ECO1_FINAL_DIR)/edit.log 2>&1
+	test -f $(ECO1_RESULTS)/5_route.odb || { tail -30 $(ECO1_FINAL_DIR)/edit.log; exit 1; }
+	sed -n '3,12p' $(ECO1_REPORTS)/5_eco1.rpt
+	$(ECO1_ORFS) do-finish > $(ECO1_FINAL_DIR)/finish.log 2>&1 || { tail -30 $(ECO1_FINAL_DIR)/finish.log; exit 1; }
+	$(ECO1_ORFS) do-gds > $(ECO1_FINAL_DIR)/gds.log 2>&1 || { tail -30 $(ECO1_FINAL_DIR)/gds.log; exit 1; }
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL_DIR)/$(TOP).gds
+	LAYOUT_DB=$(ECO1_RESULTS)/6_final.odb LAYOUT_DEF=$@.new $(ROUTER_RUN) scripts/export_layout.tcl \
+		> $(ECO1_FINAL_DIR)/export.log 2>&1 || { tail -20 $(ECO1_FINAL_DIR)/export.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: eco1
+eco1: $(ECO1_FINAL_DIR)/$(TOP).def
+
 # checks of ECO 1 on the patched copy
 .PHONY: eco1-bench eco1-unit-ifft eco1-four-state
 eco1-bench: $(ECO1_SRC)/patched

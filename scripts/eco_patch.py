@@ -1,0 +1,298 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import re
+import sys
+from pathlib import Path
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
+CLOCK_PINS = {"CLK", "clk"}
+SCAN_PINS = {"SE", "SI"}
+
+
+def fail(message):
+    sys.exit(f"eco_patch: {message}")
+
+
+# drive strength and threshold voltage do not change a cell's logic
+def function(master):
+    match = re.match(r"(\w+?)x(p?\d+f?)_ASAP7", master)
+    return match.group(1) if match else master
+
+
+def read_pin_directions(paths):
+    outputs = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                outputs.setdefault(macro, set())
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
+                outputs[macro].add(pin)
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return outputs
+
+
+def read_netlist(path):
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    ports = {}
+    for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if width:
+                high, low = map(int, width[1:-1].split(":"))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    if re.search(r"^\s*assign\b", text, re.M):
+        fail(f"{path} has assign statements, which this script does not read")
+    cells = {}
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    for master, name, body in pattern.findall(text):
+        if master in {"module", "input", "output", "wire"}:
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", body):
+            net = net.strip()
+            if net.startswith("{"):
+                bits = [bit.strip().lstrip("\\").strip() for bit in net.strip("{} ").split(",")]
+                for index, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+            elif net:
+                pins[pin] = net.lstrip("\\").strip()
+        cells[name.lstrip("\\")] = (master, pins)
+    return ports, cells
+
+
+def read_components(path):
+    names = set()
+    inside = False
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                names.add(line.split()[1].replace("\\", ""))
+    if not names:
+        fail(f"{path} has no components")
+    return names
+
+
+class Netlist:
+    def __init__(self, path, outputs):
+        self.ports, self.cells = read_netlist(path)
+        self.driver = {}
+        self.loads = {}
+        for name, (master, pins) in self.cells.items():
+            if master not in outputs:
+                fail(f"{path}: no pin directions for {master}")
+            for pin, net in pins.items():
+                if pin in outputs[master]:
+                    if net in self.driver:
+                        fail(f"{path}: net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+        self.outputs = outputs
+        self.signatures = {}
+
+    def sequential(self, name):
+        return bool(SEQUENTIAL.match(self.cells[name][0]))
+
+    # A signature names the logic function of a net by its structure, with registers, macros and ports as leaves,
+    # so that equal signatures in two netlists mean equal logic.
+    def signature(self, net):
+        if net in self.signatures:
+            return self.signatures[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.signatures:
+                stack.pop()
+                continue
+            if current not in self.driver:
+                if self.ports.get(current) != "input":
+                    fail(f"net {current} has no driver")
+                self.signatures[current] = f"port {current}"
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            master, pins = self.cells[name]
+            if self.sequential(name):
+                self.signatures[current] = f"register {name} {pin}"
+                stack.pop()
+                continue
+            inputs = sorted((p, n) for p, n in pins.items() if p not in self.outputs[master])
+            pending = [n for _, n in inputs if n not in self.signatures]
+            if pending:
+                stack.extend(pending)
+                continue
+            text = function(master) + " " + pin + " " + " ".join(f"{p}={self.signatures[n]}" for p, n in inputs)
+            self.signatures[current] = hashlib.sha1(text.encode()).hexdigest()
+            stack.pop()
+        return self.signatures[net]
+
+
+def data_pins(netlist, name):
+    master, pins = netlist.cells[name]
+    return {pin: net for pin, net in pins.items()
+            if pin not in netlist.outputs[master] and pin not in CLOCK_PINS and pin not in SCAN_PINS}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--frozen", required=True, help="netlist of the frozen RTL, as the layout was built from it")
+    parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--targets", nargs="+", required=True,
+                        help="patterns of the registers and clock gates whose inputs the patch changes")
+    parser.add_argument("--layout", required=True, help="DEF of the layout that the patch applies to")
+    parser.add_argument("--prefix", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    outputs = read_pin_directions(args.lef)
+    placed = read_components(args.layout)
+    frozen = Netlist(args.frozen, outputs)
+    patched = Netlist(args.patched, outputs)
+    frozen_by_signature = {}
+    for net in frozen.driver:
+        frozen_by_signature.setdefault(frozen.signature(net), net)
+
+    registers = sorted(name for name in patched.cells if patched.sequential(name))
+    removed = sorted(name for name in frozen.cells if frozen.sequential(name) and name not in patched.cells)
+    if removed:
+        fail(f"the patch removes registers: {' '.join(removed[:10])}")
+
+    # New registers come with the patch. Of the others, only the targets are given new inputs, because synthesis
+    # restructures logic far beyond the change and equal logic can have other structures.
+    new_registers = [name for name in registers if name not in frozen.cells]
+    targets = [re.compile(pattern) for pattern in args.targets]
+    unmatched = [pattern.pattern for pattern in targets
+                 if not any(pattern.fullmatch(name) for name in registers if name in frozen.cells)]
+    if unmatched:
+        fail(f"no register of both netlists matches {' '.join(unmatched)}")
+    changed = []
+    for name in registers:
+        if name in frozen.cells and any(pattern.fullmatch(name) for pattern in targets):
+            if function(patched.cells[name][0]) != function(frozen.cells[name][0]):
+                fail(f"{name} changes its cell from {frozen.cells[name][0]} to {patched.cells[name][0]}")
+            before = {pin: frozen.signature(net) for pin, net in data_pins(frozen, name).items()}
+            after = {pin: patched.signature(net) for pin, net in data_pins(patched, name).items()}
+            differing = sorted(pin for pin in after if before.get(pin) != after[pin])
+            if not differing:
+                fail(f"target {name} has the same inputs in both netlists")
+            changed.append((name, differing))
+
+    # Each net that the frozen netlist lacks becomes a new cell's output. Each net that it has is taken from the
+    # layout at the pin of its frozen driver.
+    cells = []
+    cell_names = {}
+    nets = {}
+    existing = {}
+
+    def signal(net):
+        if net in patched.ports:
+            return ["port", net]
+        if net in patched.driver and patched.sequential(patched.driver[net][0]):
+            name, pin = patched.driver[net]
+            if name in frozen.cells:
+                return ["existing", name, pin]
+            return ["new", net_name(net)]
+        match = frozen_by_signature.get(patched.signature(net))
+        if match is not None and match in frozen.driver and frozen.driver[match][0] in placed:
+            name, pin = frozen.driver[match]
+            existing[(name, pin)] = True
+            return ["existing", name, pin]
+        copy_cone(net)
+        return ["new", net_name(net)]
+
+    def net_name(net):
+        if net not in nets:
+            nets[net] = f"{args.prefix}net_{len(nets)}"
+        return nets[net]
+
+    def copy_cone(net):
+        name, _ = patched.driver[net]
+        if name in cell_names:
+            return
+        master, pins = patched.cells[name]
+        cell_names[name] = f"{args.prefix}cell_{len(cell_names)}"
+        entry = [cell_names[name], master, name, []]
+        cells.append(entry)
+        for pin, pin_net in sorted(pins.items()):
+            if pin in outputs[master]:
+                entry[3].append([pin, ["new", net_name(pin_net)]])
+            else:
+                entry[3].append([pin, signal(pin_net)])
+
+    registers_out = []
+    for name in new_registers:
+        master, pins = patched.cells[name]
+        connections = []
+        for pin, net in sorted(pins.items()):
+            if pin in outputs[master]:
+                connections.append([pin, ["new", net_name(net)]])
+            elif pin in CLOCK_PINS:
+                driver = patched.driver.get(net)
+                if driver and driver[0] not in frozen.cells:
+                    connections.append([pin, ["new", net_name(net)]])
+                else:
+                    siblings = sorted(load for load, load_pin in patched.loads.get(net, [])
+                                      if load_pin in CLOCK_PINS and load in frozen.cells and load != name
+                                      and patched.cells[load][0][:3] == master[:3])
+                    if not siblings:
+                        fail(f"{name}: no register of the layout shares its clock {net}")
+                    connections.append([pin, ["clock"] + siblings])
+            elif pin in SCAN_PINS:
+                connections.append([pin, ["scan"]])
+            else:
+                connections.append([pin, signal(net)])
+        registers_out.append([name, master, connections])
+
+    reconnect = []
+    for name, pins in changed:
+        for pin in pins:
+            reconnect.append([name, pin, signal(data_pins(patched, name)[pin])])
+
+    def tcl(value):
+        if isinstance(value, list):
+            return "{" + " ".join(tcl(item) for item in value) + "}"
+        return value if re.fullmatch(r"[\w.\[\]$/]+", value) and "[" not in value else "{" + value + "}"
+
+    lines = [f"# generated by scripts/eco_patch.py from {args.frozen} and {args.patched}; do not edit"]
+    lines.append(f"# {len(new_registers)} new registers, {len(changed)} registers with new inputs, "
+                 f"{len(cells)} new cells, {len(existing)} nets taken from the layout")
+    lines.append("set eco_registers {")
+    lines += ["  " + tcl(entry) for entry in registers_out]
+    lines.append("}")
+    lines.append("set eco_cells {")
+    lines += ["  " + tcl(entry) for entry in cells]
+    lines.append("}")
+    lines.append("set eco_reconnect {")
+    lines += ["  " + tcl(entry) for entry in reconnect]
+    lines.append("}")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+
+    print(f"eco patch: {len(new_registers)} new registers, {len(changed)} registers with new inputs, "
+          f"{len(cells)} new cells, {len(existing)} nets taken from the layout")
+    for name, pins in changed:
+        print(f"  new inputs {name} {' '.join(pins)}")
+    for name in new_registers:
+        print(f"  new register {name}")
+
+
+if __name__ == "__main__":
+    main()
