@@ -694,6 +694,8 @@ any of these does not hold:
   M4 pitch, with no row (and, once legalized, no cell) in its halo,
 * every gap under 5 um holds no row, and a gap wide enough for a row carries a
   placement blockage,
+* the strip in front of the pins of each spectrum bank carries a placement
+  blockage and, once the cells are legalized, holds no cell,
 * the strip above the low pair holds rows across its width and no blockage,
 * signals route on M2 to M7,
 * there are 16 chains of at most 500 flops, each on one clock, holding every

@@ -11,7 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SETTINGS = [
     "DIE_AREA", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "OUTLINE_UTILIZATION", "OUTLINE_ASPECT",
     "NOTCH_WIDTH_SHARE", "NOTCH_HEIGHT_SHARE", "INPUT_STRIP_WIDTH", "CHANNEL_WIDTH", "MACRO_HALO",
-    "NARROW_GAP", "MACRO_STACK_GAP", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS",
+    "NARROW_GAP", "MACRO_STACK_GAP", "PIN_FACE_CLEARANCE", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS",
 ]
 MEMORY = "fakeram7_64x256"
 LOW_PAIR = [("spec_lo_even", 0), ("spec_lo_odd", 1)]
@@ -35,7 +35,7 @@ def flow_settings(config):
         name, _, value = line.partition(": ")
         if name in SETTINGS:
             values[name] = value.strip()
-    missing = [name for name in SETTINGS if name not in values]
+    missing = [name for name in SETTINGS if not values.get(name)]
     if missing:
         raise RuntimeError(f"settings not found in {config}: {' '.join(missing)}")
     return values
@@ -275,6 +275,11 @@ def check(layout, settings, sizes, classes, chains, m4_pitch):
     failures = macro_failures(layout, settings, sizes, classes, notch, row_height, site_width, m4_pitch, legal)
     verdict("macros", failures[:10], "7 memories")
 
+    # pin faces of the spectrum banks
+    strips, failures = pin_face_failures(layout, settings, sizes, classes, site_width, legal)
+    widths = " ".join(sorted({f"{strip[2] - strip[0]:.3f}" for strip in strips}))
+    verdict("pin faces", failures[:10], f"{len(strips)} strips {widths} um wide, {stage}")
+
     # routing layers, in the settings and in any signal wiring
     failures = []
     if settings["MIN_ROUTING_LAYER"] != "M2" or settings["MAX_ROUTING_LAYER"] != "M7":
@@ -463,6 +468,45 @@ def macro_failures(layout, settings, sizes, classes, notch, row_height, site_wid
         if block["layer"] is None and not block["soft"] and overlaps(block["box"], capture):
             failures.append(f"a placement blockage {block['box']} covers the capture strip {capture}")
     return failures
+
+
+def pin_face_failures(layout, settings, sizes, classes, site_width, legal):
+    memories = {name: footprint(sizes, master, location) for name, (master, location) in layout["components"].items()
+                if master == MEMORY and location}
+    banks = sorted(name for name in memories if "u_acc_" not in name)
+    if len(banks) != 3:
+        return [], [f"{len(banks)} spectrum banks, not 3: {' '.join(banks)}"]
+    halo = float(settings["MACRO_HALO"])
+    clearance = float(settings["PIN_FACE_CLEARANCE"])
+    die = layout["die"]
+    hard = [block["box"] for block in layout["blockages"] if block["layer"] is None and not block["soft"]]
+    strips, failures = [], []
+    for name in banks:
+        box = memories[name]
+        east = round(box[2] + halo, 3)
+        low, high = max(die[1], box[1] - halo), min(die[3], box[3] + halo)
+        clear = snap(east + clearance, site_width, True)
+
+        # cut at the halo of a memory in its way
+        for other in memories.values():
+            if other[0] < clear and other[2] > east and other[1] < high and other[3] > low:
+                if other[1] + other[3] > box[1] + box[3]:
+                    high = min(high, other[1] - halo)
+                else:
+                    low = max(low, other[3] + halo)
+        strip = (east, round(low, 3), clear, round(high, 3))
+        if strip[0] >= strip[2] or strip[1] >= strip[3]:
+            failures.append(f"the pin face of {name} leaves no strip {strip}")
+            continue
+        strips.append(strip)
+
+        if not any(covers(block, strip) for block in hard):
+            failures.append(f"no placement blockage over the pin face of {name} {strip}")
+        for cell, (master, location) in layout["components"].items():
+            if legal and location and classes.get(master) != "BLOCK" and overlaps(footprint(sizes, master, location), strip):
+                failures.append(f"{cell} lies in the pin face of {name} {strip}")
+                break
+    return strips, failures
 
 
 def main():
