@@ -74,20 +74,107 @@ def read_netlist(path):
     return ports, cells
 
 
-def read_components(path):
-    names = set()
-    inside = False
+def read_layout(path):
+    components = {}
+    nets = {}
+    section = None
+    current = None
+    header_open = False
     with open(path) as layout:
         for line in layout:
             if line.startswith("COMPONENTS "):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside and line.lstrip().startswith("- "):
-                names.add(line.split()[1].replace("\\", ""))
-    if not names:
-        fail(f"{path} has no components")
-    return names
+                section = "components"
+                continue
+            if line.startswith("NETS "):
+                section = "nets"
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section == "components" and line.lstrip().startswith("- "):
+                words = line.split()
+                components[words[1].replace("\\", "")] = words[2]
+            elif section == "nets":
+                stripped = line.strip()
+                if stripped.startswith("- "):
+                    current = stripped.split()[1].replace("\\", "")
+                    nets[current] = []
+                    header_open = True
+                    stripped = stripped[2 + len(stripped.split()[1]):]
+                if header_open and current is not None:
+                    head = stripped.split(" + ")[0] if not stripped.startswith("+") else ""
+                    for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                        nets[current].append((inst.replace("\\", ""), pin.replace("\\", "")))
+                    if "+" in stripped or stripped.endswith(";"):
+                        header_open = False
+    if not components or not nets:
+        fail(f"{path} has no components or no nets")
+    return components, nets
+
+
+class Layout:
+    """The routed layout's netlist, read from its DEF. Buffers and inverter pairs that the flow inserted are seen
+    through, so that a net of the layout and a net of a netlist carry the same signature when their logic is equal."""
+
+    def __init__(self, path, outputs):
+        self.components, nets = read_layout(path)
+        self.outputs = outputs
+        self.driver = {}
+        self.pins = {}
+        for net, pins in nets.items():
+            for inst, pin in pins:
+                if inst == "PIN":
+                    if net not in self.driver:
+                        self.driver[net] = ("PIN", pin)
+                    continue
+                master = self.components.get(inst)
+                if master is None:
+                    fail(f"{path}: net {net} names an unknown cell {inst}")
+                self.pins.setdefault(inst, {})[pin] = net
+                if pin in outputs.get(master, ()):
+                    self.driver[net] = (inst, pin)
+        self.signatures = {}
+
+    def signature(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.signatures:
+                stack.pop()
+                continue
+            driver = self.driver.get(current)
+            if driver is None:
+                self.signatures[current] = f"undriven {current}"
+                stack.pop()
+                continue
+            name, pin = driver
+            if name == "PIN":
+                self.signatures[current] = f"port {pin}"
+                stack.pop()
+                continue
+            master = self.components[name]
+            kind = function(master)
+            if SEQUENTIAL.match(master):
+                self.signatures[current] = f"register {name} {pin}"
+                stack.pop()
+                continue
+            inputs = sorted((p, n) for p, n in self.pins[name].items()
+                            if p not in self.outputs[master] and n not in ("VDD", "VSS"))
+            pending = [n for _, n in inputs if n not in self.signatures]
+            if pending:
+                stack.extend(pending)
+                continue
+            if kind in ("BUF", "HB1", "HB2", "HB3", "HB4") and len(inputs) == 1:
+                self.signatures[current] = self.signatures[inputs[0][1]]
+            elif kind == "INV" and len(inputs) == 1 and self.signatures[inputs[0][1]].startswith("inverse "):
+                self.signatures[current] = self.signatures[inputs[0][1]][len("inverse "):]
+            elif kind == "INV" and len(inputs) == 1:
+                self.signatures[current] = "inverse " + self.signatures[inputs[0][1]]
+            else:
+                text = kind + " " + pin + " " + " ".join(f"{p}={self.signatures[n]}" for p, n in inputs)
+                self.signatures[current] = hashlib.sha1(text.encode()).hexdigest()
+            stack.pop()
+        return self.signatures[net]
 
 
 class Netlist:
@@ -139,8 +226,16 @@ class Netlist:
             if pending:
                 stack.extend(pending)
                 continue
-            text = function(master) + " " + pin + " " + " ".join(f"{p}={self.signatures[n]}" for p, n in inputs)
-            self.signatures[current] = hashlib.sha1(text.encode()).hexdigest()
+            kind = function(master)
+            if kind in ("BUF", "HB1", "HB2", "HB3", "HB4") and len(inputs) == 1:
+                self.signatures[current] = self.signatures[inputs[0][1]]
+            elif kind == "INV" and len(inputs) == 1 and self.signatures[inputs[0][1]].startswith("inverse "):
+                self.signatures[current] = self.signatures[inputs[0][1]][len("inverse "):]
+            elif kind == "INV" and len(inputs) == 1:
+                self.signatures[current] = "inverse " + self.signatures[inputs[0][1]]
+            else:
+                text = kind + " " + pin + " " + " ".join(f"{p}={self.signatures[n]}" for p, n in inputs)
+                self.signatures[current] = hashlib.sha1(text.encode()).hexdigest()
             stack.pop()
         return self.signatures[net]
 
@@ -164,12 +259,19 @@ def main():
     args = parser.parse_args()
 
     outputs = read_pin_directions(args.lef)
-    placed = read_components(args.layout)
+    layout = Layout(args.layout, outputs)
     frozen = Netlist(args.frozen, outputs)
     patched = Netlist(args.patched, outputs)
-    frozen_by_signature = {}
-    for net in frozen.driver:
-        frozen_by_signature.setdefault(frozen.signature(net), net)
+    # a net of the layout is taken at its driver, the nearest to the source where buffers repeat it
+    layout_by_signature = {}
+    for net, (name, pin) in sorted(layout.driver.items()):
+        if name != "PIN":
+            signature = layout.signature(net)
+            kind = function(layout.components[name])
+            if signature not in layout_by_signature or kind not in ("BUF", "HB1", "HB2", "HB3", "HB4", "INV"):
+                layout_by_signature.setdefault(signature, (name, pin))
+                if kind not in ("BUF", "HB1", "HB2", "HB3", "HB4", "INV"):
+                    layout_by_signature[signature] = (name, pin)
 
     registers = sorted(name for name in patched.cells if patched.sequential(name))
     removed = sorted(name for name in frozen.cells if frozen.sequential(name) and name not in patched.cells)
@@ -208,12 +310,12 @@ def main():
             return ["port", net]
         if net in patched.driver and patched.sequential(patched.driver[net][0]):
             name, pin = patched.driver[net]
-            if name in frozen.cells:
+            if name in layout.components:
                 return ["existing", name, pin]
             return ["new", net_name(net)]
-        match = frozen_by_signature.get(patched.signature(net))
-        if match is not None and match in frozen.driver and frozen.driver[match][0] in placed:
-            name, pin = frozen.driver[match]
+        match = layout_by_signature.get(patched.signature(net))
+        if match is not None:
+            name, pin = match
             existing[(name, pin)] = True
             return ["existing", name, pin]
         copy_cone(net)
