@@ -225,10 +225,40 @@ Power and IR drop
 
 The static drop may reach 2.5% of the supply on each rail, and the drops of
 the block and of the parent add, so the limit holds for their sum. The
-block's own drop was analysed at the typical supply of 0.7 V with the
-workload's activity, 58.57 mW in all (est.), and each memory at its budget
-of 4 mW. The power and the drops are estimates, because the memories have no
-power model.
+block's power was analysed at TT and the typical supply of 0.7 V with the
+activity of the workload run (26.3 us of the bench's ``workload`` test),
+58.57 mW in all (est.). The sign-off report breaks it down as follows.
+
+.. list-table:: Power on the workload, sign-off of the 1.0 layout rebuilt at commit d882008 (``signoff run signoff/cde.toml``), mW
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Memories, 7 (est.)
+     - 47.89
+   * - Clock network
+     - 1.67
+   * - Sequential cells
+     - 3.49
+   * - Combinational cells
+     - 5.52
+   * - Total
+     - 58.57
+   * - of the total: leakage
+     - 0.95
+
+The memories have no power model, so their figure is formed from two parts.
+The Liberty view of ``fakeram7_64x256`` gives each memory about 2.84 mW at
+the workload's activity: 2.69 mW of internal power, up to 0.04 mW of
+switching power on its pins and 0.13 mW of leakage. The sign-off
+configuration then adds the budget of 4 mW that the specification sets for
+each memory. Each memory is therefore counted at 6.83 to 6.86 mW, 2.8 mW
+over its budget of 4 mW, and the seven together at 47.89 mW instead of the
+28 mW that the budget alone gives. The IR analysis takes the same per-cell
+figures, so the drops below rest on 6.8 mW a memory. They are pessimistic
+against the budget, and every memory figure is an estimate. The standard
+cells draw 10.68 mW, of which 0.95 mW is leakage (the leakage figure covers
+the memories' 0.90 mW as well).
 
 .. list-table:: Static drop in the block, sign-off of commit 586ef09 (``signoff run signoff/cde.toml --record``)
    :header-rows: 1
