@@ -63,6 +63,8 @@ FLOW_STAMP := $(FLOW_DIR)/$(FLOW_VARIANT).sha256
 RESULTS := $(abspath $(FLOW_DIR))/results/$(FLOW_RUN)
 VIEWS := $(FLOW_DIR)/views/$(FLOW_VARIANT)
 FINAL_DIR := build/cde/final$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
+# the ECO 1 layout is made by its own edit of the 1.0 database, every other variant by the flow
+LAYOUT_TARGET := $(if $(filter eco1,$(FLOW_VARIANT)),eco1,final)
 HANDOFF_DIR := build/cde/views$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
@@ -134,7 +136,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .sdc $(HANDOFF_C
 corner_liberty = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) $(MACRO_LIBERTY)
 
-$(HANDOFF_DIR)/inputs.sha256: final FORCE
+$(HANDOFF_DIR)/inputs.sha256: $(LAYOUT_TARGET) FORCE
 	$(call stamp,$(RESULTS)/6_final.odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(SDC) $(SYNTH_SDC) $(RC_RULES) \
 		scripts/write_views.tcl scripts/write_timing_view.tcl scripts/lef_notch.py,$(TOP) $(HANDOFF_CORNERS) \
 		$(foreach corner,SS TT FF,$(call corner_liberty,$(corner))))
@@ -236,7 +238,7 @@ floorplan-check: $(VIEWS)/placed.def
 
 # clock arrivals of the routed layout at each corner, on the flow's own extraction
 .PHONY: clock-report
-clock-report: final
+clock-report: $(LAYOUT_TARGET)
 	for corner in SS TT FF; do \
 		CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_SPEF=$(RESULTS)/6_final.spef \
 			CLOCK_SDC=constraints/$(TOP)_func.sdc openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl \
@@ -314,7 +316,15 @@ ci:
 ci-flow: synth place eqcheck
 
 # the sign-off command, then the checks of our own on the routed layout
-signoff: final views
+# both releases: 1.0 and then ECO 1 on its database, each to the end even if the other fails
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory base-signoff || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	exit $$status
+
+.PHONY: base-signoff
+base-signoff: final views
 	signoff run signoff/$(TOP).toml --out build/signoff-full
 	$(PYTHON) scripts/run_checks.py --log-dir build/signoff-own \
 		floorplan='$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DIR)/$(TOP).def \
@@ -406,7 +416,8 @@ $(ECO1_FINAL_DIR)/$(TOP).def: $(ECO1_STAMP)
 	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1.tcl) RUN_LOG_NAME_STEM=5_eco1 ECO1_PATCH=$(abspath $(ECO1_PATCH)) \
 		> $(ECO1_FINAL_DIR)/edit.log 2>&1
 	test -f $(ECO1_RESULTS)/5_route.odb || { tail -30 $(ECO1_FINAL_DIR)/edit.log; exit 1; }
-	sed -n '3,12p' $(ECO1_REPORTS)/5_eco1.rpt
+	sed -n '3,14p' $(ECO1_REPORTS)/5_eco1.rpt
+	$(PYTHON) scripts/eco_removed.py --report $(ECO1_REPORTS)/5_eco1.rpt --out signoff/cde_eco1_removed.toml --check
 	$(ECO1_ORFS) do-finish > $(ECO1_FINAL_DIR)/finish.log 2>&1 || { tail -30 $(ECO1_FINAL_DIR)/finish.log; exit 1; }
 	$(ECO1_ORFS) do-gds > $(ECO1_FINAL_DIR)/gds.log 2>&1 || { tail -30 $(ECO1_FINAL_DIR)/gds.log; exit 1; }
 	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL_DIR)/$(TOP).gds
@@ -416,6 +427,32 @@ $(ECO1_FINAL_DIR)/$(TOP).def: $(ECO1_STAMP)
 
 .PHONY: eco1
 eco1: $(ECO1_FINAL_DIR)/$(TOP).def
+
+# sign-off of ECO 1, then the checks of our own on its layout
+.PHONY: eco1-signoff eco1-eqcheck
+eco1-signoff: eco1
+	$(MAKE) --no-print-directory views FLOW_VARIANT=eco1
+	signoff run signoff/cde_eco1.toml --out build/signoff-eco1
+	$(PYTHON) scripts/run_checks.py --log-dir build/signoff-eco1-own \
+		floorplan='$(PYTHON) scripts/check_floorplan.py --def $(ECO1_FINAL_DIR)/$(TOP).def \
+			--chains $(ECO1_REPORTS)/scan_chains.rpt' \
+		slices='$(PYTHON) scripts/check_slices.py $(ECO1_REPORTS)/slice_columns_routed.rpt' \
+		scan='$(MAKE) --no-print-directory scan-check SCAN_NETLIST=build/cde/views_eco1/$(TOP).v \
+			SCAN_DEF=$(ECO1_FINAL_DIR)/$(TOP).def SCAN_REPORT=$(ECO1_REPORTS)/scan_chains.rpt SCAN_DIR=build/scan_check_eco1' \
+		four_state='$(MAKE) --no-print-directory eco1-four-state' \
+		gated='LAYOUT_DEF=$(ECO1_FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/gated_share.tcl' \
+		clocks='$(MAKE) --no-print-directory clock-report FLOW_VARIANT=eco1' \
+		equivalence='$(MAKE) --no-print-directory eco1-eqcheck'
+
+# equivalence of the routed ECO netlist, scan included, with the patched RTL
+ECO1_EQUIVALENCE_DIR := build/eco1/eqcheck
+
+eco1-eqcheck: RTL_FILES := $(ECO1_RTL)
+eco1-eqcheck: SYNTH_DIR := $(ECO1_SYNTH_DIR)
+eco1-eqcheck: $(ECO1_SRC)/patched
+	test -f build/cde/views_eco1/$(TOP).v
+	mkdir -p $(ECO1_EQUIVALENCE_DIR)
+	$(call prove_equivalence,$(realpath $(ECO1_EQUIVALENCE_DIR)),$(abspath build/cde/views_eco1/$(TOP).v))
 
 # checks of ECO 1 on the patched copy
 .PHONY: eco1-bench eco1-unit-ifft eco1-four-state

@@ -435,7 +435,7 @@ set setup_margin 0
 if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
 # Repair may restructure and buffer the new logic, so the new cells are counted again: every cell that is not kept.
 set new_cells {}
@@ -504,6 +504,7 @@ if {[file exists $drc_report] && [file size $drc_report] > 0} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+source [file join [file dirname [info script]] slice_report.tcl]
 
 # report
 foreach inst $new_cells {
