@@ -311,7 +311,9 @@ ci:
 		early='$(MAKE) --no-print-directory early' \
 		floorplan='$(MAKE) --no-print-directory floorplan-check' \
 		scan='$(MAKE) --no-print-directory scan-check' \
-		gated='$(MAKE) --no-print-directory gated-share'
+		gated='$(MAKE) --no-print-directory gated-share' \
+		eco1_bench='$(MAKE) --no-print-directory eco1-ci-bench' \
+		eco1_unit_ifft='$(MAKE) --no-print-directory eco1-unit-ifft'
 
 ci-flow: synth place eqcheck
 
@@ -421,7 +423,8 @@ $(ECO1_FINAL_DIR)/$(TOP).def: $(ECO1_STAMP)
 	$(ECO1_ORFS) do-finish > $(ECO1_FINAL_DIR)/finish.log 2>&1 || { tail -30 $(ECO1_FINAL_DIR)/finish.log; exit 1; }
 	$(ECO1_ORFS) do-gds > $(ECO1_FINAL_DIR)/gds.log 2>&1 || { tail -30 $(ECO1_FINAL_DIR)/gds.log; exit 1; }
 	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL_DIR)/$(TOP).gds
-	LAYOUT_DB=$(ECO1_RESULTS)/6_final.odb LAYOUT_DEF=$@.new $(ROUTER_RUN) scripts/export_layout.tcl \
+	LAYOUT_DB=$(ECO1_RESULTS)/6_final.odb LAYOUT_DEF=$@.new LAYOUT_NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v \
+		$(ROUTER_RUN) scripts/export_layout.tcl \
 		> $(ECO1_FINAL_DIR)/export.log 2>&1 || { tail -20 $(ECO1_FINAL_DIR)/export.log; exit 1; }
 	mv $@.new $@
 
@@ -449,13 +452,18 @@ ECO1_EQUIVALENCE_DIR := build/eco1/eqcheck
 
 eco1-eqcheck: RTL_FILES := $(ECO1_RTL)
 eco1-eqcheck: SYNTH_DIR := $(ECO1_SYNTH_DIR)
-eco1-eqcheck: $(ECO1_SRC)/patched
-	test -f build/cde/views_eco1/$(TOP).v
-	mkdir -p $(ECO1_EQUIVALENCE_DIR)
-	$(call prove_equivalence,$(realpath $(ECO1_EQUIVALENCE_DIR)),$(abspath build/cde/views_eco1/$(TOP).v))
+$(ECO1_EQUIVALENCE_DIR):
+	mkdir -p $@
+
+eco1-eqcheck: $(ECO1_SRC)/patched | $(ECO1_EQUIVALENCE_DIR)
+	test -f $(ECO1_FINAL_DIR)/$(TOP).v
+	$(call prove_equivalence,$(realpath $(ECO1_EQUIVALENCE_DIR)),$(abspath $(ECO1_FINAL_DIR)/$(TOP).v))
 
 # checks of ECO 1 on the patched copy
-.PHONY: eco1-bench eco1-unit-ifft eco1-four-state
+.PHONY: eco1-bench eco1-ci-bench eco1-unit-ifft eco1-four-state
+eco1-ci-bench: $(ECO1_SRC)/patched
+	signoff run signoff/cde_eco1.toml --only lock,design,bench --out build/signoff-eco1-ci-bench
+
 eco1-bench: $(ECO1_SRC)/patched
 	signoff run signoff/cde_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco1-bench
 
