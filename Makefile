@@ -400,9 +400,12 @@ ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 $(ECO1_PATCH): $(NETLIST) $(ECO1_NETLIST) build/cde/final/$(TOP).def scripts/eco_patch.py Makefile
 	$(PYTHON) scripts/eco_patch.py --frozen $(NETLIST) --patched $(ECO1_NETLIST) \
 		--lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-		$(KIT_LEF)/fakeram7_64x256.lef --layout build/cde/final/$(TOP).def --prefix eco1_ --targets $(ECO1_TARGETS) --out $@ > $(ECO1_DIR)/patch.log \
+		$(KIT_LEF)/fakeram7_64x256.lef --layout build/cde/final/$(TOP).def --prefix eco1_ --targets $(ECO1_TARGETS) \
+		--out $@ --netlist-out $(ECO1_DIR)/$(TOP).v > $(ECO1_DIR)/patch.log \
 		|| { cat $(ECO1_DIR)/patch.log; rm -f $@; exit 1; }
-	head -1 $(ECO1_DIR)/patch.log
+	head -2 $(ECO1_DIR)/patch.log
+
+$(ECO1_DIR)/$(TOP).v: $(ECO1_PATCH)
 
 $(ECO1_STAMP): $(ECO1_PATCH) FORCE
 	@test -f $(BASE_RESULTS)/6_final.odb || $(MAKE) --no-print-directory final FLOW_VARIANT=base

@@ -57,7 +57,7 @@ def read_netlist(path):
     if re.search(r"^\s*assign\b", text, re.M):
         fail(f"{path} has assign statements, which this script does not read")
     cells = {}
-    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
     for master, name, body in pattern.findall(text):
         if master in {"module", "input", "output", "wire"}:
             continue
@@ -246,6 +246,93 @@ def data_pins(netlist, name):
             if pin not in netlist.outputs[master] and pin not in CLOCK_PINS and pin not in SCAN_PINS}
 
 
+def verilog_name(name, ports):
+    vector = re.fullmatch(r"(\w+)\[\d+\]", name)
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) or (vector and name in ports):
+        return name
+    return "\\" + name + " "
+
+
+def write_patched_netlist(path, frozen, patch, outputs, out):
+    registers_out, cells, reconnect, _ = patch
+    instances = {name: (master, dict(pins)) for name, (master, pins) in frozen.cells.items()}
+
+    def net_of(signal):
+        kind = signal[0]
+        if kind == "new":
+            return signal[1]
+        if kind == "existing":
+            return frozen.cells[signal[1]][1][signal[2]]
+        if kind == "port":
+            return signal[1]
+        if kind == "clock":
+            return frozen.cells[signal[1]][1]["CLK"]
+        if kind == "scan":
+            return signal[1]
+        fail(f"unknown signal {signal}")
+
+    for name, master, _, connections in cells:
+        instances[name] = (master, {pin: net_of(signal) for pin, signal in connections})
+    for name, master, connections in registers_out:
+        instances[name] = (master, {pin: net_of(signal) for pin, signal in connections})
+    old_nets = []
+    for name, pin, signal in reconnect:
+        old_nets.append(instances[name][1][pin])
+        instances[name][1][pin] = net_of(signal)
+
+    # dead logic of the replaced inputs
+    def loads_of():
+        loads = {}
+        for name, (master, pins) in instances.items():
+            for pin, net in pins.items():
+                if pin not in outputs[master]:
+                    loads[net] = loads.get(net, 0) + 1
+        return loads
+
+    removed = 0
+    while True:
+        loads = loads_of()
+        dead = [name for name, (master, pins) in instances.items()
+                if not SEQUENTIAL.match(master) and not name.startswith("eco")
+                and all(loads.get(net, 0) == 0 and net not in frozen.ports
+                        for pin, net in pins.items() if pin in outputs[master])
+                and any(pin in outputs[master] for pin in pins)]
+        dead = [name for name in dead if function(instances[name][0]) not in ("TIEHI", "TIELO")
+                or any(net in old_nets for net in instances[name][1].values())]
+        if not dead:
+            break
+        for name in dead:
+            del instances[name]
+            removed += 1
+
+    text = Path(path).read_text()
+    first = re.search(r"^\s*\w+\s+\\?\S+\s*\(\s*$", text, re.M)
+    header = text[:first.start()]
+    new_nets = sorted({net for _, (_, pins) in instances.items() for net in pins.values()
+                       if net.startswith("eco")})
+    lines = [header.rstrip("\n")]
+    lines += [f"  wire {net};" for net in new_nets]
+    for name, (master, pins) in instances.items():
+        buses = {}
+        singles = []
+        for pin, net in pins.items():
+            match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+            if match:
+                buses.setdefault(match.group(1), {})[int(match.group(2))] = net
+            else:
+                singles.append((pin, net))
+        connections = [f"    .{pin}({verilog_name(net, frozen.ports)})" for pin, net in singles]
+        for pin, bits in buses.items():
+            joined = ", ".join(verilog_name(bits[index], frozen.ports) for index in sorted(bits, reverse=True))
+            connections.append(f"    .{pin}({{ {joined} }})")
+        lines.append(f"  {master} {verilog_name(name, {})} (")
+        lines.append(",\n".join(connections))
+        lines.append("  );")
+    lines.append("endmodule")
+    Path(out).write_text("\n".join(lines) + "\n")
+    print(f"eco patch: the frozen netlist with the patch written to {out}, {removed} cells of dead logic removed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frozen", required=True, help="netlist of the frozen RTL, as the layout was built from it")
@@ -255,7 +342,8 @@ def main():
                         help="patterns of the registers and clock gates whose inputs the patch changes")
     parser.add_argument("--layout", required=True, help="DEF of the layout that the patch applies to")
     parser.add_argument("--prefix", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", required=True, help="the patch as Tcl data for the layout edit")
+    parser.add_argument("--netlist-out", help="the frozen netlist with the patch applied, the reference of the layout")
     args = parser.parse_args()
 
     outputs = read_pin_directions(args.lef)
@@ -298,76 +386,87 @@ def main():
                 fail(f"target {name} has the same inputs in both netlists")
             changed.append((name, differing))
 
-    # Each net that the frozen netlist lacks becomes a new cell's output. Each net that it has is taken from the
-    # layout at the pin of its frozen driver.
-    cells = []
-    cell_names = {}
-    nets = {}
-    existing = {}
+    # Each net of the patched netlist whose logic the target already has is taken there, at its driver. The others
+    # become outputs of new cells, copied from the patched netlist.
+    def make_patch(reuse, has_register):
+        cells = []
+        cell_names = {}
+        nets = {}
+        existing = {}
 
-    def signal(net):
-        if net in patched.ports:
-            return ["port", net]
-        if net in patched.driver and patched.sequential(patched.driver[net][0]):
-            name, pin = patched.driver[net]
-            if name in layout.components:
-                return ["existing", name, pin]
+        def net_name(net):
+            if net not in nets:
+                nets[net] = f"{args.prefix}net_{len(nets)}"
+            return nets[net]
+
+        def signal(net):
+            if net in patched.ports:
+                return ["port", net]
+            if net in patched.driver and patched.sequential(patched.driver[net][0]):
+                name, pin = patched.driver[net]
+                if has_register(name):
+                    return ["existing", name, pin]
+                return ["new", net_name(net)]
+            match = reuse.get(patched.signature(net))
+            if match is not None:
+                existing[match] = True
+                return ["existing", *match]
+            copy_cone(net)
             return ["new", net_name(net)]
-        match = layout_by_signature.get(patched.signature(net))
-        if match is not None:
-            name, pin = match
-            existing[(name, pin)] = True
-            return ["existing", name, pin]
-        copy_cone(net)
-        return ["new", net_name(net)]
 
-    def net_name(net):
-        if net not in nets:
-            nets[net] = f"{args.prefix}net_{len(nets)}"
-        return nets[net]
-
-    def copy_cone(net):
-        name, _ = patched.driver[net]
-        if name in cell_names:
-            return
-        master, pins = patched.cells[name]
-        cell_names[name] = f"{args.prefix}cell_{len(cell_names)}"
-        entry = [cell_names[name], master, name, []]
-        cells.append(entry)
-        for pin, pin_net in sorted(pins.items()):
-            if pin in outputs[master]:
-                entry[3].append([pin, ["new", net_name(pin_net)]])
-            else:
-                entry[3].append([pin, signal(pin_net)])
-
-    registers_out = []
-    for name in new_registers:
-        master, pins = patched.cells[name]
-        connections = []
-        for pin, net in sorted(pins.items()):
-            if pin in outputs[master]:
-                connections.append([pin, ["new", net_name(net)]])
-            elif pin in CLOCK_PINS:
-                driver = patched.driver.get(net)
-                if driver and driver[0] not in frozen.cells:
-                    connections.append([pin, ["new", net_name(net)]])
+        def copy_cone(net):
+            name, _ = patched.driver[net]
+            if name in cell_names:
+                return
+            master, pins = patched.cells[name]
+            cell_names[name] = f"{args.prefix}cell_{len(cell_names)}"
+            entry = [cell_names[name], master, name, []]
+            cells.append(entry)
+            for pin, pin_net in sorted(pins.items()):
+                if pin in outputs[master]:
+                    entry[3].append([pin, ["new", net_name(pin_net)]])
                 else:
-                    siblings = sorted(load for load, load_pin in patched.loads.get(net, [])
-                                      if load_pin in CLOCK_PINS and load in frozen.cells and load != name
-                                      and patched.cells[load][0][:3] == master[:3])
-                    if not siblings:
-                        fail(f"{name}: no register of the layout shares its clock {net}")
-                    connections.append([pin, ["clock"] + siblings])
-            elif pin in SCAN_PINS:
-                connections.append([pin, ["scan"]])
-            else:
-                connections.append([pin, signal(net)])
-        registers_out.append([name, master, connections])
+                    entry[3].append([pin, signal(pin_net)])
 
-    reconnect = []
-    for name, pins in changed:
-        for pin in pins:
-            reconnect.append([name, pin, signal(data_pins(patched, name)[pin])])
+        registers_out = []
+        for name in new_registers:
+            master, pins = patched.cells[name]
+            connections = []
+            for pin, net in sorted(pins.items()):
+                if pin in outputs[master]:
+                    connections.append([pin, ["new", net_name(net)]])
+                elif pin in CLOCK_PINS:
+                    driver = patched.driver.get(net)
+                    if driver and driver[0] not in frozen.cells:
+                        connections.append([pin, ["new", net_name(net)]])
+                    else:
+                        siblings = sorted(load for load, load_pin in patched.loads.get(net, [])
+                                          if load_pin in CLOCK_PINS and load in frozen.cells and load != name
+                                          and patched.cells[load][0][:3] == master[:3])
+                        if not siblings:
+                            fail(f"{name}: no register of the layout shares its clock {net}")
+                        connections.append([pin, ["clock"] + siblings])
+                elif pin in SCAN_PINS:
+                    connections.append([pin, ["scan", net]])
+                else:
+                    connections.append([pin, signal(net)])
+            registers_out.append([name, master, connections])
+
+        reconnect = []
+        for name, pins in changed:
+            for pin in pins:
+                reconnect.append([name, pin, signal(data_pins(patched, name)[pin])])
+        return registers_out, cells, reconnect, existing
+
+    registers_out, cells, reconnect, existing = make_patch(layout_by_signature, lambda name: name in layout.components)
+
+    if args.netlist_out:
+        frozen_by_signature = {}
+        for net, (name, pin) in sorted(frozen.driver.items()):
+            if not frozen.sequential(name):
+                frozen_by_signature.setdefault(frozen.signature(net), (name, pin))
+        write_patched_netlist(args.frozen, frozen, make_patch(frozen_by_signature, lambda name: name in frozen.cells),
+                              outputs, args.netlist_out)
 
     def tcl(value):
         if isinstance(value, list):
