@@ -248,6 +248,8 @@ clock-report: $(LAYOUT_TARGET)
 
 # checks of our own
 PYTHON ?= python3
+# a Python with the layout viewer's module, for pictures
+PYTHON_EXE ?= python3
 SIM_DIR := build/sim
 CELL_MODELS := tb/models/icgx1_model.sv tb/fakeram7_64x256.sv
 
@@ -433,6 +435,13 @@ $(ECO1_FINAL_DIR)/$(TOP).def: $(ECO1_STAMP)
 
 .PHONY: eco1
 eco1: $(ECO1_FINAL_DIR)/$(TOP).def
+
+# the layout picture of the ECO record, with the cells that the ECO added marked
+.PHONY: eco1-picture
+eco1-picture: eco1
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO1_FINAL_DIR)/$(TOP).def --report $(ECO1_REPORTS)/5_eco1.rpt \
+		--lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(KIT_LEF)/fakeram7_64x256.lef --png runs/r12_eco1.png
 
 # sign-off of ECO 1, then the checks of our own on its layout
 .PHONY: eco1-signoff eco1-eqcheck

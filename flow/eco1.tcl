@@ -92,13 +92,20 @@ remove_fillers
 set new_cells {}
 set deferred {}
 set scan_flops {}
+# Registers take their names from the patched netlist, with the brackets escaped as the database keeps them, so
+# that the layout's readers do not take an index for a bus bit.
 foreach entry [concat $eco_cells [lmap register $eco_registers {
   lassign $register name master connections
-  list $name $master $name $connections
+  list [string map {[ \\[ ] \\]} $name] $master $name $connections
 }]] {
   lassign $entry name master source connections
   if {[regexp {^DFFHQNx([1-4])_ASAP7_75t_(\w+)$} $master -> drive vt]} {
     set master SDFHx${drive}_ASAP7_75t_$vt
+  }
+  # A new clock gate drives its registers without a tree below it, so it gets the drive that the tree's
+  # buffers would give.
+  if {[regexp {^ICGx1_ASAP7_75t_(\w+)$} $master -> vt]} {
+    set master ICGx3_ASAP7_75t_$vt
   }
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   if {$inst eq "NULL"} {
