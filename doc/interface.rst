@@ -431,7 +431,9 @@ below with its outcome. The last column names the testbench run
      - ``back_pressure``
    * - A START out of range while results wait or a sweep runs
      - Refused with both ``REFUSED`` and ``CFG_ERROR``.
-     - ``back_pressure`` (results waiting), unchecked while a sweep runs
+     - ``back_pressure`` (results waiting), ``random_window`` (E + S = 1025
+       while a sweep runs, which stays bit-exact with unchanged memory access
+       counts)
    * - An ABORT while no sweep runs
      - No effect and no flag.
      - ``reg_reset``
@@ -442,7 +444,9 @@ below with its outcome. The last column names the testbench run
    * - An ABORT and the last result of a sweep
      - The order is free. ``BUSY`` falls, and the result is either in the
        FIFO or discarded.
-     - Unchecked
+     - ``block_count_1`` (one sweep for each core cycle of the ABORT's
+       acknowledge, from four cycles before the result enters the FIFO to
+       three after, with no memory access after the ABORT)
    * - A counter read during a sweep
      - Returns a value taken between the request and the acknowledge.
      - ``reg_reset``
@@ -497,7 +501,8 @@ below with its outcome. The last column names the testbench run
    * - A core reset and a command in flight
      - The command is withdrawn and ``LOST`` is set. ``CMD_BUSY`` reads 0
        from the second cycle after ``CORE_RESET`` first reads 1.
-     - ``core_reset`` (START cut by a reset held for 50 cycles)
+     - ``core_reset`` (START cut by a reset held for 50 cycles, STATUS read
+       at every edge after ``rst_n`` falls and after it rises)
    * - A core reset and a counter read in flight
      - The read is answered with its snapshot or with 0, and never sets
        ``LOST``.
@@ -540,7 +545,8 @@ below with its outcome. The last column names the testbench run
    * - A core reset and a register reset that overlap a command in flight
      - Each reset acts as it does alone, and no sweep starts from the
        command. Whether ``LOST`` is reported is not specified.
-     - Unchecked
+     - ``core_reset`` (START in flight, with either reset falling first and
+       held around the other, and a stream running)
    * - A ``CLIPPED`` read during the transform that sets a bit (revision 1)
      - Returns the bits at the core's snapshot, with or without the new bit.
        Bits only rise during a sweep, so a later read shows it.

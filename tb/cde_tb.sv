@@ -43,7 +43,7 @@ module cde_tb;
   localparam int EVENT_LIMIT    = 1024;
   localparam int SLOT_LIMIT     = 512;
 
-  localparam longint WATCHDOG_CYCLES = 250000;
+  localparam longint WATCHDOG_CYCLES = 400000;
 
   // counter updates may trail the stream by a few core pipeline stages
   localparam longint COUNTER_LAG = 32;
@@ -101,14 +101,16 @@ module cde_tb;
   end
 
   // reg_clk starts off the clk grid so that no edges of the two ever meet
+  localparam real REG_PERIOD_NS = 4.0;
+
   initial begin
     reg_clk = 1'b0;
     #0.37;
     forever begin
       reg_clk = 1'b1;
-      #2.0;
+      #(REG_PERIOD_NS / 2.0);
       reg_clk = 1'b0;
-      #2.0;
+      #(REG_PERIOD_NS / 2.0);
     end
   end
 
@@ -197,11 +199,16 @@ module cde_tb;
   bit      reg_port_busy = 1'b0;
   bit      reg_drive_now = 1'b0;
   longint  reg_cycle = 0;
+  realtime reg_rise_time;
   longint  reg_accept_edge;
+  longint  reg_accept_cycle;
+  realtime reg_accept_time;
   int      reg_waited;
 
-  always @(posedge reg_clk)
+  always @(posedge reg_clk) begin
     reg_cycle = reg_cycle + 1;
+    reg_rise_time = $realtime;
+  end
 
   task automatic reg_access(input logic write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] value);
@@ -224,6 +231,8 @@ module cde_tb;
         fail($sformatf("no reg_ack for address 0x%04h", address));
     end while (reg_ack !== 1'b1);
     reg_accept_edge = reg_cycle;
+    reg_accept_cycle = cycle;
+    reg_accept_time = reg_rise_time;
     reg_waited = waited;
     value = reg_rdata;
     reg_req = 1'b0;
@@ -250,8 +259,37 @@ module cde_tb;
       report_error($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address, value, expected));
   endtask
 
+  // STATUS by reg_clk edge after a reset input moves, filled by passes that read in alternate cycles
+  localparam int TRACE_EDGES = 64;
+  localparam int TRACE_FALL  = 0;
+  localparam int TRACE_RISE  = 1;
+
+  int          trace_kind = -1;
+  longint      trace_base;
+  realtime     trace_base_time;
+  logic [31:0] trace_status [2][TRACE_EDGES];
+  bit          trace_read [2][TRACE_EDGES];
+  realtime     trace_time [2][TRACE_EDGES];
+
+  function automatic void clear_trace(int kind);
+    for (int k = 0; k < TRACE_EDGES; k++) begin
+      trace_read[kind][k] = 1'b0;
+      trace_status[kind][k] = '0;
+    end
+  endfunction
+
   task automatic read_status(output logic [31:0] status);
+    longint distance;
     reg_read(ADDR_STATUS, status);
+    distance = reg_accept_edge - trace_base;
+    if (trace_kind >= 0 && distance >= 0 && distance < TRACE_EDGES) begin
+      if (trace_read[trace_kind][distance] && trace_status[trace_kind][distance] !== status)
+        report_error($sformatf("STATUS 0x%03h and 0x%03h in two passes at reg_clk edge %0d after a reset input moved",
+                               trace_status[trace_kind][distance], status, distance));
+      trace_status[trace_kind][distance] = status;
+      trace_read[trace_kind][distance] = 1'b1;
+      trace_time[trace_kind][distance] = reg_accept_time - trace_base_time;
+    end
   endtask
 
   task automatic expect_status(input logic [31:0] mask, input logic [31:0] expected, input string what);
@@ -356,6 +394,7 @@ module cde_tb;
   logic [31:0] generator_state;
   bit          stream_stop;
   bit          stream_busy;
+  longint      stream_first_cycle;
 
   function automatic int block_length(int block);
     for (int e = 0; e < short_entries; e++)
@@ -425,6 +464,8 @@ module cde_tb;
         drive_idle();
       for (int beat = 0; beat < length && !stream_stop; beat++) begin
         @(negedge clk);
+        if (block == 0 && beat == 0)
+          stream_first_cycle = cycle;
         spec_valid = 1'b1;
         spec_sob = beat == 0;
         spec_data = next_beat(beat);
@@ -442,6 +483,19 @@ module cde_tb;
     fork
       send_stream();
     join_none
+  endtask
+
+  // the first beat goes out in the given cycle
+  task automatic launch_stream_at(input longint first_cycle);
+    if (gap_cycles != 0 || cycle + 2 > first_cycle)
+      fail($sformatf("cannot start the stream in cycle %0d", first_cycle));
+    do
+      @(negedge clk);
+    while (cycle < first_cycle - 1);
+    launch_stream();
+    wait (stream_first_cycle == first_cycle || cycle > first_cycle);
+    if (stream_first_cycle != first_cycle)
+      fail($sformatf("stream started in cycle %0d, meant for %0d", stream_first_cycle, first_cycle));
   endtask
 
   task automatic stop_stream();
@@ -1036,6 +1090,105 @@ module cde_tb;
     run_sweep(case_name);
   endtask
 
+  // a START out of range while a sweep runs is refused for both reasons and leaves the sweep alone
+  task automatic run_random_window();
+    configure_case();
+    ready_mode = READY_ALWAYS;
+    start_sweep(case_name);
+    begin_scoring(16);
+    launch_stream();
+    wait_results(2, sweep_limit(), {case_name, " before the START out of range"});
+    reg_write(ADDR_SPACING, 32'(1025 - band_edge));
+    start_refused(REFUSED | CFG_ERROR | BUSY, "START with E+S=1025 while a sweep runs");
+    reg_write(ADDR_SPACING, 32'(spacing));
+    clear_sticky();
+    finish_sweep(case_name);
+  endtask
+
+  // ABORT against the last result
+  // Each sweep places the ABORT's acknowledge one core cycle later against the cycle in which offset 15's result
+  // reached the port in the first sweep. The acknowledge can only fall on a reg_clk edge, so the stream start is
+  // shifted by up to three core cycles to reach every cycle.
+  localparam int ABORT_FIRST_POSITION = -6;
+  localparam int ABORT_POSITIONS_MAX  = 12;
+
+  task automatic abort_last_result(input int position, input longint result_delay, output int results);
+    longint first_beat;
+    longint abort_cycle;
+    int     ratio;
+    string  label;
+    label = $sformatf("ABORT at %0d cycles from the last result", position);
+    ratio = int'(REG_PERIOD_NS / period_ns);
+    if (real'(ratio) * period_ns != REG_PERIOD_NS)
+      fail("the ABORT scan needs reg_clk at a whole number of clk periods");
+    start_sweep(label);
+    begin_scoring(16);
+    first_beat = cycle + 8;
+    while ((first_beat + result_delay + longint'(position) - reg_accept_cycle) % ratio != 0)
+      first_beat++;
+    launch_stream_at(first_beat);
+
+    // an access driven after a falling edge of reg_clk is acknowledged ratio core cycles later
+    abort_cycle = first_beat + result_delay + longint'(position);
+    do
+      @(negedge reg_clk);
+    while (cycle + ratio < abort_cycle);
+    reg_drive_now = 1'b1;
+    reg_write(ADDR_CONTROL, ABORT);
+    if (reg_accept_cycle != abort_cycle)
+      fail($sformatf("%s: acknowledged in cycle %0d, meant for %0d", label, reg_accept_cycle, abort_cycle));
+    memory_quiet = 1'b1;
+
+    wait_command_done(label);
+    wait_status(BUSY, 32'h0, 0, 20, {label, " BUSY"});
+    expect_status(STICKY, STARTED, {label, " accepted"});
+    stop_stream();
+    wait_cycles(300);
+    results = results_seen;
+    if (results != 15 && results != 16)
+      report_error($sformatf("%s: %0d results, expected 15 or 16", label, results));
+    expect_status(RESULTS | BUSY, 32'h0, {label, " FIFO empty"});
+    check_counters(label);
+    check_memory_activity(label);
+    end_scoring();
+  endtask
+
+  task automatic run_abort_scan();
+    longint result_delay;
+    int     position;
+    int     results;
+    int     early_positions;
+    int     late_positions;
+    configure_case();
+    ready_mode = READY_ALWAYS;
+    start_sweep(case_name);
+    begin_scoring(16);
+    launch_stream_at(cycle + 8);
+    finish_sweep(case_name);
+    result_delay = result_cycle[15] - stream_first_cycle;
+
+    // walk until three positions in a row let the result out, and require three before the first that does
+    early_positions = 0;
+    late_positions = 0;
+    position = ABORT_FIRST_POSITION;
+    while (late_positions < 3) begin
+      if (position - ABORT_FIRST_POSITION >= ABORT_POSITIONS_MAX)
+        fail("ABORT scan: offset 15's result never entered the FIFO ahead of the ABORT");
+      abort_last_result(position, result_delay, results);
+      $display("ABORT at %0d cycles from the last result: %0d results", position, results);
+      if (results == 16)
+        late_positions++;
+      else if (late_positions == 0)
+        early_positions++;
+      else
+        late_positions = 0;
+      position++;
+    end
+    if (early_positions < 3)
+      report_error($sformatf("ABORT scan: only %0d positions ahead of the window", early_positions));
+    $display("ABORT scan: offset 15's result is kept from position %0d", position - late_positions);
+  endtask
+
   task automatic run_full_scale();
     run_plain();
     load_case("stage_saturation");
@@ -1168,9 +1321,11 @@ module cde_tb;
     end_scoring();
   endtask
 
-  longint core_reset_fall_edge;
+  longint  core_reset_fall_edge;
+  realtime core_reset_fall_time;
 
-  task automatic start_with_core_reset();
+  // a START driven until its acknowledge, returning at the falling edge of reg_clk in which it is seen
+  task automatic start_until_ack();
     int waited;
     @(negedge reg_clk);
     reg_port_busy = 1'b1;
@@ -1185,59 +1340,197 @@ module cde_tb;
       if (waited > 100)
         fail("no reg_ack for the START write");
     end while (reg_ack !== 1'b1);
-    rst_n = 1'b0;
-    core_reset_fall_edge = reg_cycle;
     reg_req = 1'b0;
     reg_we = 1'b0;
     reg_addr = 16'h0;
     reg_wdata = 32'h0;
     reg_edge_time = $realtime;
     reg_port_busy = 1'b0;
-    repeat (2)
-      @(negedge clk);
+  endtask
+
+  // no sweep runs here, so res_valid must stay low from the moment rst_n falls
+  task automatic start_with_core_reset();
+    start_until_ack();
+    rst_n = 1'b0;
     res_quiet = 1'b1;
+    core_reset_fall_edge = reg_cycle;
+    core_reset_fall_time = $realtime;
   endtask
 
-  // STATUS is read every second reg_clk cycle while rst_n is held low. CORE_RESET must read 1 four cycles after
-  // rst_n fell, and from the second cycle after its first read of 1 every read must show CMD_BUSY = 0 and LOST.
-  task automatic watch_core_reset(input longint fall_edge, input int reads, input string what);
+  // STATUS in every second reg_clk cycle while rst_n is held low, from the second edge after it fell in one pass
+  // and from the third in the other. The START's acknowledge takes the first.
+  task automatic trace_core_reset(input int pass, input int reads);
     logic [31:0] status;
-    longint reset_edge;
-    reset_edge = -1;
-    for (int i = 0; i < reads; i++) begin
-      read_status(status);
-      if ((status & CORE_RESET) == 0) begin
-        if (reset_edge >= 0)
-          report_error($sformatf("%s: CORE_RESET fell while rst_n is low", what));
-        else if (reg_accept_edge >= fall_edge + 4)
-          report_error($sformatf("%s: CORE_RESET still 0 %0d reg_clk cycles after rst_n fell", what,
-                                 reg_accept_edge - fall_edge));
-      end else if (reset_edge < 0) begin
-        reset_edge = reg_accept_edge;
-      end else if (reg_accept_edge >= reset_edge + 2 && (status & (CMD_BUSY | LOST)) != LOST) begin
-        report_error($sformatf("%s: STATUS 0x%03h %0d reg_clk cycles after CORE_RESET first read 1", what, status,
-                               reg_accept_edge - reset_edge));
-      end
+    trace_kind = TRACE_FALL;
+    trace_base = core_reset_fall_edge;
+    trace_base_time = core_reset_fall_time;
+    if (pass == 1) begin
+      repeat (2)
+        @(negedge reg_clk);
+      reg_drive_now = 1'b1;
     end
-    if (reset_edge < 0)
-      report_error($sformatf("%s: CORE_RESET never read 1", what));
+    for (int i = 0; i < reads; i++)
+      read_status(status);
+    trace_kind = -1;
   endtask
 
-  longint core_reset_rise_edge;
+  // CORE_RESET must read 1 from the fourth edge after rst_n falls, and CMD_BUSY 0 with LOST from the second edge
+  // after the first read of CORE_RESET = 1. The cut START ends only with LOST, and only once the reset is seen, so
+  // CMD_BUSY may not read 0 without LOST, nor LOST read 1 before CORE_RESET. A read shows what the second stage of
+  // the status synchronizer took at the edge before, so CORE_RESET reads 0 at every edge up to two reg_clk periods
+  // after the core can first be in reset, at the third clk edge after rst_n falls.
+  task automatic check_fall_trace(input int first_edge, input int last_edge, input string what);
+    logic [31:0] status;
+    int first_reset;
+    int first_idle;
+    first_reset = -1;
+    first_idle = -1;
+    for (int k = first_edge; k <= last_edge; k++) begin
+      if (!trace_read[TRACE_FALL][k]) begin
+        report_error($sformatf("%s: no STATUS read at reg_clk edge %0d after rst_n fell", what, k));
+        continue;
+      end
+      status = trace_status[TRACE_FALL][k];
+      if ((status & CORE_RESET) != 0 && first_reset < 0)
+        first_reset = k;
+      if ((status & CMD_BUSY) == 0 && first_idle < 0)
+        first_idle = k;
+      if (k >= 4 && (status & CORE_RESET) == 0)
+        report_error($sformatf("%s: CORE_RESET reads 0 at edge %0d after rst_n fell", what, k));
+      if (trace_time[TRACE_FALL][k] <= 2.0 * period_ns + 2.0 * REG_PERIOD_NS && (status & CORE_RESET) != 0)
+        report_error($sformatf("%s: CORE_RESET reads 1 at edge %0d after rst_n fell, %0.2f ns after it", what, k,
+                               trace_time[TRACE_FALL][k]));
+      if (first_reset >= 0 && k >= first_reset + 2 && (status & (CMD_BUSY | LOST)) != LOST)
+        report_error($sformatf("%s: STATUS 0x%03h at edge %0d after rst_n fell, CORE_RESET first read 1 at edge %0d",
+                               what, status, k, first_reset));
+      if ((status & (CMD_BUSY | LOST)) == 0)
+        report_error($sformatf("%s: CMD_BUSY reads 0 without LOST at edge %0d after rst_n fell", what, k));
+      if ((status & (LOST | CORE_RESET)) == LOST)
+        report_error($sformatf("%s: LOST reads 1 before CORE_RESET at edge %0d after rst_n fell", what, k));
+      if ((status & (BUSY | RESULTS | STARTED | REFUSED | CFG_ERROR)) != 0)
+        report_error($sformatf("%s: STATUS 0x%03h at edge %0d after rst_n fell", what, status, k));
+    end
+    if (first_reset < 0)
+      report_error($sformatf("%s: CORE_RESET never read 1", what));
+    $display("%s: CORE_RESET reads 1 from edge %0d after rst_n fell, CMD_BUSY 0 from edge %0d", what, first_reset,
+             first_idle);
+  endtask
 
-  // rst_n rises just after a falling edge of reg_clk, and the access is driven at once, so that the next
-  // rising edge samples it
-  task automatic core_reset_end_with_access(input logic write, input logic [15:0] address, input logic [31:0] data,
-                                            output logic [31:0] value, input string what);
+  // CORE_RESET must read 0 from the thirteenth edge after rst_n rises. The core leaves reset at the third clk edge
+  // after rst_n rises at the earliest and holds CORE_RESET for 32 core cycles after that, and the synchronizer adds
+  // two reg_clk periods, so CORE_RESET reads 1 at every edge up to then.
+  task automatic check_rise_trace(input int first_edge, input int last_edge, input string what);
+    logic [31:0] status;
+    int first_clear;
+    first_clear = -1;
+    for (int k = first_edge; k < TRACE_EDGES; k++) begin
+      if (!trace_read[TRACE_RISE][k]) begin
+        if (k <= last_edge)
+          report_error($sformatf("%s: no STATUS read at reg_clk edge %0d after rst_n rose", what, k));
+        continue;
+      end
+      status = trace_status[TRACE_RISE][k];
+      if ((status & CORE_RESET) == 0 && first_clear < 0)
+        first_clear = k;
+      if (k >= 13 && (status & CORE_RESET) != 0)
+        report_error($sformatf("%s: CORE_RESET reads 1 at edge %0d after rst_n rose", what, k));
+      if (trace_time[TRACE_RISE][k] <= 34.0 * period_ns + 2.0 * REG_PERIOD_NS && (status & CORE_RESET) == 0)
+        report_error($sformatf("%s: CORE_RESET reads 0 at edge %0d after rst_n rose, %0.2f ns after it", what, k,
+                               trace_time[TRACE_RISE][k]));
+      if ((status & (CMD_BUSY | BUSY | RESULTS)) != 0)
+        report_error($sformatf("%s: STATUS 0x%03h at edge %0d after rst_n rose", what, status, k));
+    end
+    $display("%s: CORE_RESET reads 0 from edge %0d after rst_n rose", what, first_clear);
+  endtask
+
+  longint  core_reset_rise_edge;
+  realtime core_reset_rise_time;
+
+  // rst_n rises just after a falling edge of reg_clk
+  task automatic core_reset_end();
     @(negedge reg_clk);
     #0.3;
     rst_n = 1'b1;
     core_reset_rise_edge = reg_cycle;
+    core_reset_rise_time = $realtime;
+  endtask
+
+  // the access is driven as rst_n rises, so that the next rising edge samples it
+  task automatic core_reset_end_with_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                                            output logic [31:0] value, input string what);
+    core_reset_end();
     reg_drive_now = 1'b1;
     reg_access(write, address, data, value);
     if (reg_waited != 1)
       report_error($sformatf("%s: the access in the first reg_clk cycle after a core reset waited %0d cycles",
                              what, reg_waited));
+  endtask
+
+  // A START in flight meets both resets. The second reset input falls one reg_clk cycle after the first, and the
+  // first is held around the second. A stream runs throughout, so that a sweep started by the START would access
+  // the macros. LOST may or may not be reported.
+  task automatic overlap_resets(input bit core_first, input string what);
+    logic [31:0] status;
+    configure_case();
+    clear_sticky();
+    launch_stream();
+    wait_cycles(200);
+
+    start_until_ack();
+    if (core_first)
+      rst_n = 1'b0;
+    else
+      reg_rst_n = 1'b0;
+    res_quiet = 1'b1;
+    @(negedge reg_clk);
+    if (core_first)
+      reg_rst_n = 1'b0;
+    else
+      rst_n = 1'b0;
+    repeat (core_first ? 2 : 1)
+      @(posedge reg_clk);
+    reg_quiet = 1'b1;
+
+    // the inner reset is held for 6 reg_clk cycles, the outer one for 20
+    repeat (6)
+      @(posedge reg_clk);
+    if (core_first) begin
+      #1.3;
+      reg_quiet = 1'b0;
+      reg_rst_n = 1'b1;
+
+      // the core is still in reset: CORE_RESET shows, the registers hold their reset values, a command is refused
+      expect_status(32'hFFF & ~LOST, CORE_RESET, {what, ", after the register reset"});
+      expect_defaults({what, ", after the register reset"});
+      expect_counters_zero({what, ", after the register reset"});
+      reg_write(ADDR_CONTROL, START);
+      expect_status(32'hFFF & ~LOST, CORE_RESET | REFUSED, {what, ", START during the core reset"});
+      reg_write(ADDR_STATUS, STICKY);
+      core_reset_end();
+    end else begin
+      @(negedge reg_clk);
+      #0.3;
+      rst_n = 1'b1;
+      repeat (14)
+        @(posedge reg_clk);
+      #1.3;
+      reg_quiet = 1'b0;
+      reg_rst_n = 1'b1;
+    end
+
+    // both resets over: the registers keep their reset values and no sweep ever starts
+    read_status(status);
+    if ((status & (BUSY | CMD_BUSY | RESULTS | STARTED | REFUSED | CFG_ERROR)) != 0)
+      report_error($sformatf("%s: STATUS 0x%03h after both resets", what, status));
+    $display("%s: LOST %s", what, (status & LOST) != 0 ? "reported" : "not reported");
+    wait_status(CORE_RESET, 32'h0, 0, 100, {what, ", CORE_RESET after both resets"});
+    expect_status(32'hFFF & ~LOST, 32'h0, {what, ", STATUS after both resets"});
+    expect_defaults({what, ", after both resets"});
+    expect_counters_zero({what, ", after both resets"});
+    wait_cycles(400);
+    expect_status(32'hFFF & ~LOST, 32'h0, {what, ", STATUS later"});
+    stop_stream();
+    clear_sticky();
   endtask
 
   task automatic run_core_reset();
@@ -1280,38 +1573,59 @@ module cde_tb;
       report_error("core_reset: the sweep ended before the reset");
     end_scoring();
 
-    // core reset during a START handshake, held for 50 reg_clk cycles
+    // core reset during a START handshake, held for 50 reg_clk cycles, three times. The first two passes together
+    // read STATUS at every edge after rst_n falls and after it rises, and the third stops at the first read of
+    // CORE_RESET = 0 to start a sweep right behind it.
+    clear_trace(TRACE_FALL);
+    clear_trace(TRACE_RISE);
+    for (int pass = 0; pass < 3; pass++) begin
+      clear_sticky();
+      start_with_core_reset();
+      trace_core_reset(pass, 24);
+
+      // a CONTROL write in the first reg_clk cycle after rst_n rises is refused, since CORE_RESET is still 1
+      if (pass != 1) begin
+        core_reset_end_with_access(1'b1, ADDR_CONTROL, START, value, "core reset during a START handshake");
+      end else begin
+        core_reset_end();
+        @(negedge reg_clk);
+        reg_drive_now = 1'b1;
+      end
+      trace_kind = TRACE_RISE;
+      trace_base = core_reset_rise_edge;
+      trace_base_time = core_reset_rise_time;
+      reads = 0;
+      do begin
+        read_status(value);
+        reads++;
+        if (reads > 100)
+          fail("timeout waiting for CORE_RESET to fall after a reset during START");
+      end while ((value & CORE_RESET) != 0 || (pass != 2 && reg_accept_edge < core_reset_rise_edge + 16));
+      trace_kind = -1;
+      if ((value & (STICKY | BUSY | RESULTS)) !== (pass != 1 ? LOST | REFUSED : LOST))
+        report_error($sformatf("core reset during a START handshake: STATUS 0x%03h, expected LOST%s", value,
+                               pass != 1 ? " and REFUSED" : ""));
+
+      // a START right behind the first read of CORE_RESET = 0 is accepted
+      if (pass == 2) begin
+        reg_write(ADDR_CONTROL, START);
+        wait_command_done("START right after CORE_RESET fell");
+        expect_status(STICKY | BUSY, LOST | REFUSED | STARTED | BUSY, "START right after CORE_RESET fell");
+        reg_write(ADDR_CONTROL, ABORT);
+        wait_command_done("ABORT of a sweep with no stream");
+        wait_status(BUSY, 32'h0, 0, 20, "BUSY after ABORT");
+      end
+    end
+    check_fall_trace(2, 48, "core reset during a START handshake");
+    check_rise_trace(2, 16, "core reset during a START handshake");
     clear_sticky();
-    start_with_core_reset();
-    watch_core_reset(core_reset_fall_edge, 24, "core reset during a START handshake");
 
-    // a CONTROL write in the first reg_clk cycle after rst_n rises is refused, since CORE_RESET is still 1
-    core_reset_end_with_access(1'b1, ADDR_CONTROL, START, value, "core reset during a START handshake");
-    reads = 0;
-    do begin
-      read_status(value);
-      if ((value & CMD_BUSY) != 0)
-        report_error("CMD_BUSY while CORE_RESET is 1 after a core reset");
-      reads++;
-      if (reads > 100)
-        fail("timeout waiting for CORE_RESET to fall after a reset during START");
-      if ((value & CORE_RESET) != 0 && reg_accept_edge >= core_reset_rise_edge + 13)
-        report_error($sformatf("CORE_RESET still 1 %0d reg_clk cycles after rst_n rose",
-                               reg_accept_edge - core_reset_rise_edge));
-    end while ((value & CORE_RESET) != 0);
-    if ((value & (STICKY | BUSY | RESULTS)) !== (LOST | REFUSED))
-      report_error($sformatf("core reset during a START handshake: STATUS 0x%03h, expected LOST and REFUSED", value));
+    // both resets over a START in flight, in either order
+    overlap_resets(1'b1, "core reset, then register reset");
+    overlap_resets(1'b0, "register reset, then core reset");
 
-    // a START right behind the first read of CORE_RESET = 0 is accepted
-    reg_write(ADDR_CONTROL, START);
-    wait_command_done("START right after CORE_RESET fell");
-    expect_status(STICKY | BUSY, LOST | REFUSED | STARTED | BUSY, "START right after CORE_RESET fell");
-    reg_write(ADDR_CONTROL, ABORT);
-    wait_command_done("ABORT of a sweep with no stream");
-    wait_status(BUSY, 32'h0, 0, 20, "BUSY after ABORT");
-    clear_sticky();
-
-    // full sweep after both
+    // full sweep after all of them
+    configure_case();
     run_sweep("core_reset final");
   endtask
 
@@ -1604,8 +1918,12 @@ module cde_tb;
       run_reg_reset();
     else if (test_name == "full_scale")
       run_full_scale();
-    else if (test_name == "random_window" || test_name == "block_count_1" || test_name == "block_count_2"
-             || test_name == "short_blocks" || test_name == "early_sob" || test_name == "fft_rounding")
+    else if (test_name == "random_window")
+      run_random_window();
+    else if (test_name == "block_count_1")
+      run_abort_scan();
+    else if (test_name == "block_count_2" || test_name == "short_blocks" || test_name == "early_sob"
+             || test_name == "fft_rounding")
       run_plain();
     else
       fail($sformatf("unknown test %s", test_name));
