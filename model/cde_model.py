@@ -19,6 +19,8 @@ FFT_SIZE = 256
 FFT_STAGES = 8
 PATTERNS = ("random", "full", "bins")
 FULL_SCALE_WORD = 0x80808080
+INPUT_MIN = -(1 << 15)
+INPUT_MAX = (1 << 15) - 1
 MAX_BLOCKS = 1 << 22
 
 
@@ -98,6 +100,7 @@ class Result:
     peak_field: int
     mean_field: int
     word: int
+    clipped: bool = False
 
 
 @dataclass
@@ -107,6 +110,7 @@ class Outcome:
     plan: SlotPlan
     sums: list
     results: list
+    clipped: int = 0
 
 
 def config_error(config):
@@ -428,11 +432,26 @@ def bit_reverse(value, bits):
     return result
 
 
-def fft_input(sum_i, sum_q, shift):
+def input_scale(values, shift):
     rounding = (1 << (shift - 1)) if shift > 0 else 0
-    a_i = sat((np.asarray(sum_i, dtype=np.int64) + rounding) >> shift, 16)
-    a_q = sat((np.asarray(sum_q, dtype=np.int64) + rounding) >> shift, 16)
-    return a_i, a_q
+    return (np.asarray(values, dtype=np.int64) + rounding) >> shift
+
+
+def fft_input(sum_i, sum_q, shift):
+    return sat(input_scale(sum_i, shift), 16), sat(input_scale(sum_q, shift), 16)
+
+
+# a component clips when the 16-bit saturation of the scaled sum changes it; the stages' own saturation never counts
+def input_clipped(sum_i, sum_q, shift):
+    for values in (sum_i, sum_q):
+        scaled = input_scale(values, shift)
+        if np.any((scaled < INPUT_MIN) | (scaled > INPUT_MAX)):
+            return True
+    return False
+
+
+def clipped_mask(results):
+    return sum(1 << result.index for result in results if result.clipped)
 
 
 def round15(x):
@@ -491,7 +510,7 @@ def offset_result(index, offset, sums, shift):
     peak_field = field26(peak)
     mean_field = field26(mean)
     return Result(index, offset, lag, peak, mean, peak_field, mean_field,
-                  result_word(index, lag, peak_field, mean_field))
+                  result_word(index, lag, peak_field, mean_field), input_clipped(sums[0], sums[1], shift))
 
 
 # whole sweep
@@ -508,7 +527,7 @@ def run(case, lanes):
     results = []
     for index in range(OFFSETS):
         results.append(offset_result(index, config.offset_first + index, sums[index], config.shift))
-    return Outcome(case, lanes, plan, sums, results)
+    return Outcome(case, lanes, plan, sums, results, clipped_mask(results))
 
 
 def report(outcome, all_blocks=False, out=sys.stdout):
@@ -533,10 +552,13 @@ def report(outcome, all_blocks=False, out=sys.stdout):
           f"capture interval max {plan.interval_max}", file=out)
     print(file=out)
     print(f"{'k':>2} {'offset':>6} {'lag':>4} {'peak':>11} {'mean':>11} {'peak field':>10} "
-          f"{'mean field':>10}  word", file=out)
+          f"{'mean field':>10}  {'word':<16}  clipped", file=out)
     for result in outcome.results:
         print(f"{result.index:>2} {result.offset:>6} {result.lag:>4} {result.peak:>11} {result.mean:>11} "
-              f"{result.peak_field:>10} {result.mean_field:>10}  {result.word:016x}", file=out)
+              f"{result.peak_field:>10} {result.mean_field:>10}  {result.word:016x}  {'yes' if result.clipped else ''}"
+              .rstrip(), file=out)
+    print(file=out)
+    print(f"CLIPPED 0x{outcome.clipped:04x}", file=out)
 
 
 def main(argv=None):

@@ -11,6 +11,7 @@ CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_NAMES = [
     "workload", "random_window", "block_count_1", "block_count_2", "short_blocks", "early_sob",
     "single_bin", "fft_rounding", "full_scale", "stage_saturation", "back_pressure", "core_reset", "reg_reset",
+    "clip_mix",
 ]
 
 
@@ -132,6 +133,93 @@ def test_fft_input_rounding_and_saturation():
     assert a_i.tolist() == [3, -3, 5, -5, 32767, -32768, 32767, -32768]
     a_i, _ = model.fft_input(sums, sums, 16)
     assert a_i.tolist() == [0, 0, 0, 0, 32767, -32768, 1, -1]
+
+
+# input clipping: the smallest clipping sum and the largest one that stays inside, for each sign
+CLIP_BOUNDARIES = [
+    (0, 32768, 32767, -32769, -32768),
+    (1, 65535, 65534, -65538, -65537),
+    (4, 524280, 524279, -524297, -524296),
+    (16, 0x7FFF8000, 0x7FFF7FFF, None, -(1 << 31)),
+]
+
+
+def single_sum(value, component, number=77):
+    sums = np.zeros((2, 256), dtype=np.int64)
+    sums[component, number] = value
+    return sums[0], sums[1]
+
+
+@pytest.mark.parametrize("shift, clip_high, keep_high, clip_low, keep_low", CLIP_BOUNDARIES)
+def test_input_clipping_boundaries(shift, clip_high, keep_high, clip_low, keep_low):
+    rounding = (1 << (shift - 1)) if shift else 0
+    assert clip_high == (1 << (shift + 15)) - rounding
+    assert keep_high == clip_high - 1
+    assert keep_low == max(-(1 << (shift + 15)) - rounding, -(1 << 31))
+    assert clip_low is None or clip_low == keep_low - 1
+    for component in (0, 1):
+        assert model.input_clipped(*single_sum(clip_high, component), shift)
+        assert not model.input_clipped(*single_sum(keep_high, component), shift)
+        assert not model.input_clipped(*single_sum(keep_low, component), shift)
+        if clip_low is not None:
+            assert model.input_clipped(*single_sum(clip_low, component), shift)
+    inside = np.full(256, keep_high, dtype=np.int64)
+    inside[1::2] = keep_low
+    assert not model.input_clipped(inside, inside[::-1], shift)
+
+
+def test_full_range_sums_at_shift_16():
+    assert model.input_clipped(*single_sum((1 << 31) - 1, 0), 16)
+    assert model.input_clipped(*single_sum((1 << 31) - 1, 1), 16)
+    assert not model.input_clipped(*single_sum(-(1 << 31), 0), 16)
+    assert not model.input_clipped(*single_sum(-(1 << 31), 1), 16)
+    a_i, _ = model.fft_input(*single_sum((1 << 31) - 1, 0), 16)
+    assert a_i[77] == 32767
+
+
+def test_clipping_is_where_the_input_saturation_changes_a_value():
+    rng = np.random.default_rng(21)
+    for shift in (0, 1, 4, 9, 16):
+        for bits in (16, 20, 24, 28, 32):
+            sum_i = rng.integers(-(1 << (bits - 1)), 1 << (bits - 1), 256)
+            sum_q = rng.integers(-(1 << (bits - 1)), 1 << (bits - 1), 256)
+            a_i, a_q = model.fft_input(sum_i, sum_q, shift)
+            changed = not (np.array_equal(a_i, model.input_scale(sum_i, shift))
+                           and np.array_equal(a_q, model.input_scale(sum_q, shift)))
+            assert model.input_clipped(sum_i, sum_q, shift) == changed
+
+
+def test_stage_saturation_does_not_clip():
+    outcome = model.run(model.load_case(CASE_DIR / "stage_saturation.json"), 4)
+    assert outcome.clipped == 0
+    outcome = model.run(model.load_case(CASE_DIR / "full_scale.json"), 4)
+    assert outcome.clipped == 0xFFFF
+
+
+def test_clip_mix_case_mask():
+    case = model.load_case(CASE_DIR / "clip_mix.json")
+    for lanes in (2, 4):
+        outcome = model.run(case, lanes)
+        mask = outcome.clipped
+        assert mask == 0xCA4A
+        assert [result.clipped for result in outcome.results] == [bool(mask >> k & 1) for k in range(16)]
+
+        # each offset holds one sum in bin 128 + offset, six times one product, and the clipping and the inside
+        # sums lie on both sides of the first stage's butterflies, in I and in Q
+        for result, (sum_i, sum_q) in zip(outcome.results, outcome.sums):
+            assert not (sum_i | sum_q)[np.arange(256) != 128 + result.offset].any()
+        expected = {(1, 0): 131070, (6, 0): -131076, (3, 1): 131070, (9, 0): -131076, (11, 0): 131070,
+                    (14, 1): -131076, (15, 0): 131070, (0, 0): 131064, (2, 0): -131070, (5, 1): -131070,
+                    (10, 0): 131064, (12, 1): 131064, (13, 0): -131070}
+        for (index, component), value in expected.items():
+            assert outcome.sums[index][component][128 - 8 + index] == value
+
+        # a reversed bit order, an index one off, or the index of the offset that accumulates
+        # during the transform would each give another mask
+        reversed_mask = int(f"{mask:016b}"[::-1], 2)
+        wrong = {reversed_mask, (mask << 1) & 0xFFFF, mask >> 1, ((mask << 1) | (mask >> 15)) & 0xFFFF}
+        assert mask not in wrong
+        assert 0 < mask < 0xFFFF
 
 
 # peak search and result word
