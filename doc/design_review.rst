@@ -130,3 +130,73 @@ specification and the test or run that covers it. Runs are the testbench runs
        SS, and both operands stay two cycles from their read.
      - floorplan check in CI (macro positions and orientations, the blocked
        gap, rows in the capture strip), per-column slice report
+
+ECO 1
+-----
+
+The change that adds ``CLIPPED`` and the revision field of ``ID`` (interface
+specification, section Registers) was reviewed the same way, against the
+requirements, the plan and the change alone, before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Offset 3 clips with SHIFT = 0 and ABORT is taken in the cycle after a
+       clipped butterfly. A one-bit clip event behind the engine's clock gate
+       keeps its 1 once the gate closes, so the next accepted START is
+       followed by a set of bit 3 in a sweep that clips nothing.
+     - high
+     - The clip event is a register on the free clock, cleared by ABORT and
+       by a core reset in the same cycle as the pipeline's valid bits, and an
+       RTL assertion holds that it follows a valid stage-0 cycle. A set after
+       the edge at which ``BUSY`` falls is excluded by the specification.
+     - FFT unit bench of the patched copy (17 aborts and resets while every sum clips, after which the clip output stays low), ``reg_reset`` (ABORT at six points of offset 6's transform, then a refused START), RTL assertion
+   * - E2
+     - With L = 2, N = 6 and a continuous stream, offset k+1's first slot is
+       accepted 5 to 10 cycles before offset k's transform starts, and with
+       L = 4 and a gapped stream about 70 cycles before. A bit index taken
+       from a counter that steps at slot acceptance flags offset k+1.
+     - medium
+     - The index is the transform's own offset, loaded with the launch from
+       the register that also gives the result word its offset index.
+     - ``fft_rounding`` (case ``clip_mix``, mask 0xCA4A, which the accumulating offset's index turns into 0x9494), ``core_reset``, ``reg_reset``
+   * - E3
+     - The routed 1.0 layout has filler cells in every free site, so new
+       cells either find no site or overlap fill.
+     - medium
+     - The ECO script removes the filler cells, places the new cells with
+       every 1.0 cell locked, and fills again after routing.
+     - sign-off ``frozen`` (placement kept, no cell moved), ``placement``,
+       ``drc``, ``lvs`` on the ECO layout
+   * - E4
+     - The register interface holds flops of both clocks. A new ``clk`` flop
+       stitched by location alone can join a ``reg_clk`` chain.
+     - low
+     - Each new flop joins the chain of the nearest flop on the same clock,
+       traced to its clock port, and every chain stays at 500 flops or fewer.
+     - scan shift of the routed ECO netlist through every chain, floorplan
+       check of the chains
+   * - E5
+     - A START refused with ``CFG_ERROR`` after a sweep that left
+       ``CLIPPED`` = 0x0008 would clear it if clearing followed every START
+       taken by the core.
+     - low
+     - ``CLIPPED`` clears only at a START that begins a sweep, at the edge at
+       which the counters clear.
+     - ``full_scale`` (a START refused for SHIFT = 17 leaves 0xFFFF), ``fft_rounding`` (a START refused during the sweep)
+
+Checked without a failing case: the index stays stable through each
+transform, because offset k+1's transform starts at least 1,409 cycles after
+offset k's and a transform takes at most 1,400; a snapshot is taken at one
+edge, so a read never shows half a set; the read while ``CORE_RESET`` is 1;
+the ID value 0xCDE10014 at four lanes; the saturation thresholds at SHIFT = 0,
+1, 4 and 16, which need a 33-bit rounding sum; the stages' own saturation,
+which is not tapped; the scan chain length (at most 500 flops with about 20
+new ones).

@@ -550,7 +550,9 @@ below with its outcome. The last column names the testbench run
    * - A ``CLIPPED`` read during the transform that sets a bit (revision 1)
      - Returns the bits at the core's snapshot, with or without the new bit.
        Bits only rise during a sweep, so a later read shows it.
-     - @CLIP_READ@
+     - ``fft_rounding`` (``CLIPPED`` read back to back through a sweep of
+       ``clip_mix`` and compared with the bits of the transforms that have
+       ended and of the results that have left)
    * - A START that clears ``CLIPPED`` and a bit set at the same edge
        (revision 1)
      - They never meet, because a START is accepted only when no sweep runs.
@@ -560,7 +562,12 @@ below with its outcome. The last column names the testbench run
      - No bit is set after the edge at which ``BUSY`` falls. The aborted
        offset's bit may be set or not, earlier bits stay until the next
        accepted START, and a START refused for any reason leaves them.
-     - @CLIP_ABORT@
+     - ``reg_reset`` (ABORT at six points of a transform of ``clip_mix``,
+       each followed by a START refused for its range and a register reset),
+       and the FFT unit bench (no clip event after an abort in the first
+       stage while every sum clips)
    * - A core reset during a transform (revision 1)
      - ``CLIPPED`` is cleared and reads as 0 while ``CORE_RESET`` is 1.
-     - @CLIP_RESET@
+     - ``core_reset`` (reset in a transform of ``clip_mix``, with
+       ``CLIPPED`` read while ``CORE_RESET`` is 1 and in the first cycle
+       after ``rst_n`` rises)
