@@ -546,11 +546,12 @@ dict for {name net} $touched {
 }
 close $report
 
+# the chain table names the flops as the netlist and the DEF readers do, without the database's escapes
 set chain_report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $chain_report "chain clock    length  first                                            last"
 dict for {index flops} $chains {
   puts $chain_report [format "%-5d %-10s %6d  %-48s %s" $index [dict get $chain_clock $index] [llength $flops] \
-    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    [string map {\\ {}} [[lindex $flops 0] getName]] [string map {\\ {}} [[lindex $flops end] getName]]]
 }
 close $chain_report
 
