@@ -444,9 +444,11 @@ eco1-picture: eco1
 		$(KIT_LEF)/fakeram7_64x256.lef --png runs/r12_eco1.png
 
 # sign-off of ECO 1, then the checks of our own on its layout
-.PHONY: eco1-signoff eco1-eqcheck
-eco1-signoff: eco1
+.PHONY: eco1-signoff eco1-eqcheck eco1-views
+eco1-views: eco1
 	$(MAKE) --no-print-directory views FLOW_VARIANT=eco1
+
+eco1-signoff: eco1-views
 	signoff run signoff/cde_eco1.toml --out build/signoff-eco1
 	$(PYTHON) scripts/run_checks.py --log-dir build/signoff-eco1-own \
 		floorplan='$(PYTHON) scripts/check_floorplan.py --def $(ECO1_FINAL_DIR)/$(TOP).def \

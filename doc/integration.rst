@@ -13,11 +13,28 @@ commit 586ef09 (``make views``), read by ``make parent-read``. The sign-off of
 commit 586ef09 (``signoff run signoff/cde.toml --record``) judged the same
 final DEF and GDS as those views.
 
+Revisions
+---------
+
+Two releases of the block exist. Release 1.0 is revision 0 of the register
+map. Release 1.1 is release 1.0 with ECO 1, revision 1: it adds the read-only
+register ``CLIPPED`` at 0x2C and sets bits 7:4 of ``ID`` to 1, so ``ID`` reads
+0xCDE10014 at four lanes (interface specification, section Registers). Ports,
+pins, outline, supply straps and the placement of every 1.0 cell are the same
+in both, so a parent can take either without a change of its floorplan. The
+ECO layout adds 977 cells in free sites and removes 77 cells of the logic it
+replaces. Its timing at the ports and its clock arrivals differ from 1.0 by a
+few picoseconds, and its own views must be used for timing.
+
+The figures in the sections below are those of release 1.0 unless a table
+names the ECO layout.
+
 Views
 -----
 
 Every view is rebuilt from the repository by ``make views``, which writes them
-to ``build/cde/views/`` from the final database of the layout flow.
+to ``build/cde/views/`` from the final database of the layout flow. ``make
+eco1-views`` writes those of the ECO 1 layout to ``build/cde/views_eco1/``.
 
 .. list-table::
    :header-rows: 1
