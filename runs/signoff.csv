@@ -15,3 +15,19 @@ cde,setup_slack_ns,0.041778
 cde,synth_cells,27648
 cde,timed_endpoints,28806
 cde,wire_length_um,341469
+cde_eco1,bench_capture_interval_max,2
+cde_eco1,bench_cycles,26378
+cde_eco1,bench_ifft_cycles_max,1109
+cde_eco1,cell_area_um2,5136.91
+cde_eco1,core_area_um2,32873.1
+cde_eco1,die_area_um2,32873.1
+cde_eco1,excepted_endpoints,392
+cde_eco1,exceptions,7
+cde_eco1,hold_slack_ns,0.000906
+cde_eco1,max_delays_ns,1
+cde_eco1,period_ns,1
+cde_eco1,power_mw,58.6563
+cde_eco1,setup_slack_ns,0.029784
+cde_eco1,synth_cells,28519
+cde_eco1,timed_endpoints,28880
+cde_eco1,wire_length_um,346960
