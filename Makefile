@@ -121,7 +121,7 @@ eco:
 
 # the layout picture of the README, from the final layout
 .PHONY: picture
-picture: final
+picture: $(LAYOUT_TARGET)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(FINAL_DIR)/$(TOP).def \
 		PICTURE_PNG=doc/layout.png PICTURE_WIDTH=800 openroad -exit -no_init flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 		|| { tail -5 $(FINAL_DIR)/picture.log; exit 1; }
