@@ -118,6 +118,45 @@ capacity. Area is the die and the standard-cell area after the last stage.
      - 0
      - 0 (sampled deck)
      - 236.412 × 139.050 um, 5,038 um²
+   * - 1.0 rebuilt for :doc:`r13_release_1_1`
+     - 158b9be
+     - ``make base-signoff``, SIGNOFF PASS
+     - +41.8
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um, 5,038 um²
+   * - :doc:`r12_eco1`, first layouts of the ECO
+     - working tree between c1fe1b1 and f60efe9
+     - ECO edit, routed, GDS; ``signoff run --only`` on parts
+     - +12.0 to +26.4 (flow)
+     - 0
+     - −1.7 to +0.3 (FF, flow, before the ECO stage)
+     - 91 edges in the first, then 0
+     - 2,512 (router) in the first, then 0
+     - 236.412 × 139.050 um
+   * - :doc:`r12_eco1`, ECO 1
+     - dc1ac12
+     - ``make eco1-signoff``, all but ``record`` passed
+     - +29.8
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um, 5,137 um²
+   * - :doc:`r13_release_1_1`, release 1.1
+     - dcbe4c8
+     - ``make signoff`` (both configurations) and ``--release`` of ``cde_eco1``, SIGNOFF PASS
+     - +29.8 (ECO), +41.8 (1.0)
+     - 0
+     - +0.9 (ECO), +6.5 (1.0) (FF)
+     - 0
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um, 5,137 um² (ECO)
+
+The releases, by commit, are listed in :doc:`releases`.
+
 Records of runs that decided something without a layout:
 :doc:`r01_trial_synthesis` (lane count), :doc:`r03_mutants` and
 :doc:`r07_mutants` (mutant survivors).

@@ -10,100 +10,119 @@ seven 64 × 256 SRAMs, closed at 1.0 GHz.
 
 ![layout](doc/layout.png)
 
-**Status: release 1.0 (tag `v1.0`), signed off.** `make signoff` from a
-clean checkout of commit `bd37e08` gave SIGNOFF PASS with the recorded figures
-judged and the project's own checks passing, and `signoff run --release` on
-that build gave SIGNOFF PASS (`runs/r11_release.rst`). The figures were
-recorded from the same layout at commit `586ef09`. Later commits change only
-documents and run records. See [what is closed and what is open](#status).
+**Status: release 1.1, signed off.** Release 1.1 is release 1.0 with ECO 1,
+which adds the register `CLIPPED` (the offsets whose inverse-FFT input
+scaling saturated) and sets the revision in `ID` to 1. It is made on the
+routed database of release 1.0, which stays buildable and signed off. Both
+are named by commit in `runs/releases.rst`; the repository carries no tags.
+
+* Release 1.0: the layout of commit `bd37e08` (RTL frozen at `dcb4ea5`),
+  signed off with `make signoff` and `signoff run --release`
+  (`runs/r11_release.rst`).
+* Release 1.1: commit `dcbe4c8`. A clean `make signoff` gave SIGNOFF PASS
+  for `cde` (1.0) and `cde_eco1` (1.1), with the project's own checks passing
+  on both layouts, and `signoff run signoff/cde_eco1.toml --release` gave
+  SIGNOFF PASS (`runs/r13_release_1_1.rst`). The ECO is described in
+  `runs/r12_eco1.rst`.
+
+See [what is closed and what is open](#status).
 
 ## Targets
 
-Figures come from the release run of commit `bd37e08`
-(`runs/r11_release.rst`) and the project's own checks on that layout, unless
-the last column says otherwise. "est." marks a figure that rests on the SRAMs'
+Figures of the ECO 1 layout (release 1.1) come from the sign-off of
+`cde_eco1` and the project's own checks in the release run of commit
+`dcbe4c8` (`runs/r13_release_1_1.rst`); those of release 1.0 from the same
+run's sign-off of `cde`. "est." marks a figure that rests on the SRAMs'
 typical-only timing view or their power budget.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | slack ≥ 0 | +41.8 ps (est.) | sign-off |
-| Register clock 250 MHz, 100 ps uncertainty | slack ≥ 0 | met, within the figure above | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | slack ≥ 0 | +18.3 ps SS, +6.5 ps FF (est.) | sign-off |
-| Scan shift mode at 100 MHz | slack ≥ 0 | setup +620 ps, hold +6.5 ps | sign-off |
-| Full scan, chains of at most 500 flops | ≤ 500 | 16 chains, longest 399, all shift | `make scan-check` on the routed netlist |
-| Clock gating throughout | | 97.4% of flops behind a clock gate | `scripts/gated_share.tcl` |
-| Port budgets (stream 400 ps, result 550 ps, register 1.8 ns) | from the mean clock arrival | all met, port-register skew 11 ps | sign-off |
-| L outline in a 1.7:1 box, notch ¼ of the width by ⅖ of the height | die area ≤ 32,874 um² | 236.412 × 139.050 um = 32,873 um², notch 59.130 × 55.620 um, empty | floorplan check, sign-off goal |
-| Utilization to start | 53% | 52.9% at synthesis, 53.8% routed | floorplan check |
-| Pin edges | stream west, result and register south | as required, none north, east or in the notch | floorplan check |
-| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M8 and M9 | sign-off |
-| SLVT share | ≤ 28% of cells | 4.8% of 31,623 cells | floorplan check |
-| Static IR drop per rail, each SRAM at 4 mW | ≤ 2.5% | VDD 0.99%, VSS 1.09% at modelled bumps (est.) | sign-off |
-| Spectrum read to lane operand register | ≤ 4 cycles | 2 cycles, both operands | RTL assertion in every bench run |
-| Rotation crossbar | one registered stage | one | RTL |
-| Slice registers within 1 um of their sites after routing | ≥ 95% per column | 100% in all 8 columns (1,856 registers) | `scripts/check_slices.py` |
-| Capture at block counts of six or more | one block in two | capture interval 2 at both lane counts | bench, `make lanes2` |
-| Inverse FFT and peak search per offset | ≤ 1,400 cycles | 1,036 from start to result; 1,109 from the offset's last beat to its result at the port | unit bench, bench |
-| Results bit-exact against the reference model | | 12 bench runs and both unit benches pass | bench |
-| DRC and LVS | clean | 0 judged DRC markers on the sampled windows, LVS passes | sign-off |
-| Global-route overflow before detailed routing | 0 | 0 edges (162 in r06's layout) | flow, `runs/r10_overflow.rst` |
-| Size | about 28,000 cells (planned, corrected from 48,000) | 27,648 cells at four lanes | sign-off `size` |
-| Power on the workload | | 58.6 mW at TT (est.) | sign-off |
+| Target | Limit | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Core clock 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | slack ≥ 0 | +29.8 ps (est.) | +41.8 ps (est.) | sign-off |
+| Register clock 250 MHz, 100 ps uncertainty | slack ≥ 0 | met, within the figure above | met | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | slack ≥ 0 | +15.6 ps SS, +0.9 ps FF (est.) | +18.3 ps SS, +6.5 ps FF (est.) | sign-off |
+| Scan shift mode at 100 MHz | slack ≥ 0 | setup +703 ps, hold +0.9 ps | setup +620 ps, hold +6.5 ps | sign-off |
+| Full scan, chains of at most 500 flops | ≤ 500 | 16 chains, longest 415, all shift | 16 chains, longest 399, all shift | `make scan-check` on the routed netlist |
+| Clock gating throughout | | 97.4% of flops behind a clock gate | 97.4% | `scripts/gated_share.tcl` |
+| Port budgets (stream 400 ps, result 550 ps, register 1.8 ns) | from the mean clock arrival | all met, port-register skew 11 ps | all met, 11 ps | sign-off |
+| L outline in a 1.7:1 box, notch ¼ of the width by ⅖ of the height | die area ≤ 32,874 um² | 236.412 × 139.050 um = 32,873 um², notch 59.130 × 55.620 um, empty | the same outline | floorplan check, sign-off goal |
+| Utilization to start | 53% | 52.9% at synthesis, 54.2% routed | 52.9%, 53.8% routed | floorplan check |
+| Pin edges | stream west, result and register south | as in 1.0, pins unchanged | none north, east or in the notch | floorplan check, sign-off `frozen` |
+| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M8 and M9 | the same | sign-off |
+| SLVT share | ≤ 28% of cells | 4.8% of 32,523 cells | 4.8% of 31,623 cells | floorplan check |
+| Static IR drop per rail, each SRAM at 4 mW | ≤ 2.5% | VDD 0.99%, VSS 1.09% (est.) | VDD 0.99%, VSS 1.09% (est.) | sign-off |
+| Spectrum read to lane operand register | ≤ 4 cycles | 2 cycles, both operands | 2 cycles | RTL assertion in every bench run |
+| Rotation crossbar | one registered stage | one | one | RTL |
+| Slice registers within 1 um of their sites after routing | ≥ 95% per column | 100% in all 8 columns (1,856 registers) | 100% | `scripts/check_slices.py` |
+| Capture at block counts of six or more | one block in two | capture interval 2 | interval 2 at both lane counts | bench (`make lanes2` for 1.0) |
+| Inverse FFT and peak search per offset | ≤ 1,400 cycles | 1,109 from the offset's last beat to its result at the port | 1,109 | bench |
+| Results bit-exact against the reference model | | 12 bench runs and the IFFT unit bench pass | 12 runs and both unit benches pass | bench |
+| DRC and LVS | clean | 0 judged DRC markers on the sampled windows, LVS passes | the same | sign-off |
+| Size | about 28,000 cells (planned, corrected from 48,000) | 28,519 cells in the patched reference netlist | 27,648 cells | sign-off `size` |
+| Power on the workload | | 58.7 mW at TT (est.) | 58.6 mW at TT (est.) | sign-off |
+| ECO: layout kept (ports, pins, pin order, outline, placement) | no change | no change; 77 removed cells listed | | sign-off `frozen` |
+| ECO: cells added, cells resized, nets rerouted | ≤ 1,050, 0, ≤ 1,700 | 977, 0, 1,565 | | sign-off goals |
 
 ## Status
 
 Closed:
 
-* The specification (`doc/specification.rst`, `doc/interface.rst`), the
-  reference model, the RTL at four lanes, the testbench and the unit benches.
-  The RTL is frozen at commit `dcb4ea5`, and the outline frozen with it is
-  236.412 × 139.050 um with a notch of 59.130 × 55.620 um. The locked limits
-  hold the synthesized netlist to 56,000 cells (twice the corrected plan) and
-  the die to 32,874 um².
-* The layout from synthesis to GDS, rebuilt by `make final`, with an ECO stage
-  on the routed database (`flow/eco.tcl`, `make eco`) that reports what it
-  changed; on the release layout it had nothing to repair.
-* The flow stops before detailed routing when the last global route leaves an
-  overflowed edge; the release layout has none (`runs/r10_overflow.rst`).
-* Hold buffers by class (`runs/r09_hold_classes.rst`): scan links follow the
-  clock tree's leaves, and met endpoints are no longer padded. The release
-  layout has 1,162 hold buffers, against 2,463 in r06's layout.
-* The hand-off views (`make views`: GDS, LEF abstract, Liberty at SS, TT and
-  FF, netlist, SPEF, SDC), their parent-level read (`make parent-read`) and
-  `doc/integration.rst`.
-* Sign-off: SIGNOFF PASS with the recorded figures judged; coverage 99.9% of
-  lines and 99.5% of branches; mutants 28 of 30 caught, 19 of 20 in control
-  logic (`runs/r07_mutants.rst`).
+* Release 1.1 (ECO 1): the change is specified in `doc/specification.rst`
+  (section Input clipping) and `doc/interface.rst`, reviewed against the
+  requirements and the plan (`doc/design_review.rst`, section ECO 1), modelled
+  in the reference model, and checked by the patched bench (`eco/`), whose 12
+  runs catch a wrong bit order, a missed clear at START and a `CLIPPED` read
+  while `CORE_RESET` is 1. `make eco1` edits the routed 1.0 database by
+  script (`flow/eco1.tcl`, `scripts/eco_patch.py`), and the equivalence
+  checker proves the routed ECO netlist equal to the patched RTL.
+* Release 1.0 stays buildable by `make final` and signed off by
+  `signoff/cde.toml`; the frozen RTL and flow are unchanged.
+* The specification, the reference model, the RTL at four lanes, the
+  testbench and the unit benches. The RTL is frozen at commit `dcb4ea5`, and
+  the outline frozen with it is 236.412 × 139.050 um with a notch of
+  59.130 × 55.620 um. The locked limits hold the synthesized netlist to 56,000
+  cells (twice the corrected plan) and the die to 32,874 um².
+* Every collision row of the interface specification has a bench check,
+  including ABORT against the last result, an out-of-range START during a
+  sweep and overlapping resets, and STATUS is read at every edge around the
+  reset bounds.
+* The floorplan check holds the pin-face strips of the spectrum banks.
+* Hold buffers by class (`runs/r09_hold_classes.rst`), zero global-route
+  overflow before detailed routing (`runs/r10_overflow.rst`), the hand-off
+  views for both releases (`make views`, `make eco1-views`), their
+  parent-level read (`make parent-read`) and `doc/integration.rst`.
+* Sign-off of both configurations: coverage 99.9% of lines and 99.5% of
+  branches; mutants 28 of 30 caught, 19 of 20 in control logic.
 
 Open, or resting on estimates:
 
-* The SRAMs have a typical-only timing view and a power budget instead of a
-  power model, so slack at the SRAM pins, power and IR drop are estimates.
-* The DRC deck runs on windows that the sign-off command samples, 68 of 336
-  in the recorded run.
+* The SRAMs have a typical-only timing view and no power model. Sign-off
+  counts each memory at its Liberty power (about 2.8 mW) plus the 4 mW budget,
+  6.8 mW in all, so power and IR drop are estimates and exceed the budget
+  (`doc/integration.rst`, section Power and IR drop).
+* The ECO layout's hold slack at FF is +0.9 ps, on a new scan link. It meets
+  the limit with no margin (`runs/r12_eco1.rst`).
+* Sign-off's equivalence check of the ECO compares the layout with the 1.0
+  netlist carrying the same patch, not with the patched RTL's own synthesis,
+  against which 68 multiplier registers stayed undecided; the equivalence
+  checker proves the routed netlist against the patched RTL instead.
+* The ECO copies 928 cells of the patched netlist for about 20 new flops and
+  their decode, so it adds more cells than a hand-made patch would.
+* The patched bench runs at four lanes only, and no mutant of the draw lands
+  on the new clip logic; four wrong copies of the patched RTL were caught
+  instead.
+* The DRC deck runs on windows that the sign-off command samples, 68 of 336.
 * The L outline rides on the OVERLAP layer, which the kit's technology LEF
-  leaves undefined. With that LEF a parent's placer drops the outline and
-  takes the bounding box as the footprint; the routing obstructions already
-  leave the notch free. A parent must read a technology LEF with the OVERLAP
-  layer, or place only fixed blocks in the notch, as `doc/integration.rst`
-  (section Notch) says.
-* The zero overflow is measured against a routing reserve of 0.1 on M3 to M7,
-  lowered from the platform's 0.25; at 0.15 two edges stayed one track over
-  (`runs/r10_overflow.rst`).
-* About 550 hold buffers still delay the stream inputs, whose register sits
-  behind a clock gate that reaches it after the mean arrival; re-tapping the
-  gate found no earlier clock net near it (`runs/r09_hold_classes.rst`).
-* Three mutants survive without proof: the IFFT top-row gate enable, the
-  accumulator's `fft_running` stuck at 1 and its `read_pending_q` stuck at 1.
-  The equivalence checker gave no answer on them within its budget
-  (`runs/r07_mutants.rst`).
-* Three collision rows of the interface specification are unchecked by the
-  bench: ABORT against the last result, an out-of-range START while a sweep
-  runs, and overlapping resets. The bench reads STATUS every second cycle in
-  the core-reset run, and checks memory access counts only on sweeps that run
-  to their end.
+  leaves undefined. With that LEF a parent's placer takes the bounding box as
+  the footprint (`doc/integration.rst`, section Notch).
+* The zero overflow of 1.0 is measured against a routing reserve of 0.1 on M3
+  to M7, lowered from the platform's 0.25 (`runs/r10_overflow.rst`).
+* About 550 hold buffers still delay the stream inputs
+  (`runs/r09_hold_classes.rst`).
+* Three mutants survive without proof in both releases: the IFFT top-row gate
+  enable, the accumulator's `fft_running` stuck at 1 and its
+  `read_pending_q` stuck at 1 (`runs/r07_mutants.rst`).
 * No hand-off view is committed, so the sign-off check `rebuilt` has nothing
-  to compare; the views are rebuilt from the repository by `make views`.
+  to compare; the views are rebuilt from the repository.
 
 ## Building and testing
 
@@ -123,28 +142,38 @@ and calls it. It runs, and prints one line per check:
 | `floorplan` | `scripts/check_floorplan.py` on the placed DEF and the flow's settings (utilization, notch and keep-outs, pin sides, macros, chains, layers, SLVT share) |
 | `scan` | scan shift of the placed netlist through all 16 chains |
 | `gated` | the share of flops behind a clock gate |
+| `eco1_bench` | `signoff run signoff/cde_eco1.toml --only lock,design,bench` on the patched copy |
+| `eco1_unit_ifft` | the FFT unit bench of the patched copy |
 
 A check that fails while its name is listed in `signoff/pending` is printed
 as a listed miss with its reason; any other failure fails CI.
 
-`make signoff` rebuilds the layout to GDS and the hand-off views, runs the
-whole sign-off (`signoff run signoff/cde.toml`) and then the project's own
-checks on the routed layout: floorplan and scan targets, slice columns, scan
-shift of the routed netlist, the four-state reset run, the gated share and the
-clock report. Build results go to `build/`, which may be a link to a cache
+`make signoff` builds both releases and signs them off. It rebuilds the 1.0
+layout to GDS and its hand-off views, runs the whole sign-off (`signoff run
+signoff/cde.toml`) and the project's own checks on the routed layout
+(floorplan and scan targets, slice columns, scan shift of the routed netlist,
+the four-state reset run, the gated share and the clock report). It then
+applies ECO 1 to that database (`make eco1`), builds its views, runs `signoff
+run signoff/cde_eco1.toml` and the same own checks on the ECO layout, with the
+patched bench and the equivalence proof of the routed ECO netlist against the
+patched RTL. Build results go to `build/`, which may be a link to a cache
 folder.
 
 Other targets: `make eco` redoes the ECO stage alone on the routed database,
-`make views` builds and checks the hand-off views, `make parent-read` reads
-them as a parent would, and `make picture` draws `doc/layout.png` from the
-final layout.
+`make views` and `make eco1-views` build and check the hand-off views of each
+release, `make parent-read` reads them as a parent would, `make picture`
+draws `doc/layout.png` from the final layout (`FLOW_VARIANT=eco1` for the
+ECO layout, as now), and `make eco1-picture` draws the ECO record's picture
+with the added cells marked.
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off, configured
-in `signoff/cde.toml` with the locked limits in `signoff/cde.limits.toml`),
+in `signoff/cde.toml` and `signoff/cde_eco1.toml` with the locked limits in
+`signoff/cde.limits.toml` and `signoff/cde_eco1.limits.toml`),
 OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, OpenROAD,
-Verilator, Python 3 with NumPy and pytest, and the team's synthesis,
+Verilator, Python 3 with NumPy and pytest, KLayout's Python module for the
+ECO picture, and the team's synthesis,
 place-and-route, simulation and equivalence tools, which `tools/` names and
 describes (`tools/README.rst`).
 
@@ -153,7 +182,8 @@ describes (`tools/README.rst`).
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, floorplan, integration notes, design review |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (frozen at release 1.0) |
+| `eco/` | the RTL and bench changes of ECO 1, as patches on `rtl/` and `tb/` |
 | `tb/` | testbench, unit benches, SRAM and clock-gate models |
 | `model/` | Python reference model and the generators of the expected results |
 | `tests/cases/` | test cases (parameters and generated expected results) |
