@@ -90,7 +90,7 @@ Slice columns after routing, from the flow's report of run 3::
     sum            264      264        0     0.000
     all           1856     1856             100.0%
 
-The release is tagged ``v1.0``.
+The release is named by its commit, bd37e08 (:doc:`releases`); the repository carries no tag.
 
 Figures against r06
 -------------------
