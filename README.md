@@ -45,7 +45,7 @@ typical-only timing view or their power budget.
 | Clock gating throughout | | 97.4% of flops behind a clock gate | 97.4% | `scripts/gated_share.tcl` |
 | Port budgets (stream 400 ps, result 550 ps, register 1.8 ns) | from the mean clock arrival | all met, port-register skew 11 ps | all met, 11 ps | sign-off |
 | L outline in a 1.7:1 box, notch ¼ of the width by ⅖ of the height | die area ≤ 32,874 um² | 236.412 × 139.050 um = 32,873 um², notch 59.130 × 55.620 um, empty | the same outline | floorplan check, sign-off goal |
-| Utilization to start | 53% | 52.9% at synthesis, 54.2% routed | 52.9%, 53.8% routed | floorplan check |
+| Utilization to start | 53% | outline of 1.0 kept, 54.2% routed | 52.9% at synthesis, 53.8% routed | floorplan check |
 | Pin edges | stream west, result and register south | as in 1.0, pins unchanged | none north, east or in the notch | floorplan check, sign-off `frozen` |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M8 and M9 | the same | sign-off |
 | SLVT share | ≤ 28% of cells | 4.8% of 32,523 cells | 4.8% of 31,623 cells | floorplan check |
