@@ -19,6 +19,8 @@ SYNTH_SDC := constraints/cde_func.sdc
 
 # kit, slow corner
 FLOW_HOME ?= /opt/orfs/flow
+# the own checks' scripts read the kit from the environment
+export FLOW_HOME
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 MACRO_LIBERTY := $(KIT_LIB)/fakeram7_64x256.lib
