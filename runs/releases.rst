@@ -3,7 +3,11 @@ Releases
 
 A release is named by the commit whose clean checkout was rebuilt and signed
 off. Commits after it change documents and run records only, unless a later
-row says otherwise. The repository carries no tags.
+row or the note below says otherwise. The repository carries no tags.
+
+After release 1.1 the Makefile exports ``FLOW_HOME`` to the project's own
+check scripts, which had read it from the environment only. No built result
+changes with it.
 
 .. list-table::
    :header-rows: 1
