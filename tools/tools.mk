@@ -2,6 +2,7 @@ SYNTHESIS := gatesyn
 ROUTER := laypnr
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
+EQUIVALENCE_JOB := tools/eqcheck.yaml
 
 # the stock flow runs on the router
 OPENROAD_EXE := $(shell command -v $(ROUTER))
@@ -33,7 +34,7 @@ define prove_equivalence
 @cp $(2) $(1)/in/netlist.v
 @cp -r $(SYNTH_DIR)/hints $(1)/in/hints
 @sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(LIBERTY) $(MACRO_LIBERTY)))|' \
-	-e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(1)/job.yaml
+	-e 's|@THREADS@|$(THREADS)|' $(EQUIVALENCE_JOB) > $(1)/job.yaml
 @cd $(1) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; status=$$?; \
 	grep -E 'Verdict|Found difference' equivalence.log | cut -c1-400; exit $$status
 endef
