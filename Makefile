@@ -2,7 +2,7 @@ include tools/tools.mk
 
 SHELL := bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final eco eqcheck early ci-flow signoff clean FORCE \
+.PHONY: synth floorplan place grt cts route final eco equivalence early ci-flow signoff clean FORCE \
 	ci model-check bench lanes2 unit-accum unit-ifft four-state floorplan-check scan-check placed-check gated-share
 
 TOP := cde
@@ -202,17 +202,17 @@ $(VIEWS)/placed.v: $(VIEWS)/placed.sha256 scripts/export_layout.tcl
 $(VIEWS)/placed.def: $(VIEWS)/placed.v
 
 # equivalence of the placed netlist, scan included, with the RTL
-EQUIVALENCE_DIR := build/cde/eqcheck$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
+EQUIVALENCE_DIR := build/cde/equivalence$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 
 $(EQUIVALENCE_DIR)/inputs.sha256: $(VIEWS)/placed.v FORCE
-	$(call stamp,$(RTL_FILES) $(VIEWS)/placed.v tools/eqcheck.yaml,$(TOP))
+	$(call stamp,$(RTL_FILES) $(VIEWS)/placed.v $(EQUIVALENCE_JOB),$(TOP))
 
 $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha256
 	rm -f $@
 	$(call prove_equivalence,$(realpath $(EQUIVALENCE_DIR)),$(abspath $(VIEWS)/placed.v))
 	touch $@
 
-eqcheck: $(EQUIVALENCE_DIR)/passed
+equivalence: $(EQUIVALENCE_DIR)/passed
 
 # sign-off
 early: $(VIEWS)/placed.def
@@ -317,9 +317,10 @@ ci:
 		scan='$(MAKE) --no-print-directory scan-check' \
 		gated='$(MAKE) --no-print-directory gated-share' \
 		eco1_bench='$(MAKE) --no-print-directory eco1-ci-bench' \
-		eco1_unit_ifft='$(MAKE) --no-print-directory eco1-unit-ifft'
+		eco1_unit_ifft='$(MAKE) --no-print-directory eco1-unit-ifft' \
+		eco1_lanes2='$(MAKE) --no-print-directory eco1-lanes2'
 
-ci-flow: synth place eqcheck
+ci-flow: synth place equivalence
 
 # the sign-off command, then the checks of our own on the routed layout
 # both releases: 1.0 and then ECO 1 on its database, each to the end even if the other fails
@@ -446,7 +447,7 @@ eco1-picture: eco1
 		$(KIT_LEF)/fakeram7_64x256.lef --png runs/r12_eco1.png
 
 # sign-off of ECO 1, then the checks of our own on its layout
-.PHONY: eco1-signoff eco1-eqcheck eco1-views
+.PHONY: eco1-signoff eco1-equivalence eco1-views
 eco1-views: eco1
 	$(MAKE) --no-print-directory views FLOW_VARIANT=eco1
 
@@ -461,22 +462,22 @@ eco1-signoff: eco1-views
 		four_state='$(MAKE) --no-print-directory eco1-four-state' \
 		gated='LAYOUT_DEF=$(ECO1_FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/gated_share.tcl' \
 		clocks='$(MAKE) --no-print-directory clock-report FLOW_VARIANT=eco1' \
-		equivalence='$(MAKE) --no-print-directory eco1-eqcheck'
+		equivalence='$(MAKE) --no-print-directory eco1-equivalence'
 
 # equivalence of the routed ECO netlist, scan included, with the patched RTL
-ECO1_EQUIVALENCE_DIR := build/eco1/eqcheck
+ECO1_EQUIVALENCE_DIR := build/eco1/equivalence
 
-eco1-eqcheck: RTL_FILES := $(ECO1_RTL)
-eco1-eqcheck: SYNTH_DIR := $(ECO1_SYNTH_DIR)
+eco1-equivalence: RTL_FILES := $(ECO1_RTL)
+eco1-equivalence: SYNTH_DIR := $(ECO1_SYNTH_DIR)
 $(ECO1_EQUIVALENCE_DIR):
 	mkdir -p $@
 
-eco1-eqcheck: $(ECO1_SRC)/patched | $(ECO1_EQUIVALENCE_DIR)
+eco1-equivalence: $(ECO1_SRC)/patched | $(ECO1_EQUIVALENCE_DIR)
 	test -f $(ECO1_FINAL_DIR)/$(TOP).v
 	$(call prove_equivalence,$(realpath $(ECO1_EQUIVALENCE_DIR)),$(abspath $(ECO1_FINAL_DIR)/$(TOP).v))
 
 # checks of ECO 1 on the patched copy
-.PHONY: eco1-bench eco1-ci-bench eco1-unit-ifft eco1-four-state
+.PHONY: eco1-bench eco1-ci-bench eco1-unit-ifft eco1-four-state eco1-lanes2
 eco1-ci-bench: $(ECO1_SRC)/patched
 	signoff run signoff/cde_eco1.toml --only lock,design,bench --out build/signoff-eco1-ci-bench
 
@@ -487,10 +488,20 @@ eco1-unit-ifft: $(ECO1_SRC)/patched
 	$(call simulate,cde_ifft_tb,$(SIM_DIR)/eco1_ifft,$(addprefix $(ECO1_SRC)/,$(CELL_MODELS) rtl/cde_clock_gate.sv \
 		rtl/cde_sram_64x256.sv rtl/cde_twiddle_rom.sv rtl/cde_butterfly.sv rtl/cde_ifft.sv rtl/cde_peak.sv tb/cde_ifft_tb.sv),)
 
+# the workload on the patched copy at two lanes, with the top's default changed as for lanes2
+$(SIM_DIR)/eco1_lanes2/cde.sv: $(ECO1_SRC)/patched
+	mkdir -p $(dir $@)
+	sed 's/parameter int LANES = 4/parameter int LANES = 2/' $(ECO1_SRC)/rtl/cde.sv > $@
+	grep -q 'parameter int LANES = 2' $@
+
+eco1-lanes2: $(SIM_DIR)/eco1_lanes2/cde.sv
+	$(call simulate,cde_tb,$(SIM_DIR)/eco1_lanes2,$(addprefix $(ECO1_SRC)/,$(CELL_MODELS)) \
+		$(filter-out %/cde.sv,$(ECO1_RTL)) $< $(ECO1_SRC)/tb/cde_tb.sv,+test=workload)
+
 eco1-four-state: $(ECO1_SRC)/patched
 	$(call simulate,cde_tb,$(SIM_DIR)/eco1_four_state,$(addprefix $(ECO1_SRC)/,$(CELL_MODELS)) $(ECO1_RTL) \
 		$(ECO1_SRC)/tb/cde_tb.sv,+test=core_reset)
 
 clean:
-	rm -rf build/cde/synth* build/cde/eqcheck* build/cde/final* build/cde/views* build/sim build/scan_check build/ci
+	rm -rf build/cde/synth* build/cde/equivalence* build/cde/final* build/cde/views* build/sim build/scan_check build/ci
 	rm -rf $(addprefix $(FLOW_DIR)/,results logs reports objects views *.sha256)

@@ -89,7 +89,7 @@ order, outline and placement with no change, the 77 removed cells being
 listed in ``signoff/cde_eco1_removed.toml``, which ``scripts/eco_removed.py``
 writes from the ECO report and ``make eco1`` compares. The equivalence
 checker proved the routed ECO netlist equal to the patched RTL (``make
-eco1-eqcheck``, 25 s). The project's own checks on the ECO layout passed:
+eco1-equivalence``, 25 s; the target was named ``eco1-eqcheck`` then). The project's own checks on the ECO layout passed:
 slices (1,856 registers, 100% within 1 um), scan shift of the routed netlist
 through all 16 chains, the four-state reset run of the patched bench, gated
 share and clock report. The floorplan check failed only because the ECO's

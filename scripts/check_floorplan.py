@@ -511,9 +511,9 @@ def pin_face_failures(layout, settings, sizes, classes, site_width, legal):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan and scan targets.")
-    parser.add_argument("--def", dest="layout", default=ROOT / "build/cde/flow/placed.def")
+    parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--config", default=ROOT / "flow/config.mk")
-    parser.add_argument("--chains", default=ROOT / "build/cde/flow/reports/scan_chains.rpt")
+    parser.add_argument("--chains", required=True)
     args = parser.parse_args()
 
     try:
