@@ -16,6 +16,10 @@ RTL_FILES := $(wildcard rtl/*.sv)
 endif
 SDC := constraints/cde.sdc
 SYNTH_SDC := constraints/cde_func.sdc
+# functional core period in ps, which the constraints read from the environment; synthesis may aim at another
+CORE_PERIOD_PS := 1000
+SYNTH_PERIOD_PS = $(CORE_PERIOD_PS)
+export CORE_PERIOD_PS
 
 # kit, slow corner
 FLOW_HOME ?= /opt/orfs/flow
@@ -41,8 +45,9 @@ SYNTH_DIR := build/cde/synth$(if $(LANES),_lanes$(LANES))
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_SDC) tools/synth.tcl,$(TOP) $(LANES) $(LIBERTY) $(MACRO_LIBERTY))
+	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_SDC) tools/synth.tcl,$(TOP) $(LANES) $(SYNTH_PERIOD_PS) $(LIBERTY) $(MACRO_LIBERTY))
 
+$(NETLIST): override CORE_PERIOD_PS := $(SYNTH_PERIOD_PS)
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR))
 
@@ -74,7 +79,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 $(FLOW_STAMP): $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC) $(filter-out $(ECO_FILES),$(sort $(wildcard flow/*.mk flow/*.tcl))),)
+	$(call stamp,$(NETLIST) $(SDC) $(filter-out $(ECO_FILES),$(sort $(wildcard flow/*.mk flow/*.tcl))),$(CORE_PERIOD_PS))
 
 $(RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
 	rm -rf $(foreach folder,results logs reports objects,$(FLOW_DIR)/$(folder)/$(FLOW_RUN)) $(VIEWS) $(FINAL_DIR)
@@ -90,6 +95,9 @@ place: $(RESULTS)/1_2_yosys.v
 
 cts: $(RESULTS)/1_2_yosys.v
 	$(ORFS) cts
+
+grt: $(RESULTS)/1_2_yosys.v
+	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/1_2_yosys.v
 	$(ORFS) route
@@ -140,7 +148,7 @@ corner_liberty = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 
 $(HANDOFF_DIR)/inputs.sha256: $(LAYOUT_TARGET) FORCE
 	$(call stamp,$(RESULTS)/6_final.odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(SDC) $(SYNTH_SDC) $(RC_RULES) \
-		scripts/write_views.tcl scripts/write_timing_view.tcl scripts/lef_notch.py,$(TOP) $(HANDOFF_CORNERS) \
+		scripts/write_views.tcl scripts/write_timing_view.tcl scripts/lef_notch.py,$(TOP) $(HANDOFF_CORNERS) $(CORE_PERIOD_PS) \
 		$(foreach corner,SS TT FF,$(call corner_liberty,$(corner))))
 
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/inputs.sha256
@@ -155,7 +163,7 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_CORNERS:%=$(HANDOFF_
 
 # functional mode on the routed tree, whose mean arrival the port budgets count from
 $(HANDOFF_DIR)/timing.sdc: $(HANDOFF_DIR)/inputs.sha256
-	{ echo 'set ::clock_tree_built 1'; grep -v '^source' $(SYNTH_SDC); grep -v '^set_driving_cell' $(SDC); } > $@
+	{ echo 'set ::clock_tree_built 1'; echo 'set ::env(CORE_PERIOD_PS) $(CORE_PERIOD_PS)'; grep -v '^source' $(SYNTH_SDC); grep -v '^set_driving_cell' $(SDC); } > $@
 	! grep -q set_driving_cell $@
 
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.constraints.sdc: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/timing.sdc
@@ -214,9 +222,20 @@ $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha256
 
 equivalence: $(EQUIVALENCE_DIR)/passed
 
+# equivalence of the routed netlist of the hand-off views, scan included, with the RTL
+ROUTED_EQUIVALENCE_DIR := $(EQUIVALENCE_DIR)_routed
+
+.PHONY: routed-equivalence
+routed-equivalence: views
+	rm -rf $(ROUTED_EQUIVALENCE_DIR) && mkdir -p $(ROUTED_EQUIVALENCE_DIR)
+	$(call prove_equivalence,$(realpath $(ROUTED_EQUIVALENCE_DIR)),$(abspath $(HANDOFF_DIR)/$(TOP).v))
+
 # sign-off
+EARLY_CONFIG := signoff/$(TOP).toml
+EARLY_OUT := build/signoff-early
+
 early: $(VIEWS)/placed.def
-	signoff run signoff/$(TOP).toml --early $< --out build/signoff-early
+	signoff run $(EARLY_CONFIG) --early $< --out $(EARLY_OUT)
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
@@ -236,7 +255,8 @@ gated-share: $(VIEWS)/placed.def
 	grep '^gated share' $(VIEWS)/gated_share.log
 
 floorplan-check: $(VIEWS)/placed.def
-	python3 scripts/check_floorplan.py --def $< --chains $(FLOW_DIR)/reports/$(FLOW_RUN)/scan_chains.rpt
+	python3 scripts/check_floorplan.py --def $< --chains $(FLOW_DIR)/reports/$(FLOW_RUN)/scan_chains.rpt \
+		--variant $(FLOW_VARIANT)
 
 # clock arrivals of the routed layout at each corner, on the flow's own extraction
 .PHONY: clock-report
@@ -318,16 +338,23 @@ ci:
 		gated='$(MAKE) --no-print-directory gated-share' \
 		eco1_bench='$(MAKE) --no-print-directory eco1-ci-bench' \
 		eco1_unit_ifft='$(MAKE) --no-print-directory eco1-unit-ifft' \
-		eco1_lanes2='$(MAKE) --no-print-directory eco1-lanes2'
+		eco1_lanes2='$(MAKE) --no-print-directory eco1-lanes2' \
+		grade_bench='$(MAKE) --no-print-directory grade-ci-bench' \
+		grade_lanes2='$(MAKE) --no-print-directory grade-lanes2' \
+		grade_flow='$(MAKE) --no-print-directory grade-ci-flow' \
+		grade_placed='$(MAKE) --no-print-directory grade-placed-check' \
+		grade_early='$(MAKE) --no-print-directory grade-early' \
+		grade_floorplan='$(MAKE) --no-print-directory grade-floorplan-check'
 
 ci-flow: synth place equivalence
 
 # the sign-off command, then the checks of our own on the routed layout
-# both releases: 1.0 and then ECO 1 on its database, each to the end even if the other fails
+# releases 1.0 and 1.1 (ECO 1 on the 1.0 database) and the speed grade, each to the end even if another fails
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory base-signoff || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
 .PHONY: base-signoff
@@ -501,6 +528,89 @@ eco1-lanes2: $(SIM_DIR)/eco1_lanes2/cde.sv
 eco1-four-state: $(ECO1_SRC)/patched
 	$(call simulate,cde_tb,$(SIM_DIR)/eco1_four_state,$(addprefix $(ECO1_SRC)/,$(CELL_MODELS)) $(ECO1_RTL) \
 		$(ECO1_SRC)/tb/cde_tb.sv,+test=core_reset)
+
+# speed grade cde_1100
+# Release 1.1's function at 909 ps, laid out anew from synthesis. Its sources are the frozen RTL and testbench with
+# ECO 1's patches and then the grade's own, and it is built by the common rules in folders of its own.
+GRADE := cde_1100
+GRADE_PERIOD_PS := 909
+GRADE_DIR := build/$(GRADE)
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/$(GRADE)_*.patch))
+GRADE_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(FROZEN_RTL))
+GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
+# a trial layout of the grade goes by another variant name, cde_1100_NAME
+GRADE_VARIANT := $(GRADE)
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) SYNTH_DIR=$(GRADE_SYNTH_DIR) \
+	RTL_FILES="$(GRADE_RTL)" CORE_PERIOD_PS=$(GRADE_PERIOD_PS)
+
+$(GRADE_SRC)/inputs.sha256: FORCE
+	$(call stamp,design.json $(FROZEN_RTL) $(wildcard tb/*.sv tb/models/*.sv) $(GRADE_PATCHES),$(GRADE_PERIOD_PS))
+
+$(GRADE_SRC)/patched: $(GRADE_SRC)/inputs.sha256
+	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb
+	cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	$(PYTHON) -c 'import json; \
+		design = json.load(open("design.json")); \
+		moved = lambda files: ["$(GRADE_SRC)/" + name for name in files]; \
+		design["files"] = moved(design["files"]); \
+		design["bench"]["files"] = moved(design["bench"]["files"]); \
+		clock = design["clocks"][0]; \
+		assert clock["port"] == "clk"; \
+		clock["period_ns"] = clock["target_ns"] = $(GRADE_PERIOD_PS) / 1000; \
+		open("$(GRADE_SRC)/design.json", "w").write(json.dumps(design, indent=2) + "\n")'
+	touch $@
+
+.PHONY: grade-sources grade-synth grade-place grade-grt grade-final grade-views grade-equivalence \
+	grade-routed-equivalence grade-placed-check grade-early grade-floorplan-check grade-ci-flow grade-clock-report
+grade-sources: $(GRADE_SRC)/patched
+
+# the common rules with the grade's sources, netlist, layout folders and period
+grade-synth grade-place grade-grt grade-final grade-views grade-equivalence grade-routed-equivalence \
+		grade-placed-check grade-floorplan-check grade-ci-flow grade-clock-report: grade-sources
+	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+grade-early: grade-sources
+	$(GRADE_MAKE) early EARLY_CONFIG=signoff/$(GRADE).toml EARLY_OUT=build/signoff-$(GRADE)-early
+
+.PHONY: grade-bench grade-ci-bench grade-lanes2 grade-four-state grade-signoff
+grade-ci-bench: grade-sources
+	signoff run signoff/$(GRADE).toml --only lock,design,bench --out build/signoff-$(GRADE)-ci-bench
+
+grade-bench: grade-sources
+	signoff run signoff/$(GRADE).toml --only lock,design,bench,coverage,mutants --out build/signoff-$(GRADE)-bench
+
+# the workload at the grade's period on two lanes, with the top's default changed as for lanes2
+$(SIM_DIR)/$(GRADE)_lanes2/cde.sv: $(GRADE_SRC)/patched
+	mkdir -p $(dir $@)
+	sed 's/parameter int LANES = 4/parameter int LANES = 2/' $(GRADE_SRC)/rtl/cde.sv > $@
+	grep -q 'parameter int LANES = 2' $@
+
+grade-lanes2: $(SIM_DIR)/$(GRADE)_lanes2/cde.sv
+	$(call simulate,cde_tb,$(SIM_DIR)/$(GRADE)_lanes2,$(addprefix $(GRADE_SRC)/,$(CELL_MODELS)) \
+		$(filter-out %/cde.sv,$(GRADE_RTL)) $< $(GRADE_SRC)/tb/cde_tb.sv,+test=workload +period_ns=$(GRADE_PERIOD_PS)e-3)
+
+grade-four-state: grade-sources
+	$(call simulate,cde_tb,$(SIM_DIR)/$(GRADE)_four_state,$(addprefix $(GRADE_SRC)/,$(CELL_MODELS)) $(GRADE_RTL) \
+		$(GRADE_SRC)/tb/cde_tb.sv,+test=core_reset +period_ns=$(GRADE_PERIOD_PS)e-3)
+
+# sign-off of the grade, then the checks of our own on its layout
+GRADE_FINAL_DIR := build/cde/final_$(GRADE)
+GRADE_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/$(GRADE)
+
+grade-signoff: grade-views
+	signoff run signoff/$(GRADE).toml --out build/signoff-$(GRADE)
+	$(PYTHON) scripts/run_checks.py --log-dir build/signoff-$(GRADE)-own \
+		floorplan='$(PYTHON) scripts/check_floorplan.py --def $(GRADE_FINAL_DIR)/$(TOP).def \
+			--chains $(GRADE_REPORTS)/scan_chains.rpt --variant $(GRADE)' \
+		slices='$(PYTHON) scripts/check_slices.py $(GRADE_REPORTS)/slice_columns_routed.rpt' \
+		scan='$(MAKE) --no-print-directory scan-check SCAN_NETLIST=build/cde/views_$(GRADE)/$(TOP).v \
+			SCAN_DEF=$(GRADE_FINAL_DIR)/$(TOP).def SCAN_REPORT=$(GRADE_REPORTS)/scan_chains.rpt SCAN_DIR=build/scan_check_$(GRADE)' \
+		four_state='$(MAKE) --no-print-directory grade-four-state' \
+		gated='LAYOUT_DEF=$(GRADE_FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/gated_share.tcl' \
+		clocks='$(MAKE) --no-print-directory grade-clock-report' \
+		equivalence='$(MAKE) --no-print-directory grade-routed-equivalence'
 
 clean:
 	rm -rf build/cde/synth* build/cde/equivalence* build/cde/final* build/cde/views* build/sim build/scan_check build/ci

@@ -9,7 +9,12 @@ if {$cde_mode ni {flow func shift}} {
 set shift [expr {$cde_mode eq "shift"}]
 
 # core clock
-create_clock -name clk -period [expr {$shift ? 10000 : 1000}] [get_ports clk]
+# A speed grade gives its functional period in CORE_PERIOD_PS. Release 1.0 runs at 1000 ps.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name clk -period [expr {$shift ? 10000 : $core_period}] [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -98,7 +103,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # clk and reg_clk are asynchronous. Every crossing ends in a two-flop synchronizer or is a word held stable under one,
 # so each is bound to one core period, which keeps a held word settled before its synchronized qualifier can pass, and
 # has no hold check.
-set crossing_limit 1000
+set crossing_limit $core_period
 set_max_delay -ignore_clock_latency $crossing_limit -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay -ignore_clock_latency $crossing_limit -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
