@@ -91,6 +91,14 @@ export MEMORY_CLOCK_LEAD = 60
 export MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export MEMORY_CLOCK_TAP_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# lead of the stream's input registers on the register mean in ps, and the
+# sizes tried for their clock gates; none at release 1.0
+export INPUT_CLOCK_LEAD = 0
+export INPUT_CLOCK_GATES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+  ICGx5_ASAP7_75t_L
+# Vt of clock gates whose enable misses its check from an input port; none at
+# release 1.0
+export PORT_GATE_VT =
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -109,3 +117,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_report.tcl
 # finish
 export POST_DENSITY_FILL_TCL = $(FLOW_SCRIPTS)/eco.tcl
 include $(FLOW_SCRIPTS)/eco.mk
+
+# speed grade cde_1100 and its trial variants
+ifneq ($(filter cde_1100 cde_1100_%,$(FLOW_VARIANT)),)
+include $(FLOW_SCRIPTS)/cde_1100.mk
+endif

@@ -18,27 +18,31 @@ puts [format "memory clock: register mean %.1f, target %.1f" $mean $target]
 proc is_buffer {inst} {
   get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer
 }
-set taps {}
-set nets [list [$block findNet clk]]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    lappend taps [list [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $arrival]
-    if {[is_buffer $inst]} {
-      foreach out [$inst getITerms] {
-        if {[$out getIoType] eq "OUTPUT"} {
-          lappend nets [$out getNet]
+proc ungated_taps {block} {
+  set taps {}
+  set nets [list [$block findNet clk]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      lappend taps [list [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $arrival]
+      if {[is_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out getIoType] eq "OUTPUT"} {
+            lappend nets [$out getNet]
+          }
         }
       }
     }
   }
+  return $taps
 }
+set taps [ungated_taps $block]
 
 # nearest pin of each free net, best placed for the wanted arrival first
 proc candidates {taps used x y wanted count} {
@@ -80,6 +84,14 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set label [lindex [split $name .] 0]
   set clock_pin [get_pins $name/clk]
+
+  # the spectrum banks take their write data from the input registers, the
+  # low ones straight, so they keep their lead on them when those are clocked
+  # early
+  set target [expr {$mean - $::env(MEMORY_CLOCK_LEAD)}]
+  if {[string match u_spec_* $name]} {
+    set target [expr {$target - $::env(INPUT_CLOCK_LEAD)}]
+  }
   lassign [[$inst findITerm clk] getAvgXY] found x y
   set x [expr {$x / 1000.0}]
   set y [expr {$y / 1000.0}]
@@ -127,6 +139,8 @@ foreach inst [$block getInsts] {
     $name $net $tap_arrival $cell [expr {$mean - $arrival}]]
 }
 
+source [file join [file dirname [info script]] input_clock.tcl]
+
 # port budgets count from the built tree, so the constraints are read again
 # with the tree in place before timing is repaired
 set ::clock_tree_built 1
@@ -135,9 +149,14 @@ estimate_parasitics -placement
 if {$::env(SCAN_ORDER_BY_LEAF)} {
   source [file join [file dirname [info script]] scan_restitch.tcl]
 }
+source [file join [file dirname [info script]] gate_vt.tcl]
 set hold_stage before
 source [file join [file dirname [info script]] hold_classes.tcl]
+set setup_stage tree_built
+source [file join [file dirname [info script]] setup_classes.tcl]
 repair_timing_helper
 detailed_placement
 set hold_stage after
 source [file join [file dirname [info script]] hold_classes.tcl]
+set setup_stage tree_repaired
+source [file join [file dirname [info script]] setup_classes.tcl]

@@ -9,16 +9,41 @@
 # runs from a later leaf to an earlier one.
 set block [ord::get_db_block]
 
+# a net and the nets behind the buffers that it drives, since placement repair
+# may put a buffer between a flop and the next scan input
+proc buffered_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+      if {$cell ne "" && [get_property $cell is_buffer]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 proc scan_successor {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return [$iterm getInst]
+  foreach net [buffered_nets $net] {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [$iterm getInst]
+      }
     }
   }
   return ""
 }
 
 set relinked 0
+set removed_buffers 0
 set chain 0
 while {[set input_buffer [$block findInst scan_in_buffer_$chain]] ne "NULL"} {
   set output_buffer [$block findInst scan_out_buffer_$chain]
@@ -30,7 +55,7 @@ while {[set input_buffer [$block findInst scan_in_buffer_$chain]] ne "NULL"} {
     lappend order $flop
     set flop [scan_successor [[$flop findITerm QN] getNet]]
   }
-  if {[[$output_buffer findITerm A] getNet] ne [[[lindex $order end] findITerm QN] getNet]} {
+  if {[[$output_buffer findITerm A] getNet] ni [buffered_nets [[[lindex $order end] findITerm QN] getNet]]} {
     error "scan chain $chain does not end at its output buffer"
   }
 
@@ -76,17 +101,35 @@ while {[set input_buffer [$block findInst scan_in_buffer_$chain]] ne "NULL"} {
   set previous [[$input_buffer findITerm Y] getNet]
   foreach flop $new_order {
     set scan_input [$flop findITerm SI]
-    if {[$scan_input getNet] ne $previous} {
+    set old_net [$scan_input getNet]
+    if {$old_net ni [buffered_nets $previous]} {
       $scan_input disconnect
       $scan_input connect $previous
       incr relinked
+
+      # a repair buffer left without loads goes
+      set loads 0
+      set driver ""
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          incr loads
+        } else {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$loads == 0 && [llength [$old_net getBTerms]] == 0 && $driver ne "" && $driver ni $order
+          && [get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_buffer]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        incr removed_buffers
+      }
     }
     set previous [[$flop findITerm QN] getNet]
   }
-  if {[[$output_buffer findITerm A] getNet] ne $previous} {
+  if {[[$output_buffer findITerm A] getNet] ni [buffered_nets $previous]} {
     error "scan chain $chain: the last flop moved"
   }
   puts [format "scan order: chain %d, %d flops on %d leaf nets" $chain [llength $order] [dict size $leaves]]
   incr chain
 }
-puts "scan order: $relinked scan inputs relinked in $chain chains"
+puts "scan order: $relinked scan inputs relinked in $chain chains, $removed_buffers buffers left without loads removed"

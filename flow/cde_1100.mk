@@ -1,0 +1,18 @@
+# speed grade at 909 ps
+# Release 1.0's floorplan and flow, with two changes.
+
+# At 909 ps the tree builder took the SLVT buffers, which made the tree some
+# 30 ps faster at the slow corner than release 1.1's and moved the insertion
+# delay that the parent balances to. The LVT buffers of release 1.0 keep it.
+export CTS_BUF_LIST = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
+# The stream's input registers are clocked ahead of the mean, so that their
+# hold needs no delay cells. The lead stays inside the 5% of the period that
+# sign-off allows registers on port paths.
+export INPUT_CLOCK_LEAD = 40
+
+# The result FIFO's slot gates take their enable from res_ready, which leaves
+# 359 ps inside the block, and the repair may not touch clock gates. Those
+# whose check fails get the SLVT gate.
+export PORT_GATE_VT = SL
