@@ -8,8 +8,9 @@ export CTS_BUF_LIST = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # The stream's input registers are clocked ahead of the mean, so that their
-# hold needs no delay cells. The lead stays inside the 5% of the period that
-# sign-off allows registers on port paths.
+# hold needs few delay cells. Sign-off allows registers on port paths 5% of the
+# period (45 ps) from the mean, and this lead puts the input register at 43 ps.
+# A lead of 35 ps left two edges of M2 overflowed in the accumulator channel.
 export INPUT_CLOCK_LEAD = 40
 
 # The result FIFO's slot gates take their enable from res_ready, which leaves

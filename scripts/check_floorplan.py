@@ -23,9 +23,10 @@ LAST_FORBIDDEN = [re.compile(r"stage1_q"), re.compile(r"reset_sync")]
 SLVT_LIMIT = 0.28
 
 
-def flow_settings(config):
+def flow_settings(config, variant):
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     command = ["make", "--no-print-directory", "-s", "-f", f"{flow_home}/Makefile", f"DESIGN_CONFIG={config}"]
+    command += [f"FLOW_VARIANT={variant}"]
     command += [f"print-{name}" for name in SETTINGS]
     result = subprocess.run(command, capture_output=True, text=True, cwd="/tmp")
     if result.returncode != 0:
@@ -514,10 +515,11 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--config", default=ROOT / "flow/config.mk")
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--variant", default="base")
     args = parser.parse_args()
 
     try:
-        settings = flow_settings(Path(args.config).resolve())
+        settings = flow_settings(Path(args.config).resolve(), args.variant)
         lefs = settings["SC_LEF"].split() + settings["ADDITIONAL_LEFS"].split()
         sizes, classes = lef_sizes(lefs)
         layout = read_def(args.layout)
