@@ -258,6 +258,16 @@ floorplan-check: $(VIEWS)/placed.def
 	python3 scripts/check_floorplan.py --def $< --chains $(FLOW_DIR)/reports/$(FLOW_RUN)/scan_chains.rpt \
 		--variant $(FLOW_VARIANT)
 
+# hold buffers of the routed layout by class
+.PHONY: hold-buffers
+hold-buffers: $(LAYOUT_TARGET)
+	mkdir -p $(FINAL_DIR)/hold
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HOLD_LIBERTY="$(LIBERTY) $(MACRO_LIBERTY)" HOLD_DB=$(RESULTS)/6_final.odb \
+		HOLD_SDC=$(RESULTS)/6_final.sdc HOLD_LAYER_RC=flow/layer_rc.tcl REPORTS_DIR=$(abspath $(FINAL_DIR)/hold) \
+		$(ROUTER_RUN) scripts/hold_buffers.tcl > $(FINAL_DIR)/hold/hold_buffers.log 2>&1 \
+		|| { tail -5 $(FINAL_DIR)/hold/hold_buffers.log; exit 1; }
+	cat $(FINAL_DIR)/hold/hold_classes_final.rpt
+
 # clock arrivals of the routed layout at each corner, on the flow's own extraction
 .PHONY: clock-report
 clock-report: $(LAYOUT_TARGET)
@@ -563,12 +573,12 @@ $(GRADE_SRC)/patched: $(GRADE_SRC)/inputs.sha256
 	touch $@
 
 .PHONY: grade-sources grade-synth grade-place grade-grt grade-final grade-views grade-equivalence \
-	grade-routed-equivalence grade-placed-check grade-early grade-floorplan-check grade-ci-flow grade-clock-report
+	grade-routed-equivalence grade-placed-check grade-early grade-floorplan-check grade-ci-flow grade-clock-report grade-hold-buffers
 grade-sources: $(GRADE_SRC)/patched
 
 # the common rules with the grade's sources, netlist, layout folders and period
 grade-synth grade-place grade-grt grade-final grade-views grade-equivalence grade-routed-equivalence \
-		grade-placed-check grade-floorplan-check grade-ci-flow grade-clock-report: grade-sources
+		grade-placed-check grade-floorplan-check grade-ci-flow grade-clock-report grade-hold-buffers: grade-sources
 	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
 grade-early: grade-sources

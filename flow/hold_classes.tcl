@@ -56,7 +56,7 @@ foreach class {scan memory input functional} {
 }
 
 # hold buffers by the class of the pins they feed, through chains of them
-if {$hold_stage eq "after"} {
+if {$hold_stage in {after final}} {
   set buffers [dict create scan {} memory {} input {} functional {}]
   set area 0.0
   set total 0

@@ -40,41 +40,46 @@ if {$::env(INPUT_CLOCK_LEAD) > 0} {
     }
     set clock_input [get_pins $gate_name/CLK]
     set before [sink_mean $sinks]
-    set wanted [expr {[get_property $clock_input arrival_max_rise] - ($before - $input_target)}]
     lassign [[$gate findITerm CLK] getAvgXY] found x y
-    set choices [candidates $input_taps {} [expr {$x / 1000.0}] [expr {$y / 1000.0}] $wanted 8]
 
-    # taps, then every size of gate at the best three
-    set old_net [get_full_name [get_nets -of_objects $clock_input]]
+    # A buffer at the tap drives the wire to the gate. Hung on a far leaf net
+    # without it, the gate saw a slow edge that the placement estimate missed,
+    # and global routing found it some 20 ps later. The tap is wanted about one
+    # buffer and its wire, 25 ps, ahead of the gate.
+    set wanted [expr {[get_property $clock_input arrival_max_rise] - ($before - $input_target) - 25}]
+    set choices [candidates $input_taps {} [expr {$x / 1000.0}] [expr {$y / 1000.0}] $wanted 8]
+    set label [lindex [split $gate_name .] 1]
+    set head [insert_buffer -buffer_cell [lindex $sizes end-1] -load_pins $clock_input \
+      -buffer_name ${label}_clock_tap -net_name ${label}_clock_tap]
+
+    # taps, then every size of buffer and of gate at the best three
     set tried {}
     foreach choice $choices {
-      lassign $choice cost net
-      disconnect_pin [get_full_name [get_nets -of_objects $clock_input]] $clock_input
-      connect_pin $net $clock_input
-      estimate_parasitics -placement
-      lappend tried [list [expr {abs([sink_mean $sinks] - $input_target)}] $net]
+      lassign $choice cost net tap_x tap_y
+      move_head $head $net $tap_x $tap_y
+      lappend tried [list [expr {abs([sink_mean $sinks] - $input_target)}] $net $tap_x $tap_y]
     }
-    set best [list [expr {abs($before - $input_target)}] $old_net [[$gate getMaster] getName]]
+    set best ""
     foreach trial [lrange [lsort -real -index 0 $tried] 0 2] {
-      lassign $trial error net
-      disconnect_pin [get_full_name [get_nets -of_objects $clock_input]] $clock_input
-      connect_pin $net $clock_input
-      foreach cell $::env(INPUT_CLOCK_GATES) {
-        replace_cell $gate $cell
-        estimate_parasitics -placement
-        set error [expr {abs([sink_mean $sinks] - $input_target)}]
-        if {$error < [lindex $best 0]} {
-          set best [list $error $net $cell]
+      lassign $trial error net tap_x tap_y
+      move_head $head $net $tap_x $tap_y
+      foreach buffer $sizes {
+        replace_cell $head $buffer
+        foreach cell $::env(INPUT_CLOCK_GATES) {
+          replace_cell $gate $cell
+          estimate_parasitics -placement
+          set error [expr {abs([sink_mean $sinks] - $input_target)}]
+          if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $net $tap_x $tap_y $buffer $cell]
+          }
         }
       }
     }
-    lassign $best error net cell
-    disconnect_pin [get_full_name [get_nets -of_objects $clock_input]] $clock_input
-    connect_pin $net $clock_input
+    lassign $best error net tap_x tap_y buffer cell
+    replace_cell $head $buffer
     replace_cell $gate $cell
-    detailed_placement
-    estimate_parasitics -placement
-    puts [format "input clock: %s from %s through %s, %d registers %.1f ahead of the register mean (%.1f before)" \
-      $gate_name $net $cell [llength $sinks] [expr {$mean - [sink_mean $sinks]}] [expr {$mean - $before}]]
+    move_head $head $net $tap_x $tap_y
+    puts [format "input clock: %s from %s through %s and %s, %d registers %.1f ahead of the register mean (%.1f before)" \
+      $gate_name $net $buffer $cell [llength $sinks] [expr {$mean - [sink_mean $sinks]}] [expr {$mean - $before}]]
   }
 }
