@@ -43,10 +43,17 @@ proc measure {} {
   return $figures
 }
 
+# a slack fails below the stage's margin for its kind
 proc failures {figures} {
   set failed {}
   dict for {name value} $figures {
-    if {([string match *WNS* $name] && $value < 0) || ([string match *violations $name] && $value > 0)} {
+    set margin 0
+    if {[string match "setup WNS*" $name]} {
+      set margin $::env(ECO_SETUP_MARGIN)
+    } elseif {[string match "hold WNS*" $name]} {
+      set margin $::env(ECO_HOLD_MARGIN)
+    }
+    if {([string match *WNS* $name] && $value < $margin) || ([string match *violations $name] && $value > 0)} {
       lappend failed $name
     }
   }

@@ -16,6 +16,27 @@ if {[file exists $report]} {
   }
 }
 puts "route gate: $overflowed overflowed edges after the last global route"
+
+# The incremental routes after repair reroute only the nets that changed, and
+# in the speed grade left one or two edges of the accumulator channel a track
+# over the reserve, with free tracks beside them. One full route of every net
+# is then made, with the flow's settings, and the gate reads its report.
 if {$overflowed > 0} {
-  error "route gate: global route overflow, detailed routing not started"
+  set report $::env(REPORTS_DIR)/congestion_full_route.rpt
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $report
+  set overflowed 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    set overflowed [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    if {$overflowed == 0} {
+      error "route gate: [file tail $report] lists no overflowed edge and cannot be read"
+    }
+  }
+  puts "route gate: $overflowed overflowed edges after a full route"
+  if {$overflowed > 0} {
+    error "route gate: global route overflow, detailed routing not started"
+  }
+  estimate_parasitics -global_routing
+  write_guides $::env(RESULTS_DIR)/route.guide
 }
