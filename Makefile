@@ -222,13 +222,20 @@ $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha256
 
 equivalence: $(EQUIVALENCE_DIR)/passed
 
-# equivalence of the routed netlist of the hand-off views, scan included, with the RTL
+# equivalence of the routed netlist, scan included, with the RTL
 ROUTED_EQUIVALENCE_DIR := $(EQUIVALENCE_DIR)_routed
 
+# The folder is made ahead of the recipe, whose expansion takes its real path.
+$(ROUTED_EQUIVALENCE_DIR):
+	mkdir -p $@
+
 .PHONY: routed-equivalence
-routed-equivalence: views
-	rm -rf $(ROUTED_EQUIVALENCE_DIR) && mkdir -p $(ROUTED_EQUIVALENCE_DIR)
-	$(call prove_equivalence,$(realpath $(ROUTED_EQUIVALENCE_DIR)),$(abspath $(HANDOFF_DIR)/$(TOP).v))
+routed-equivalence: $(LAYOUT_TARGET) | $(ROUTED_EQUIVALENCE_DIR)
+	test -n "$(realpath $(ROUTED_EQUIVALENCE_DIR))"
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_DEF=$(ROUTED_EQUIVALENCE_DIR)/routed.def \
+		LAYOUT_NETLIST=$(ROUTED_EQUIVALENCE_DIR)/routed.v $(ROUTER_RUN) scripts/export_layout.tcl \
+		> $(ROUTED_EQUIVALENCE_DIR)/export.log 2>&1 || { tail -20 $(ROUTED_EQUIVALENCE_DIR)/export.log; exit 1; }
+	$(call prove_equivalence,$(realpath $(ROUTED_EQUIVALENCE_DIR)),$(abspath $(ROUTED_EQUIVALENCE_DIR)/routed.v))
 
 # sign-off
 EARLY_CONFIG := signoff/$(TOP).toml
