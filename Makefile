@@ -580,12 +580,13 @@ $(GRADE_SRC)/patched: $(GRADE_SRC)/inputs.sha256
 	touch $@
 
 .PHONY: grade-sources grade-synth grade-place grade-grt grade-final grade-views grade-equivalence \
-	grade-routed-equivalence grade-placed-check grade-early grade-floorplan-check grade-ci-flow grade-clock-report grade-hold-buffers
+	grade-routed-equivalence grade-placed-check grade-early grade-floorplan-check grade-ci-flow grade-clock-report grade-hold-buffers \
+	grade-picture
 grade-sources: $(GRADE_SRC)/patched
 
 # the common rules with the grade's sources, netlist, layout folders and period
 grade-synth grade-place grade-grt grade-final grade-views grade-equivalence grade-routed-equivalence \
-		grade-placed-check grade-floorplan-check grade-ci-flow grade-clock-report grade-hold-buffers: grade-sources
+		grade-placed-check grade-floorplan-check grade-ci-flow grade-clock-report grade-hold-buffers grade-picture: grade-sources
 	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
 grade-early: grade-sources

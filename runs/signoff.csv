@@ -15,6 +15,22 @@ cde,setup_slack_ns,0.041778
 cde,synth_cells,27648
 cde,timed_endpoints,28806
 cde,wire_length_um,341469
+cde_1100,bench_capture_interval_max,2
+cde_1100,bench_cycles,26433
+cde_1100,bench_ifft_cycles_max,1109
+cde_1100,cell_area_um2,5031.05
+cde_1100,core_area_um2,32873.1
+cde_1100,die_area_um2,32873.1
+cde_1100,excepted_endpoints,392
+cde_1100,exceptions,7
+cde_1100,hold_slack_ns,0.007934
+cde_1100,max_delays_ns,0.909
+cde_1100,period_ns,0.909
+cde_1100,power_mw,64.3911
+cde_1100,setup_slack_ns,0.025018
+cde_1100,synth_cells,27799
+cde_1100,timed_endpoints,28880
+cde_1100,wire_length_um,362219
 cde_eco1,bench_capture_interval_max,2
 cde_eco1,bench_cycles,26378
 cde_eco1,bench_ifft_cycles_max,1109
