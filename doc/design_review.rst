@@ -200,3 +200,55 @@ the ID value 0xCDE10014 at four lanes; the saturation thresholds at SHIFT = 0,
 1, 4 and 16, which need a 33-bit rounding sum; the stages' own saturation,
 which is not tapped; the scan chain length (at most 500 flops with about 20
 new ones).
+
+Speed grade cde_1100
+--------------------
+
+The plan's section for the 1.1 GHz grade was reviewed once against the
+requirements, the whole plan and the locked limits of releases 1.0 and of the
+grade. The cycle budget of each path class, the port budgets of 509 ps and
+359 ps inside the block, IR drop, the cell ceiling, the throughput goals and
+the shift mode were worked through without a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The ABORT scan across the last result (``block_count_1``) needs
+       ``reg_clk`` at a whole number of core periods and stops otherwise.
+       Sign-off runs the bench at the design's period, and 4.0 / 0.909 is
+       4.4, so the run fails on every layout of the grade.
+     - high
+     - The grade's bench is the locked bench with ECO 1's patch and one more,
+       ``eco/cde_1100_tb.patch``, which places the ABORT by core cycle at any
+       ratio of the two periods, keeps every check of the scan and fails if a
+       position of the window is not reached.
+     - ``block_count_1`` of the grade's bench at 0.909 ns in sign-off
+       ``bench`` and ``gatesim`` of ``cde_1100``; the same run at 1.0 ns
+       against the ECO 1 bench; the wrong copies of the ECO 1 RTL run on the
+       grade's bench (``runs/r14_speed_grade.rst``)
+   * - G2
+     - The locked ``tb/pending`` holds ``*``, which also admits rows for the
+       released configurations, so a regression of release 1.0 or 1.1 could
+       be listed and end SIGNOFF OPEN.
+     - medium
+     - ``cde`` and ``cde_eco1`` list nothing in ``signoff/pending``, and every
+       release run is made with ``--release``, which allows nothing open.
+     - ``make signoff`` and ``signoff run --release`` of the three
+       configurations at release 1.2 (``runs/releases.rst``)
+   * - G3
+     - The parent balances its tree to the block's insertion delay, which
+       the ``[frozen]`` check does not hold. A new tree can move it by tens of
+       picoseconds and break hold at the boundary.
+     - medium
+     - The mean register arrival of ``clk`` and ``reg_clk`` stays within
+       10 ps of release 1.1's at SS and FF, or the integration notes give the
+       new figures and the grade is not called a drop-in.
+     - ``scripts/clock_report.tcl`` on the layouts of 1.1 and of the grade,
+       compared in ``runs/r14_speed_grade.rst``

@@ -499,6 +499,30 @@ and skew at the registers, the spread of the registers at the ports and each
 memory's arrival against the register mean, from the routed layout and the
 flow's extraction.
 
+The speed grade ``cde_1100`` keeps this tree and adds three steps
+(``flow/cde_1100.mk``), which are off at release 1.0's settings:
+
+* The tree builder is given the LVT buffers of release 1.0's tree
+  (``CTS_BUF_LIST``). At 909 ps it took the SLVT buffers by itself, which
+  clocked the registers 30 ps earlier at the slow corner and moved the
+  insertion delay that the parent balances to.
+* The clock gates of the input register and of the previous-beat register
+  are moved to an earlier pin of the ungated tree, through a buffer at that
+  pin, and sized among the SLVT gates, so that their registers are clocked
+  38 ps ahead of the register mean at the slow corner (``INPUT_CLOCK_LEAD``,
+  ``flow/input_clock.tcl``). A stream bit's hold check counts from the
+  register nearest the mean, whose early clock path parts from the input
+  register's late one near the root, so without the lead every bit needed
+  delay cells. The three spectrum banks, whose write data comes from these
+  registers, are clocked ahead by the memory lead plus this lead. The lead
+  is bounded by sign-off's rule that registers on port paths lie within 5% of
+  the period (45.45 ps) of the mean.
+* A clock gate whose enable misses its check from an input port once the
+  tree is built is swapped for its SLVT twin (``PORT_GATE_VT``,
+  ``flow/gate_vt.tcl``), because the platform bars clock gates from timing
+  repair. These are the result FIFO's slot and output gates, whose enables
+  come from ``res_ready`` with 359 ps inside the block.
+
 Slice columns
 -------------
 

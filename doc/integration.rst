@@ -26,8 +26,15 @@ ECO layout adds 977 cells in free sites and removes 77 cells of the logic it
 replaces. Its timing at the ports and its clock arrivals differ from 1.0 by a
 few picoseconds, and its own views must be used for timing.
 
+Release 1.2 is the speed grade ``cde_1100``: release 1.1's function, with
+revision 1 of the register map, laid out anew from synthesis with ``clk`` at
+909 ps (1.1 GHz). ``reg_clk`` stays at 4 ns, and the port budgets keep their
+absolute values, so 509 ps of the stream's cycle and 359 ps of the result
+port's are left inside the block. Its views are those of its own layout
+(section Speed grade below).
+
 The figures in the sections below are those of release 1.0 unless a table
-names the ECO layout.
+names the ECO layout or the speed grade.
 
 Views
 -----
@@ -565,3 +572,60 @@ Figures and their runs
    * - bump feed points
      - 586ef09
      - ``scripts/power_sources.py --pitch 50 --pad 20`` on the final DEF
+
+Speed grade
+-----------
+
+``make grade-views`` writes the views of the grade to
+``build/cde/views_cde_1100/``, in the same set and form as those of release
+1.0, with the timing views and constraints at 909 ps. The outline, the
+notch, every pin's shape and place, the pin order and the supply straps equal
+release 1.1's: sign-off's ``frozen`` check compares the grade's DEF with
+release 1.1's, and the pin blocks of the two abstracts are the same. The
+parent read (``make parent-read FLOW_VARIANT=cde_1100``) passes as for
+release 1.0.
+
+The mean register arrival, which the parent balances its tree to, is within
+4 ps of release 1.1's on both clocks at SS and FF (clock report on both
+layouts, ``runs/r14_speed_grade.rst``), so the grade replaces the 1.1 macro
+without a change in the parent's tree. The parent still uses the grade's own
+timing views, because its port timing and insertion-delay arcs differ by a
+few picoseconds.
+
+.. list-table:: Speed grade at sign-off (``signoff run signoff/cde_1100.toml``, layout of commit ab0aa8c; est. where the SRAMs count)
+   :header-rows: 1
+
+   * - Figure
+     - Grade
+     - Release 1.1
+   * - Core clock
+     - 909 ps, setup +25.0 ps at SS (est.)
+     - 1,000 ps, setup +29.8 ps
+   * - Hold, worst corner
+     - +7.9 ps at FF (est.)
+     - +0.9 ps at FF
+   * - Mean register arrival of ``clk`` at SS and FF
+     - 261.7 and 147.2 ps
+     - 259.3 and 148.1 ps
+   * - Mean register arrival of ``reg_clk`` at SS and FF
+     - 142.3 and 77.0 ps
+     - 138.0 and 72.7 ps
+   * - Port registers, farthest from the mean
+     - 40.9 ps (limit 45.5 ps)
+     - 11.1 ps
+   * - Power on the workload at TT
+     - 64.39 mW (est.), leakage 0.978 mW
+     - 58.66 mW, leakage 0.953 mW
+   * - Static IR drop, VDD and VSS
+     - 1.10% and 1.37% (est.)
+     - 0.99% and 1.09%
+
+The stream's input register and the register of the previous beat are
+clocked about 40 ps ahead of the mean at SS (21 ps at FF), so that the hold of
+the stream inputs needs few delay cells, and the spectrum banks keep their
+lead on them. The stream's budget still counts from the mean arrival, and
+the input register's own offset is inside the block's timing: the parent
+keeps the budgets of the port table. Each memory counts 4.4 mW of budget at
+this period, on top of its Liberty power, so power and IR drop are
+pessimistic estimates as in release 1.0.
+

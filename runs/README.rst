@@ -154,6 +154,33 @@ capacity. Area is the die and the standard-cell area after the last stage.
      - 0
      - 0 (sampled deck)
      - 236.412 × 139.050 um, 5,137 um² (ECO)
+   * - :doc:`r14_speed_grade`, starting point at 909 ps
+     - working tree of 7353a13
+     - routed, GDS; ``signoff run --only slack,clocks,electrical``
+     - +21.4
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 (router)
+     - 236.412 × 139.050 um
+   * - :doc:`r14_speed_grade`, trial layouts of the grade
+     - working trees between 7353a13 and ab0aa8c
+     - global route or routed; ``signoff run --only`` on the routed ones
+     - +21.6 to +24.7
+     - 0
+     - −0.2 to +5.5 (FF)
+     - 0 to 2 edges
+     - 0 (router)
+     - 236.412 × 139.050 um
+   * - :doc:`r14_speed_grade`, the grade
+     - ab0aa8c
+     - ``signoff run``, all but ``record`` passed; then ``--record``, SIGNOFF PASS
+     - +25.0
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um, 5,031 um²
 
 The releases, by commit, are listed in :doc:`releases`.
 
