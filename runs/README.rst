@@ -181,6 +181,15 @@ capacity. Area is the die and the standard-cell area after the last stage.
      - 0
      - 0 (sampled deck)
      - 236.412 × 139.050 um, 5,031 um²
+   * - :doc:`r14_speed_grade`, release 1.2
+     - 49e9cde
+     - ``make signoff`` (three configurations) and ``--release`` of ``cde_1100``, SIGNOFF PASS
+     - +25.0 (grade), +29.8 (ECO), +41.8 (1.0)
+     - 0
+     - +7.9 (grade), +0.9 (ECO), +6.5 (1.0) (FF)
+     - 0
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um, 5,031 um² (grade)
 
 The releases, by commit, are listed in :doc:`releases`.
 

@@ -221,6 +221,23 @@ logic gives internal 26.44 mW, switching 6.17 mW, clock 1.84 mW, sequential
 3.79 mW and combinational 6.18 mW. Leakage is 0.978 mW against 0.953 mW, 2.6%
 more, with 15.8% of the cells in SLVT against 4.8%.
 
+Release run
+-----------
+
+A clean clone of commit 49e9cde, built with ``make signoff THREADS=8`` in
+36.5 minutes, gave::
+
+    SIGNOFF PASS cde: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cde_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cde_1100: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with the own checks passing on the three layouts (6, 7 and 7), the grade's
+``record`` judged against the figures recorded from ab0aa8c's layout. The
+grade's DEF equals that layout's, and the 1.0 and 1.1 DEFs equal those of
+release 1.1's build, byte for byte. ``signoff run signoff/cde_1100.toml
+--release`` on the same build gave SIGNOFF PASS. ``lock`` is not applicable
+in a clean clone; ``signoff lock`` passes in the working tree.
+
 What failed or went unchecked
 -----------------------------
 

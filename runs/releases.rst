@@ -31,3 +31,13 @@ changes with it.
        --record`` and ``--release`` (:doc:`r13_release_1_1`)
      - Release 1.0 with ECO 1 (:doc:`r12_eco1`): register ``CLIPPED`` and
        ``ID`` revision 1, made on the routed 1.0 database.
+   * - 1.2
+     - ``49e9cde``
+     - ``make signoff`` from a clean clone with ``THREADS=8`` (SIGNOFF PASS
+       for ``cde``, ``cde_eco1`` and ``cde_1100``, own checks on the three
+       layouts), ``signoff run signoff/cde_1100.toml --record`` on the same
+       layout before it and ``--release`` after it (:doc:`r14_speed_grade`).
+       The rebuilt 1.0 and 1.1 DEFs equal those of release 1.1's build byte
+       for byte.
+     - The speed grade ``cde_1100``: release 1.1's function laid out anew at
+       909 ps (1.1 GHz) with release 1.1's outline, pins and pin order.

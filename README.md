@@ -6,66 +6,90 @@ spectrum one clock-tone spacing apart, forms their conjugate products in four
 parallel lanes, accumulates them over a programmed number of blocks, takes a
 256-point inverse FFT of the sums and reports the lag of the largest output
 for each of 16 frequency offsets. It is a flat ASAP7 hard macro, `cde`, with
-seven 64 × 256 SRAMs, closed at 1.0 GHz.
+seven 64 × 256 SRAMs, closed at 1.0 GHz, and as the speed grade `cde_1100`
+at 1.1 GHz.
 
 ![layout](doc/layout.png)
 
-**Status: release 1.1, signed off.** Release 1.1 is release 1.0 with ECO 1,
-which adds the register `CLIPPED` (the offsets whose inverse-FFT input
-scaling saturated) and sets the revision in `ID` to 1. It is made on the
-routed database of release 1.0, which stays buildable and signed off. Both
-are named by commit in `runs/releases.rst`; the repository carries no tags.
+**Status: release 1.2, the 1.1 GHz speed grade of release 1.1, signed off.**
+The grade `cde_1100` is release 1.1's function (the frozen RTL with ECO 1)
+laid out anew from synthesis at 909 ps, with release 1.1's outline, pins and
+pin order, so that it replaces the 1.1 macro in the parent. Releases 1.0 and
+1.1 stay buildable and signed off. The releases are named by commit in
+`runs/releases.rst`; the repository carries no tags.
 
 * Release 1.0: the layout of commit `bd37e08` (RTL frozen at `dcb4ea5`),
   signed off with `make signoff` and `signoff run --release`
   (`runs/r11_release.rst`).
-* Release 1.1: commit `dcbe4c8`. A clean `make signoff` gave SIGNOFF PASS
-  for `cde` (1.0) and `cde_eco1` (1.1), with the project's own checks passing
-  on both layouts, and `signoff run signoff/cde_eco1.toml --release` gave
-  SIGNOFF PASS (`runs/r13_release_1_1.rst`). The ECO is described in
-  `runs/r12_eco1.rst`.
+* Release 1.1: commit `dcbe4c8`, release 1.0 with ECO 1, which adds the
+  register `CLIPPED` and sets the revision in `ID` to 1
+  (`runs/r12_eco1.rst`, `runs/r13_release_1_1.rst`).
+* Release 1.2: commit `49e9cde`, the speed grade. A clean `make signoff`
+  gave SIGNOFF PASS for `cde`, `cde_eco1` and `cde_1100`, with the project's
+  own checks passing on the three layouts, and `signoff run
+  signoff/cde_1100.toml --release` gave SIGNOFF PASS
+  (`runs/r14_speed_grade.rst`).
 
 See [what is closed and what is open](#status).
 
 ## Targets
 
-Figures of the ECO 1 layout (release 1.1) come from the sign-off of
-`cde_eco1` and the project's own checks in the release run of commit
-`dcbe4c8` (`runs/r13_release_1_1.rst`); those of release 1.0 from the same
-run's sign-off of `cde`. "est." marks a figure that rests on the SRAMs'
+Figures of the speed grade (release 1.2) come from the sign-off of
+`cde_1100` and the project's own checks in the release run of commit
+`49e9cde` (`runs/r14_speed_grade.rst`, `runs/releases.rst`). Those of
+the ECO 1 layout (release 1.1) come from the sign-off of `cde_eco1` and the
+project's own checks in the release run of commit `dcbe4c8`
+(`runs/r13_release_1_1.rst`), and those of release 1.0 from the same run's
+sign-off of `cde`. "est." marks a figure that rests on the SRAMs'
 typical-only timing view or their power budget.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | slack ≥ 0 | +29.8 ps (est.) | +41.8 ps (est.) | sign-off |
-| Register clock 250 MHz, 100 ps uncertainty | slack ≥ 0 | met, within the figure above | met | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | slack ≥ 0 | +15.6 ps SS, +0.9 ps FF (est.) | +18.3 ps SS, +6.5 ps FF (est.) | sign-off |
-| Scan shift mode at 100 MHz | slack ≥ 0 | setup +703 ps, hold +0.9 ps | setup +620 ps, hold +6.5 ps | sign-off |
-| Full scan, chains of at most 500 flops | ≤ 500 | 16 chains, longest 415, all shift | 16 chains, longest 399, all shift | `make scan-check` on the routed netlist |
-| Clock gating throughout | | 97.4% of flops behind a clock gate | 97.4% | `scripts/gated_share.tcl` |
-| Port budgets (stream 400 ps, result 550 ps, register 1.8 ns) | from the mean clock arrival | all met, port-register skew 11 ps | all met, 11 ps | sign-off |
-| L outline in a 1.7:1 box, notch ¼ of the width by ⅖ of the height | die area ≤ 32,874 um² | 236.412 × 139.050 um = 32,873 um², notch 59.130 × 55.620 um, empty | the same outline | floorplan check, sign-off goal |
-| Utilization to start | 53% | outline of 1.0 kept, 54.2% routed | 52.9% at synthesis, 53.8% routed | floorplan check |
-| Pin edges | stream west, result and register south | as in 1.0, pins unchanged | none north, east or in the notch | floorplan check, sign-off `frozen` |
-| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M8 and M9 | the same | sign-off |
-| SLVT share | ≤ 28% of cells | 4.8% of 32,523 cells | 4.8% of 31,623 cells | floorplan check |
-| Static IR drop per rail, each SRAM at 4 mW | ≤ 2.5% | VDD 0.99%, VSS 1.09% (est.) | VDD 0.99%, VSS 1.09% (est.) | sign-off |
-| Spectrum read to lane operand register | ≤ 4 cycles | 2 cycles, both operands | 2 cycles | RTL assertion in every bench run |
-| Rotation crossbar | one registered stage | one | one | RTL |
-| Slice registers within 1 um of their sites after routing | ≥ 95% per column | 100% in all 8 columns (1,856 registers) | 100% | `scripts/check_slices.py` |
-| Capture at block counts of six or more | one block in two | capture interval 2 | interval 2 at both lane counts | bench (`make lanes2` for 1.0) |
-| Inverse FFT and peak search per offset | ≤ 1,400 cycles | 1,109 from the offset's last beat to its result at the port | 1,109 | bench |
-| Results bit-exact against the reference model | | 12 bench runs and the IFFT unit bench pass | 12 runs and both unit benches pass | bench |
-| DRC and LVS | clean | 0 judged DRC markers on the sampled windows, LVS passes | the same | sign-off |
-| Size | about 28,000 cells (planned, corrected from 48,000) | 28,519 cells in the patched reference netlist | 27,648 cells | sign-off `size` |
-| Power on the workload | | 58.7 mW at TT (est.) | 58.6 mW at TT (est.) | sign-off |
-| ECO: layout kept (ports, pins, pin order, outline, placement) | no change | no change; 77 removed cells listed | | sign-off `frozen` |
-| ECO: cells added, cells resized, nets rerouted | ≤ 1,050, 0, ≤ 1,700 | 977, 0, 1,565 | | sign-off goals |
+| Target | Limit | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|---|
+| Core clock 1.0 GHz (1.1 GHz for release 1.2), setup at SS with 5% OCV and 30 ps uncertainty | slack ≥ 0 | +25.0 ps at 909 ps (est.) | +29.8 ps (est.) | +41.8 ps (est.) | sign-off |
+| Register clock 250 MHz, 100 ps uncertainty | slack ≥ 0 | met, within the figure above | met, within the figure above | met | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | slack ≥ 0 | +28.0 ps SS, +7.9 ps FF (est.) | +15.6 ps SS, +0.9 ps FF (est.) | +18.3 ps SS, +6.5 ps FF (est.) | sign-off |
+| Scan shift mode at 100 MHz | slack ≥ 0 | setup +538 ps, hold +7.9 ps | setup +703 ps, hold +0.9 ps | setup +620 ps, hold +6.5 ps | sign-off |
+| Full scan, chains of at most 500 flops | ≤ 500 | 16 chains, longest 400, all shift | 16 chains, longest 415, all shift | 16 chains, longest 399, all shift | `make scan-check` on the routed netlist |
+| Clock gating throughout | | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% | `scripts/gated_share.tcl` |
+| Port budgets (stream 400 ps, result 550 ps, register 1.8 ns) | from the mean clock arrival | all met, input registers 40.9 ps ahead of the mean (limit 45.5) | all met, port-register skew 11 ps | all met, 11 ps | sign-off |
+| L outline in a 1.7:1 box, notch ¼ of the width by ⅖ of the height | die area ≤ 32,874 um² | release 1.1's outline, kept | 236.412 × 139.050 um = 32,873 um², notch 59.130 × 55.620 um, empty | the same outline | floorplan check, sign-off goal |
+| Utilization to start | 53% | outline kept, 53.8% routed | outline of 1.0 kept, 54.2% routed | 52.9% at synthesis, 53.8% routed | floorplan check |
+| Pin edges | stream west, result and register south | as in 1.1, pins and pin order unchanged | as in 1.0, pins unchanged | none north, east or in the notch | floorplan check, sign-off `frozen` |
+| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | the same | sign-off |
+| SLVT share | ≤ 28% of cells | 15.8% of 31,038 cells | 4.8% of 32,523 cells | 4.8% of 31,623 cells | floorplan check |
+| Static IR drop per rail, each SRAM at 4 mW (4.4 mW at 1.1 GHz) | ≤ 2.5% | VDD 1.10%, VSS 1.37% (est.) | VDD 0.99%, VSS 1.09% (est.) | VDD 0.99%, VSS 1.09% (est.) | sign-off |
+| Spectrum read to lane operand register | ≤ 4 cycles | 2 cycles, both operands | 2 cycles, both operands | 2 cycles | RTL assertion in every bench run |
+| Rotation crossbar | one registered stage | one | one | one | RTL |
+| Slice registers within 1 um of their sites after routing | ≥ 95% per column | 100% in all 8 columns | 100% in all 8 columns (1,856 registers) | 100% | `scripts/check_slices.py` |
+| Capture at block counts of six or more | one block in two | capture interval 2 | capture interval 2 | interval 2 at both lane counts | bench (`make lanes2` for 1.0) |
+| Inverse FFT and peak search per offset | ≤ 1,400 cycles | 1,109 | 1,109 from the offset's last beat to its result at the port | 1,109 | bench |
+| Results bit-exact against the reference model | | 12 runs of the grade's bench at 0.909 ns pass | 12 bench runs and the IFFT unit bench pass | 12 runs and both unit benches pass | bench |
+| DRC and LVS | clean | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | the same | sign-off |
+| Size | about 28,000 cells (planned, corrected from 48,000) | 27,799 cells in the grade's synthesized netlist | 28,519 cells in the patched reference netlist | 27,648 cells | sign-off `size` |
+| Power on the workload | | 64.4 mW at TT (est.), leakage 0.98 mW | 58.7 mW at TT (est.) | 58.6 mW at TT (est.) | sign-off |
+| ECO: layout kept (ports, pins, pin order, outline, placement) | no change |  | no change; 77 removed cells listed | | sign-off `frozen` |
+| ECO: cells added, cells resized, nets rerouted | ≤ 1,050, 0, ≤ 1,700 |  | 977, 0, 1,565 | | sign-off goals |
+| Grade: outline, ports, pins and pin order of release 1.1 | no change | no change | | | sign-off `frozen` |
+| Grade: mean register arrival against release 1.1 at SS and FF | within 10 ps | `clk` +2.1 and −1.0 ps, `reg_clk` +3.5 and +3.9 ps | | | `scripts/clock_report.tcl` on both layouts |
 
 ## Status
 
 Closed:
 
+* Release 1.2, the speed grade `cde_1100` (`runs/r14_speed_grade.rst`):
+  release 1.1's function synthesized and laid out at 909 ps on release 1.0's
+  floorplan, with release 1.1's outline, pins and pin order (sign-off
+  `frozen`) and its mean register arrivals within 4 ps at SS and FF, so it
+  is a drop-in. The flow keeps release 1.0's LVT clock tree, clocks the
+  stream's input registers and the spectrum banks ahead of the mean, gives
+  SLVT clock gates to enables that come from a port, and pads hold by 2 ps in
+  the ECO stage. Its hold buffers fell to 374 from release 1.0's 1,162, and
+  those on the stream inputs to 40 from 546. No RTL change was needed.
+* The grade's bench is the locked bench with ECO 1's patch and
+  `eco/cde_1100_tb.patch`, which places the ABORT scan by core cycle at any
+  ratio of the clocks (review row G1). It gives the ECO 1 bench's positions
+  and counts at 1.0 ns, passes all 12 runs at 0.909 ns and still fails on
+  the wrong copies of the ECO 1 RTL that the ECO 1 bench caught.
 * Release 1.1 (ECO 1): the change is specified in `doc/specification.rst`
   (section Input clipping) and `doc/interface.rst`, reviewed against the
   requirements and the plan (`doc/design_review.rst`, section ECO 1), modelled
@@ -74,8 +98,9 @@ Closed:
   while `CORE_RESET` is 1. `make eco1` edits the routed 1.0 database by
   script (`flow/eco1.tcl`, `scripts/eco_patch.py`), and the equivalence
   checker proves the routed ECO netlist equal to the patched RTL.
-* Release 1.0 stays buildable by `make final` and signed off by
-  `signoff/cde.toml`; the frozen RTL and flow are unchanged.
+* Releases 1.0 and 1.1 stay buildable and signed off by `signoff/cde.toml`
+  and `signoff/cde_eco1.toml`. The flow's changes for the grade are off at
+  release 1.0's settings, and the rebuilt 1.0 DEF is the same byte for byte.
 * The specification, the reference model, the RTL at four lanes, the
   testbench and the unit benches. The RTL is frozen at commit `dcb4ea5`, and
   the outline frozen with it is 236.412 × 139.050 um with a notch of
@@ -90,15 +115,26 @@ Closed:
   overflow before detailed routing (`runs/r10_overflow.rst`), the hand-off
   views for both releases (`make views`, `make eco1-views`), their
   parent-level read (`make parent-read`) and `doc/integration.rst`.
-* Sign-off of both configurations: coverage 99.9% of lines and 99.5% of
-  branches; mutants 28 of 30 caught, 19 of 20 in control logic.
+* Sign-off of the three configurations: coverage 99.9% of lines and 99.5%
+  of branches; mutants 28 of 30 caught, 19 of 20 in control logic.
+* Findings of the review of release 1.1: the equivalence targets are named
+  by what they do (`make equivalence`, `make eco1-equivalence`), the
+  floorplan check requires its layout and chain paths, and CI runs the
+  patched copy's workload at two lanes (`eco1_lanes2`).
 
 Open, or resting on estimates:
 
 * The SRAMs have a typical-only timing view and no power model. Sign-off
-  counts each memory at its Liberty power (about 2.8 mW) plus the 4 mW budget,
-  6.8 mW in all, so power and IR drop are estimates and exceed the budget
-  (`doc/integration.rst`, section Power and IR drop).
+  counts each memory at its Liberty power (about 2.8 mW) plus the 4 mW budget
+  (4.4 mW for the grade), so power and IR drop are estimates and exceed the
+  budget (`doc/integration.rst`, section Power and IR drop).
+* The grade's input registers stand 40.9 ps ahead of the mean, against the
+  45.45 ps that sign-off allows registers on port paths, and its route gate
+  has little room in the accumulator channel: trials with other input leads
+  stopped there with one or two edges over (`runs/r14_speed_grade.rst`).
+* Sign-off's `rtl` check of the grade leaves 885 of 20,421 compare points
+  to random simulation; the equivalence checker proves the placed and the
+  routed netlists of the grade equal to its RTL.
 * The ECO layout's hold slack at FF is +0.9 ps, on a new scan link. It meets
   the limit with no margin (`runs/r12_eco1.rst`).
 * Sign-off's equivalence check of the ECO compares the layout with the 1.0
@@ -116,9 +152,12 @@ Open, or resting on estimates:
   the footprint (`doc/integration.rst`, section Notch).
 * The zero overflow of 1.0 is measured against a routing reserve of 0.1 on M3
   to M7, lowered from the platform's 0.25 (`runs/r10_overflow.rst`).
-* About 550 hold buffers still delay the stream inputs
-  (`runs/r09_hold_classes.rst`).
-* Three mutants survive without proof in both releases: the IFFT top-row gate
+* About 550 hold buffers still delay the stream inputs of releases 1.0 and
+  1.1 (`runs/r09_hold_classes.rst`); the grade has 40.
+* The ABORT scan across the last result runs without input clipping, so the
+  wrong RTL copy that keeps a clip event over ABORT passes the top bench at
+  both periods and is caught by the FFT unit bench only.
+* Three mutants survive without proof in all releases: the IFFT top-row gate
   enable, the accumulator's `fft_running` stuck at 1 and its
   `read_pending_q` stuck at 1 (`runs/r07_mutants.rst`).
 * No hand-off view is committed, so the sign-off check `rebuilt` has nothing
@@ -144,11 +183,15 @@ and calls it. It runs, and prints one line per check:
 | `gated` | the share of flops behind a clock gate |
 | `eco1_bench` | `signoff run signoff/cde_eco1.toml --only lock,design,bench` on the patched copy |
 | `eco1_unit_ifft` | the FFT unit bench of the patched copy |
+| `eco1_lanes2` | the workload on the patched copy at two lanes |
+| `grade_bench` | `signoff run signoff/cde_1100.toml --only lock,design,bench` on the grade's copy at 0.909 ns |
+| `grade_lanes2` | the grade's workload at two lanes and 0.909 ns |
+| `grade_flow`, `grade_placed`, `grade_early`, `grade_floorplan` | the grade's synthesis, flow through global placement and equivalence proof, and the placed, early and floorplan checks on it |
 
 A check that fails while its name is listed in `signoff/pending` is printed
 as a listed miss with its reason; any other failure fails CI.
 
-`make signoff` builds both releases and signs them off. It rebuilds the 1.0
+`make signoff` builds the three releases and signs them off. It rebuilds the 1.0
 layout to GDS and its hand-off views, runs the whole sign-off (`signoff run
 signoff/cde.toml`) and the project's own checks on the routed layout
 (floorplan and scan targets, slice columns, scan shift of the routed netlist,
@@ -156,21 +199,28 @@ the four-state reset run, the gated share and the clock report). It then
 applies ECO 1 to that database (`make eco1`), builds its views, runs `signoff
 run signoff/cde_eco1.toml` and the same own checks on the ECO layout, with the
 patched bench and the equivalence proof of the routed ECO netlist against the
-patched RTL. Build results go to `build/`, which may be a link to a cache
-folder.
+patched RTL. Last it synthesizes and lays out the grade (`make grade-final`),
+builds its views, runs `signoff run signoff/cde_1100.toml` and the own checks
+on its layout, with the equivalence proof of its routed netlist. Build
+results go to `build/`, which may be a link to a cache folder. Every layout
+repeats exactly at the thread count of the release runs (`THREADS=8`).
 
 Other targets: `make eco` redoes the ECO stage alone on the routed database,
 `make views` and `make eco1-views` build and check the hand-off views of each
 release, `make parent-read` reads them as a parent would, `make picture`
 draws `doc/layout.png` from the final layout (`FLOW_VARIANT=eco1` for the
-ECO layout, as now), and `make eco1-picture` draws the ECO record's picture
-with the added cells marked.
+ECO layout), and `make eco1-picture` draws the ECO record's picture
+with the added cells marked. The grade's targets are `make grade-TARGET`
+(`grade-final`, `grade-views`, `grade-signoff`, `grade-clock-report`,
+`grade-hold-buffers` and others), and `make hold-buffers` counts a layout's
+hold buffers by class.
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off, configured
-in `signoff/cde.toml` and `signoff/cde_eco1.toml` with the locked limits in
-`signoff/cde.limits.toml` and `signoff/cde_eco1.limits.toml`),
+in `signoff/cde.toml`, `signoff/cde_eco1.toml` and `signoff/cde_1100.toml`
+with the locked limits in `signoff/cde.limits.toml`,
+`signoff/cde_eco1.limits.toml` and `signoff/cde_1100.limits.toml`),
 OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, OpenROAD,
 Verilator, Python 3 with NumPy and pytest, KLayout's Python module for the
 ECO picture, and the team's synthesis,
@@ -183,7 +233,7 @@ describes (`tools/README.rst`).
 |---|---|
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file (frozen at release 1.0) |
-| `eco/` | the RTL and bench changes of ECO 1, as patches on `rtl/` and `tb/` |
+| `eco/` | the RTL and bench changes of ECO 1 and the grade's bench change, as patches on `rtl/` and `tb/` |
 | `tb/` | testbench, unit benches, SRAM and clock-gate models |
 | `model/` | Python reference model and the generators of the expected results |
 | `tests/cases/` | test cases (parameters and generated expected results) |
