@@ -9,6 +9,12 @@ After release 1.1 the Makefile exports ``FLOW_HOME`` to the project's own
 check scripts, which had read it from the environment only. No built result
 changes with it.
 
+After release 1.2 the floorplan check judges cells in the notch only once
+they are legalized, as it already did at the keep-outs, because the grade's
+global placement in CI left one inverter over the notch's blockage. On the
+routed layouts of the three releases it judges every cell as before, and it
+still fails on a routed layout with a cell moved into the notch.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 14 40 38

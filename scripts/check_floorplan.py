@@ -222,22 +222,26 @@ def check(layout, settings, sizes, classes, chains, m4_pitch):
         failures.append(f"utilization {utilization:.1%} is over the planned {target:.0%}")
     verdict("utilization", failures, f"{utilization:.1%} of {core:.0f} um2 (cells {cell_area:.0f}, macros {macro_area:.0f})")
 
-    # notch: blocked on every routing layer and for placement, and empty
+    # notch: blocked on every routing layer and for placement, and empty of
+    # rows, pins and supply wires, and of cells once they are legalized. The
+    # global placer of the speed grade left an inverter over the notch's
+    # blockage, which legalization moves out as it does at a keep-out.
     failures = []
+    legal = legalized(layout, classes)
     layers = {block["layer"] for block in layout["blockages"] if block["layer"] and covers(block["box"], notch)}
     for number in range(1, 10):
         if f"M{number}" not in layers:
             failures.append(f"no M{number} blockage over the notch {notch}")
     if not any(block["layer"] is None and not block["soft"] and covers(block["box"], notch) for block in layout["blockages"]):
         failures.append("no placement blockage over the notch")
-    failures += inside_failures(layout, sizes, notch, "notch", supply=True)
-    verdict("notch", failures, "x %.3f to %.3f, y %.3f to %.3f um" % (notch[0], notch[2], notch[1], notch[3]))
+    failures += inside_failures(layout, sizes, notch, "notch", supply=True, cells=legal)
+    stage = "legalized" if legal else "global placement, cells not judged"
+    verdict("notch", failures, "x %.3f to %.3f, y %.3f to %.3f um, %s" % (notch[0], notch[2], notch[1], notch[3], stage))
 
     # keep-outs: hard placement blockages hold no rows, and no cells once they
     # are legalized. A global placement may still leave cells over a keep-out
     # beside a macro pin, which legalization then moves to the nearest row.
     failures = []
-    legal = legalized(layout, classes)
     hard = [block["box"] for block in layout["blockages"] if block["layer"] is None and not block["soft"]]
     for box in hard:
         failures += inside_failures(layout, sizes, box, "keep-out", supply=False, cells=legal)
