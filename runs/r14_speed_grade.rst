@@ -234,8 +234,8 @@ A clean clone of commit 49e9cde, built with ``make signoff THREADS=8`` in
 with the own checks passing on the three layouts (6, 7 and 7), the grade's
 ``record`` judged against the figures recorded from ab0aa8c's layout. The
 grade's DEF equals that layout's, and the 1.0 and 1.1 DEFs equal those of
-release 1.1's build, byte for byte. ``signoff run signoff/cde_1100.toml
---release`` on the same build gave SIGNOFF PASS. ``lock`` is not applicable
+release 1.1's build, byte for byte. ``signoff run --release`` on the same
+build gave SIGNOFF PASS for each of the three configurations. ``lock`` is not applicable
 in a clean clone; ``signoff lock`` passes in the working tree.
 
 What failed or went unchecked

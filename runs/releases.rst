@@ -42,7 +42,8 @@ still fails on a routed layout with a cell moved into the notch.
      - ``make signoff`` from a clean clone with ``THREADS=8`` (SIGNOFF PASS
        for ``cde``, ``cde_eco1`` and ``cde_1100``, own checks on the three
        layouts), ``signoff run signoff/cde_1100.toml --record`` on the same
-       layout before it and ``--release`` after it (:doc:`r14_speed_grade`).
+       layout before it, and ``--release`` of ``cde``, ``cde_eco1`` and
+       ``cde_1100`` after it, each SIGNOFF PASS (:doc:`r14_speed_grade`).
        The rebuilt 1.0 and 1.1 DEFs equal those of release 1.1's build byte
        for byte.
      - The speed grade ``cde_1100``: release 1.1's function laid out anew at

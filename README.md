@@ -26,9 +26,8 @@ pin order, so that it replaces the 1.1 macro in the parent. Releases 1.0 and
   (`runs/r12_eco1.rst`, `runs/r13_release_1_1.rst`).
 * Release 1.2: commit `49e9cde`, the speed grade. A clean `make signoff`
   gave SIGNOFF PASS for `cde`, `cde_eco1` and `cde_1100`, with the project's
-  own checks passing on the three layouts, and `signoff run
-  signoff/cde_1100.toml --release` gave SIGNOFF PASS
-  (`runs/r14_speed_grade.rst`).
+  own checks passing on the three layouts, and `signoff run --release` gave
+  SIGNOFF PASS for each configuration (`runs/r14_speed_grade.rst`).
 
 See [what is closed and what is open](#status).
 
@@ -147,6 +146,9 @@ Open, or resting on estimates:
   on the new clip logic; four wrong copies of the patched RTL were caught
   instead.
 * The DRC deck runs on windows that the sign-off command samples, 68 of 336.
+* The floorplan check judges cells in the notch and at the keep-outs only on
+  legalized layouts. The grade's global placement in CI leaves one inverter
+  over the notch's blockage, which legalization moves out.
 * The L outline rides on the OVERLAP layer, which the kit's technology LEF
   leaves undefined. With that LEF a parent's placer takes the bounding box as
   the footprint (`doc/integration.rst`, section Notch).
