@@ -5,16 +5,20 @@
 # as the stage starts (route_gate_start.tcl), so a report found here belongs
 # to this run. An overflowed edge there stops the flow before its database is
 # written.
-set report $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
-set overflowed 0
-if {[file exists $report]} {
+proc overflowed_edges {report} {
+  if {![file exists $report]} {
+    return 0
+  }
   set stream [open $report]
-  set overflowed [regexp -all -line {^violation type:} [read $stream]]
+  set count [regexp -all -line {^violation type:} [read $stream]]
   close $stream
-  if {$overflowed == 0} {
+  if {$count == 0} {
     error "route gate: [file tail $report] lists no overflowed edge and cannot be read"
   }
+  return $count
 }
+
+set overflowed [overflowed_edges $::env(REPORTS_DIR)/congestion_post_recover_power.rpt]
 puts "route gate: $overflowed overflowed edges after the last global route"
 
 # The incremental routes after repair reroute only the nets that changed, and
@@ -24,15 +28,7 @@ puts "route gate: $overflowed overflowed edges after the last global route"
 if {$overflowed > 0} {
   set report $::env(REPORTS_DIR)/congestion_full_route.rpt
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $report
-  set overflowed 0
-  if {[file exists $report]} {
-    set stream [open $report]
-    set overflowed [regexp -all -line {^violation type:} [read $stream]]
-    close $stream
-    if {$overflowed == 0} {
-      error "route gate: [file tail $report] lists no overflowed edge and cannot be read"
-    }
-  }
+  set overflowed [overflowed_edges $report]
   puts "route gate: $overflowed overflowed edges after a full route"
   if {$overflowed > 0} {
     error "route gate: global route overflow, detailed routing not started"

@@ -14,6 +14,8 @@ they are legalized, as it already did at the keep-outs, because the grade's
 global placement in CI left one inverter over the notch's blockage. On the
 routed layouts of the three releases it judges every cell as before, and it
 still fails on a routed layout with a cell moved into the notch.
+The route gate then read its two congestion reports through one procedure;
+the grade rebuilt from that commit gave the same DEF byte for byte.
 
 .. list-table::
    :header-rows: 1
