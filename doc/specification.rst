@@ -364,6 +364,26 @@ read macro 1. Macro 0 is read 32 + 4 × 32 = 160 times and written 4 × 32 = 128
 times, and macro 1 is read 32 + 3 × 32 = 128 times and written 3 × 32 = 96
 times, so a transform has 512 accesses.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+In the power-recovered layout ``cde_lp`` (release 1.3), each macro's clock
+pin is gated by a clock gate inside the memory wrapper, enabled by the same
+``ce`` that drives the macro's ``ce_in``. Once the core reset has acted, a
+macro sees a rising clock edge in exactly the cycles in which its ``ce`` is 1
+and no edge in any other cycle, so the count of its rising edges equals the
+count of its accesses in the table above. Its outputs hold between accesses
+as before, and every register, result and cycle count is that of release 1.1
+(``ID`` revision 1).
+
+The synchronous reset does not open the memory gates, unlike every other
+clock gate of the design, because a macro holds nothing that a reset clears.
+Until the core reset has reached the flops that produce ``ce``, through the
+reset synchronizer, the gate's enable and so the macro's clock may be
+unknown. In the scan shift mode every clock gate, the memory gates
+included, passes the clock because its test enable is ``scan_en``. The
+macros' contents are not used after a shift.
+
 Stream generator
 ----------------
 
