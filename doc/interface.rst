@@ -324,9 +324,9 @@ falls, so the first STATUS read that shows ``CMD_BUSY`` = 0 also shows the
 outcome. A ``CONTROL`` write refused at the register side, because
 ``CMD_BUSY`` or ``CORE_RESET`` is 1, sets ``REFUSED`` at its own edge.
 
-ABORT stops a running sweep at once. Results already in the FIFO stay there,
-and a result not yet in the FIFO is discarded. ABORT while no sweep runs has no
-effect. An ABORT is always accepted.
+ABORT stops a running sweep as soon as it reaches the core. Results already
+in the FIFO then stay there, and a result not yet in the FIFO is discarded.
+ABORT while no sweep runs has no effect. An ABORT is always accepted.
 
 Resets
 ------
@@ -444,9 +444,16 @@ below with its outcome. The last column names the testbench run
    * - An ABORT and the last result of a sweep
      - The order is free. ``BUSY`` falls, and the result is either in the
        FIFO or discarded.
-     - ``block_count_1`` (one sweep for each core cycle of the ABORT's
-       acknowledge, from four cycles before the result enters the FIFO to
-       three after, with no memory access after the ABORT)
+     - ``block_count_1`` (one sweep for each core cycle in which the
+       ``reg_clk`` edge that acknowledges the ABORT can fall. Cycles are
+       counted from the ``clk`` edge at which ``res_valid`` rises for offset
+       15's result in a sweep without the ABORT. ``res_ready`` stays 1, so the
+       FIFO is empty and the result enters it at that edge. Position p puts the
+       acknowledge in the cycle that begins 2 − p ``clk`` edges earlier. The
+       scan starts at position −6 and ends after three positions in a row with
+       16 results, by position 5 at the latest. Every sweep must give 15 or 16
+       results and no memory access after the acknowledge, and the first three
+       must give 15. Positions −6 to −3 give 15 results and −2 to 0 give 16.)
    * - A counter read during a sweep
      - Returns a value taken between the request and the acknowledge.
      - ``reg_reset``

@@ -88,13 +88,14 @@ recorded figures for ``cde_eco1`` yet. ``frozen`` judged ports, pins, pin
 order, outline and placement with no change, the 77 removed cells being
 listed in ``signoff/cde_eco1_removed.toml``, which ``scripts/eco_removed.py``
 writes from the ECO report and ``make eco1`` compares. The equivalence
-checker proved the routed ECO netlist equal to the patched RTL (``make
-eco1-equivalence``, 25 s; the target was named ``eco1-eqcheck`` then). The project's own checks on the ECO layout passed:
-slices (1,856 registers, 100% within 1 um), scan shift of the routed netlist
-through all 16 chains, the four-state reset run of the patched bench, gated
-share and clock report. The floorplan check failed only because the ECO's
-chain table named flops with the database's escaped brackets; commit 8ac8ad1
-writes plain names, and the check then passed all ten items on this layout.
+checker proved the routed ECO netlist equal to the patched RTL in 25 s, by the
+target now named ``make eco1-equivalence``. The project's own checks on the
+ECO layout passed: slices (1,856 registers, 100% within 1 um), scan shift of
+the routed netlist through all 16 chains, the four-state reset run of the
+patched bench, gated share and clock report. The floorplan check failed only
+because the ECO's chain table named flops with the database's escaped
+brackets; commit 8ac8ad1 writes plain names, and the check then passed all ten
+items on this layout.
 
 The layout picture marks the 977 added cells in red. The logic of the
 register port lies in the south of the lane region, near the register pins,
