@@ -221,6 +221,14 @@ logic gives internal 26.44 mW, switching 6.17 mW, clock 1.84 mW, sequential
 3.79 mW and combinational 6.18 mW. Leakage is 0.978 mW against 0.953 mW, 2.6%
 more, with 15.8% of the cells in SLVT against 4.8%.
 
+The grade's bench runs and the workload run that gives its power were
+simulated with a core clock of 910 ps, not 909 ps. The testbench turns
+``+period_ns`` into a half period of ``clk``, and at 0.909 ns the simulator's
+time precision of 1 ps rounds that half period of 454.5 ps to 455 ps. The
+power figure is therefore that of a 1.099 GHz clock, and its activity-dependent
+part would be about 0.1% (under 0.05 mW) higher at 909 ps. Timing analysis and
+the constraints use 909 ps.
+
 Release run
 -----------
 
