@@ -64,6 +64,8 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # pitch of the M5 straps that take the rails' vias
 export RAIL_STRAP_PITCH = 5.4
+# memory grid without halo between stacked memories, so that its straps reach every rail; off before cde_lp
+export MACRO_GRID_JOIN_STACKED = 0
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_pins.tcl
 
 # placement
@@ -91,11 +93,24 @@ export MEMORY_CLOCK_LEAD = 60
 export MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export MEMORY_CLOCK_TAP_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# memory branches through a clock gate beside each memory, the gate sizes
+# tried, smallest first, and the edge allowed at the memory's pin in ps at the
+# slow corner; the memories are not gated at release 1.0
+export MEMORY_CLOCK_GATED = 0
+export MEMORY_CLOCK_GATES = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L \
+  ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+export MEMORY_CLOCK_SLEW = 60
+# memory branches may share a net of the tree; each takes a net of its own at
+# release 1.0
+export MEMORY_CLOCK_SHARED_TAPS = 0
 # lead of the stream's input registers on the register mean in ps, and the
 # sizes tried for their clock gates; none at release 1.0
 export INPUT_CLOCK_LEAD = 0
 export INPUT_CLOCK_GATES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
   ICGx5_ASAP7_75t_L
+# further lead of the spectrum banks, which take their write data from the
+# input registers; by default the input registers' own
+export SPECTRUM_CLOCK_LEAD = $(INPUT_CLOCK_LEAD)
 # Vt of clock gates whose enable misses its check from an input port; none at
 # release 1.0
 export PORT_GATE_VT =
@@ -121,4 +136,9 @@ include $(FLOW_SCRIPTS)/eco.mk
 # speed grade cde_1100 and its trial variants
 ifneq ($(filter cde_1100 cde_1100_%,$(FLOW_VARIANT)),)
 include $(FLOW_SCRIPTS)/cde_1100.mk
+endif
+
+# power-recovered layout cde_lp and its trial variants
+ifneq ($(filter cde_lp cde_lp_%,$(FLOW_VARIANT)),)
+include $(FLOW_SCRIPTS)/cde_lp.mk
 endif

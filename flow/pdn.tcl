@@ -25,8 +25,49 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M5 straps over the memories' M4 rails
-define_pdn_grid -name memory -voltage_domains CORE -macro -cells fakeram7_64x256 \
-  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
-add_pdn_connect -grid memory -layers {M4 M5}
-add_pdn_connect -grid memory -layers {M5 M6}
+if {!$::env(MACRO_GRID_JOIN_STACKED)} {
+  define_pdn_grid -name memory -voltage_domains CORE -macro -cells fakeram7_64x256 \
+    -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+  add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+  add_pdn_connect -grid memory -layers {M4 M5}
+  add_pdn_connect -grid memory -layers {M5 M6}
+} else {
+  # each memory gets a grid of its own, with no halo on an edge that faces a memory stacked
+  # within two halos. A grid keeps its straps out of every other grid's halo, so with the halo
+  # there a stacked pair lost the vias of each rail within 0.9 um of the 0.096 um gap.
+  set memories {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+      lappend memories $inst
+    }
+  }
+  set halo 1.0
+  set reach [ord::microns_to_dbu [expr {2 * $halo}]]
+  foreach memory $memories {
+    set box [$memory getBBox]
+    set below $halo
+    set above $halo
+    foreach other $memories {
+      set other_box [$other getBBox]
+      if {$other eq $memory || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} {
+        continue
+      }
+      set gap [expr {[$box yMin] - [$other_box yMax]}]
+      if {$gap >= 0 && $gap < $reach} {
+        set below 0
+      }
+      set gap [expr {[$other_box yMin] - [$box yMax]}]
+      if {$gap >= 0 && $gap < $reach} {
+        set above 0
+      }
+    }
+
+    set name [$memory getName]
+    set grid memory_[string map {. _} $name]
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -instances "^[string map {. \\.} $name]\$" \
+      -halo [list $halo $below $halo $above] -grid_over_boundary
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+  }
+}
