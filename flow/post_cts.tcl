@@ -74,13 +74,33 @@ proc move_head {head net x y} {
   estimate_parasitics -placement
 }
 
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    lappend memories $inst
+  }
+}
+
+# A gated branch is longer by the gate, so the spectrum banks, which are
+# clocked furthest ahead, choose their taps first, while the early nets of the
+# tree are still free.
+if {$::env(MEMORY_CLOCK_GATED)} {
+  set spectrum {}
+  set accumulator {}
+  foreach inst $memories {
+    if {[string match u_spec_* [$inst getName]]} {
+      lappend spectrum $inst
+    } else {
+      lappend accumulator $inst
+    }
+  }
+  set memories [concat $spectrum $accumulator]
+}
+
 set sizes $::env(MEMORY_CLOCK_TAP_BUFFERS)
 set branch 75
 set used {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
-    continue
-  }
+foreach inst $memories {
   set name [$inst getName]
   set label [lindex [split $name .] 0]
   set clock_pin [get_pins $name/clk]
@@ -90,7 +110,7 @@ foreach inst [$block getInsts] {
   # early
   set target [expr {$mean - $::env(MEMORY_CLOCK_LEAD)}]
   if {[string match u_spec_* $name]} {
-    set target [expr {$target - $::env(INPUT_CLOCK_LEAD)}]
+    set target [expr {$target - $::env(SPECTRUM_CLOCK_LEAD)}]
   }
   lassign [[$inst findITerm clk] getAvgXY] found x y
   set x [expr {$x / 1000.0}]
@@ -98,11 +118,36 @@ foreach inst [$block getInsts] {
   set choices [candidates $taps $used $x $y [expr {$target - $branch}] 10]
 
   lassign [lindex $choices 0] cost net
-  connect_pin $net $clock_pin
-  set tail [insert_buffer -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -load_pins $clock_pin \
-    -location [list $x $y] -buffer_name ${label}_clock -net_name ${label}_clock]
-  set head [insert_buffer -buffer_cell [lindex $sizes end-1] -load_pins [get_pins [get_full_name $tail]/A] \
+  if {$::env(MEMORY_CLOCK_GATED)} {
+    # the memory's own gate takes the place of the buffer beside the pin
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    place_inst -name [$gate getName] -location [list $x $y]
+    set branch_input [get_pins [$gate getName]/CLK]
+    connect_pin $net $branch_input
+  } else {
+    connect_pin $net $clock_pin
+    set tail [insert_buffer -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -load_pins $clock_pin \
+      -location [list $x $y] -buffer_name ${label}_clock -net_name ${label}_clock]
+    set branch_input [get_pins [get_full_name $tail]/A]
+  }
+  set head [insert_buffer -buffer_cell [lindex $sizes end-1] -load_pins $branch_input \
     -buffer_name ${label}_clock_tap -net_name ${label}_clock_tap]
+
+  # The platform keeps clock gates from repair, so the gate is sized here, the
+  # smallest whose edge at the memory's pin is within MEMORY_CLOCK_SLEW at the
+  # slow corner.
+  if {$::env(MEMORY_CLOCK_GATED)} {
+    detailed_placement
+    foreach cell $::env(MEMORY_CLOCK_GATES) {
+      replace_cell $gate $cell
+      estimate_parasitics -placement
+      set slew [get_property $clock_pin slew_max_rise]
+      if {$slew <= $::env(MEMORY_CLOCK_SLEW)} {
+        break
+      }
+    }
+    puts [format "memory clock: %s gated by %s, edge %.1f" $name $cell $slew]
+  }
 
   # taps, with a head of middle size
   set tried {}
@@ -131,7 +176,9 @@ foreach inst [$block getInsts] {
   lassign $best error net tap_x tap_y tap_arrival cell
   replace_cell $head $cell
   move_head $head $net $tap_x $tap_y
-  lappend used $net
+  if {!$::env(MEMORY_CLOCK_SHARED_TAPS)} {
+    lappend used $net
+  }
 
   set arrival [get_property $clock_pin arrival_max_rise]
   set branch [expr {$arrival - $tap_arrival}]
@@ -154,9 +201,17 @@ set hold_stage before
 source [file join [file dirname [info script]] hold_classes.tcl]
 set setup_stage tree_built
 source [file join [file dirname [info script]] setup_classes.tcl]
+if {$::env(MEMORY_CLOCK_GATED)} {
+  set memory_stage tree_built
+  source [file join [file dirname [info script]] memory_enables.tcl]
+}
 repair_timing_helper
 detailed_placement
 set hold_stage after
 source [file join [file dirname [info script]] hold_classes.tcl]
 set setup_stage tree_repaired
 source [file join [file dirname [info script]] setup_classes.tcl]
+if {$::env(MEMORY_CLOCK_GATED)} {
+  set memory_stage tree_repaired
+  source [file join [file dirname [info script]] memory_enables.tcl]
+}
