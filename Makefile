@@ -361,17 +361,25 @@ ci:
 		grade_flow='$(MAKE) --no-print-directory grade-ci-flow' \
 		grade_placed='$(MAKE) --no-print-directory grade-placed-check' \
 		grade_early='$(MAKE) --no-print-directory grade-early' \
-		grade_floorplan='$(MAKE) --no-print-directory grade-floorplan-check'
+		grade_floorplan='$(MAKE) --no-print-directory grade-floorplan-check' \
+		lp_bench='$(MAKE) --no-print-directory lp-ci-bench' \
+		lp_lanes2='$(MAKE) --no-print-directory lp-lanes2' \
+		lp_flow='$(MAKE) --no-print-directory lp-ci-flow' \
+		lp_placed='$(MAKE) --no-print-directory lp-placed-check' \
+		lp_early='$(MAKE) --no-print-directory lp-early' \
+		lp_floorplan='$(MAKE) --no-print-directory lp-floorplan-check'
 
 ci-flow: synth place equivalence
 
 # the sign-off command, then the checks of our own on the routed layout
-# releases 1.0 and 1.1 (ECO 1 on the 1.0 database) and the speed grade, each to the end even if another fails
+# releases 1.0 and 1.1 (ECO 1 on the 1.0 database), the speed grade and the power-recovered layout, each to the end
+# even if another fails, with the hand-off views of each read as a parent reads them
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory base-signoff || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	exit $$status
 
 .PHONY: base-signoff
@@ -385,7 +393,8 @@ base-signoff: final views
 			SCAN_DEF=$(FINAL_DIR)/$(TOP).def SCAN_DIR=build/scan_check_final' \
 		four_state='$(MAKE) --no-print-directory four-state' \
 		gated='LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/gated_share.tcl' \
-		clocks='$(MAKE) --no-print-directory clock-report'
+		clocks='$(MAKE) --no-print-directory clock-report' \
+		parent_read='$(MAKE) --no-print-directory parent-read'
 
 # ECO 1
 # The frozen RTL and testbench are copied and patched under build/, and the patched RTL is synthesized as the
@@ -506,7 +515,8 @@ eco1-signoff: eco1-views
 		four_state='$(MAKE) --no-print-directory eco1-four-state' \
 		gated='LAYOUT_DEF=$(ECO1_FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/gated_share.tcl' \
 		clocks='$(MAKE) --no-print-directory clock-report FLOW_VARIANT=eco1' \
-		equivalence='$(MAKE) --no-print-directory eco1-equivalence'
+		equivalence='$(MAKE) --no-print-directory eco1-equivalence' \
+		parent_read='$(MAKE) --no-print-directory parent-read FLOW_VARIANT=eco1'
 
 # equivalence of the routed ECO netlist, scan included, with the patched RTL
 ECO1_EQUIVALENCE_DIR := build/eco1/equivalence
@@ -581,12 +591,13 @@ $(GRADE_SRC)/patched: $(GRADE_SRC)/inputs.sha256
 
 .PHONY: grade-sources grade-synth grade-place grade-grt grade-final grade-views grade-equivalence \
 	grade-routed-equivalence grade-placed-check grade-early grade-floorplan-check grade-ci-flow grade-clock-report grade-hold-buffers \
-	grade-picture
+	grade-picture grade-parent-read
 grade-sources: $(GRADE_SRC)/patched
 
 # the common rules with the grade's sources, netlist, layout folders and period
 grade-synth grade-place grade-grt grade-final grade-views grade-equivalence grade-routed-equivalence \
-		grade-placed-check grade-floorplan-check grade-ci-flow grade-clock-report grade-hold-buffers grade-picture: grade-sources
+		grade-placed-check grade-floorplan-check grade-ci-flow grade-clock-report grade-hold-buffers grade-picture \
+		grade-parent-read: grade-sources
 	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
 grade-early: grade-sources
@@ -628,8 +639,125 @@ grade-signoff: grade-views
 		four_state='$(MAKE) --no-print-directory grade-four-state' \
 		gated='LAYOUT_DEF=$(GRADE_FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/gated_share.tcl' \
 		clocks='$(MAKE) --no-print-directory grade-clock-report' \
-		equivalence='$(MAKE) --no-print-directory grade-routed-equivalence'
+		equivalence='$(MAKE) --no-print-directory grade-routed-equivalence' \
+		parent_read='$(MAKE) --no-print-directory grade-parent-read'
 
+# power-recovered layout cde_lp
+# Release 1.1's function with each memory's clock gated by its own chip enable, at 1.0 ns. Its sources are the frozen
+# RTL and testbench with ECO 1's patches and then its own, and it is built by the common rules in folders of its own.
+LP := cde_lp
+LP_DIR := build/$(LP)
+LP_SRC := $(LP_DIR)/src
+LP_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/$(LP)_*.patch))
+LP_RTL := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(FROZEN_RTL))
+LP_SYNTH_DIR := $(LP_DIR)/synth
+# a trial layout goes by another variant name, cde_lp_NAME
+LP_VARIANT := $(LP)
+LP_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(LP_VARIANT) SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(LP_RTL)"
+
+$(LP_SRC)/inputs.sha256: FORCE
+	$(call stamp,design.json $(FROZEN_RTL) $(wildcard tb/*.sv tb/models/*.sv) $(LP_PATCHES),)
+
+$(LP_SRC)/patched: $(LP_SRC)/inputs.sha256
+	rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb
+	cp -r rtl tb $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$patch || exit 1; done
+	$(PYTHON) -c 'import json; \
+		design = json.load(open("design.json")); \
+		moved = lambda files: ["$(LP_SRC)/" + name for name in files]; \
+		design["files"] = moved(design["files"]); \
+		design["bench"]["files"] = moved(design["bench"]["files"]); \
+		open("$(LP_SRC)/design.json", "w").write(json.dumps(design, indent=2) + "\n")'
+	touch $@
+
+.PHONY: lp-sources lp-synth lp-place lp-grt lp-final lp-views lp-equivalence lp-routed-equivalence lp-placed-check \
+	lp-early lp-floorplan-check lp-ci-flow lp-clock-report lp-hold-buffers lp-picture lp-parent-read
+lp-sources: $(LP_SRC)/patched
+
+# the common rules with the layout's sources, netlist and folders
+lp-synth lp-place lp-grt lp-final lp-views lp-equivalence lp-routed-equivalence lp-placed-check lp-floorplan-check \
+		lp-ci-flow lp-clock-report lp-hold-buffers lp-picture lp-parent-read: lp-sources
+	$(LP_MAKE) $(patsubst lp-%,%,$@)
+
+lp-early: lp-sources
+	$(LP_MAKE) early EARLY_CONFIG=signoff/$(LP).toml EARLY_OUT=build/signoff-$(LP)-early
+
+.PHONY: lp-bench lp-ci-bench lp-lanes2 lp-four-state lp-signoff
+lp-ci-bench: lp-sources
+	signoff run signoff/$(LP).toml --only lock,design,bench --out build/signoff-$(LP)-ci-bench
+
+lp-bench: lp-sources
+	signoff run signoff/$(LP).toml --only lock,design,bench,coverage,mutants --out build/signoff-$(LP)-bench
+
+# the workload on two lanes, with the top's default changed as for lanes2
+$(SIM_DIR)/$(LP)_lanes2/cde.sv: $(LP_SRC)/patched
+	mkdir -p $(dir $@)
+	sed 's/parameter int LANES = 4/parameter int LANES = 2/' $(LP_SRC)/rtl/cde.sv > $@
+	grep -q 'parameter int LANES = 2' $@
+
+lp-lanes2: $(SIM_DIR)/$(LP)_lanes2/cde.sv
+	$(call simulate,cde_tb,$(SIM_DIR)/$(LP)_lanes2,$(addprefix $(LP_SRC)/,$(CELL_MODELS)) \
+		$(filter-out %/cde.sv,$(LP_RTL)) $< $(LP_SRC)/tb/cde_tb.sv,+test=workload)
+
+lp-four-state: lp-sources
+	$(call simulate,cde_tb,$(SIM_DIR)/$(LP)_four_state,$(addprefix $(LP_SRC)/,$(CELL_MODELS)) $(LP_RTL) \
+		$(LP_SRC)/tb/cde_tb.sv,+test=core_reset)
+
+# The bench must catch a memory gate stuck open, planted in a copy of the patched RTL and in the routed netlist. Each
+# run must fail, and on the bench's message for a clock edge without an access.
+LP_GATE_OPEN_DIR := $(LP_DIR)/gate_open
+LP_GATE_OPEN_SOURCES = $(LP_GATE_OPEN_DIR)/rtl/src/tb/models/icgx1_model.sv \
+	$(patsubst $(LP_SRC)/%,$(LP_GATE_OPEN_DIR)/rtl/src/%,$(LP_RTL)) $(LP_GATE_OPEN_DIR)/rtl/src/tb/fakeram7_64x256.sv \
+	$(LP_GATE_OPEN_DIR)/rtl/src/tb/cde_tb.sv
+LP_GATE_OPEN_NETLIST_SOURCES = $(SCAN_DIR)/cells.v $(LP_SRC)/tb/fakeram7_64x256.sv $(LP_GATE_OPEN_DIR)/netlist/cde.v \
+	$(LP_SRC)/tb/cde_tb.sv
+LP_GATE_OPEN_TEST := +test=single_bin
+
+.PHONY: lp-gate-open lp-gate-open-rtl lp-gate-open-netlist lp-gate-open-run
+lp-gate-open: lp-gate-open-rtl lp-gate-open-netlist
+
+lp-gate-open-rtl: lp-sources
+	rm -rf $(LP_GATE_OPEN_DIR)/rtl
+	mkdir -p $(LP_GATE_OPEN_DIR)/rtl
+	cp -r $(LP_SRC) $(LP_GATE_OPEN_DIR)/rtl/src
+	patch -s -p1 -d $(LP_GATE_OPEN_DIR)/rtl/src < tests/faults/cde_lp_gate_open.patch
+	! $(MAKE) --no-print-directory lp-gate-open-run LP_GATE_OPEN_RUN=rtl LP_GATE_OPEN_FILES="$(LP_GATE_OPEN_SOURCES)"
+	grep -m1 'clock edge at u_' $(LP_GATE_OPEN_DIR)/rtl/run.log
+
+lp-gate-open-netlist: lp-sources $(SCAN_DIR)/cells.v
+	rm -rf $(LP_GATE_OPEN_DIR)/netlist
+	mkdir -p $(LP_GATE_OPEN_DIR)/netlist
+	sed -e '/u_clock_gate\.u_icg /,/);/s/\.ENA([^)]*)/.ENA(1'"'"'b1)/' build/cde/views_$(LP)/$(TOP).v \
+		> $(LP_GATE_OPEN_DIR)/netlist/cde.v
+	test "$$(grep -c "\.ENA(1'b1)" $(LP_GATE_OPEN_DIR)/netlist/cde.v)" -eq 7
+	! $(MAKE) --no-print-directory lp-gate-open-run LP_GATE_OPEN_RUN=netlist \
+		LP_GATE_OPEN_FILES="$(LP_GATE_OPEN_NETLIST_SOURCES)"
+	grep -m1 'clock edge at u_' $(LP_GATE_OPEN_DIR)/netlist/run.log
+
+lp-gate-open-run:
+	$(call simulate,cde_tb,$(LP_GATE_OPEN_DIR)/$(LP_GATE_OPEN_RUN),$(LP_GATE_OPEN_FILES),$(LP_GATE_OPEN_TEST))
+
+# sign-off of the layout, then the checks of our own on it
+LP_FINAL_DIR := build/cde/final_$(LP)
+LP_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/$(LP)
+
+lp-signoff: lp-views
+	signoff run signoff/$(LP).toml --out build/signoff-$(LP)
+	$(PYTHON) scripts/run_checks.py --log-dir build/signoff-$(LP)-own \
+		floorplan='$(PYTHON) scripts/check_floorplan.py --def $(LP_FINAL_DIR)/$(TOP).def \
+			--chains $(LP_REPORTS)/scan_chains.rpt --variant $(LP)' \
+		slices='$(PYTHON) scripts/check_slices.py $(LP_REPORTS)/slice_columns_routed.rpt' \
+		scan='$(MAKE) --no-print-directory scan-check SCAN_NETLIST=build/cde/views_$(LP)/$(TOP).v \
+			SCAN_DEF=$(LP_FINAL_DIR)/$(TOP).def SCAN_REPORT=$(LP_REPORTS)/scan_chains.rpt SCAN_DIR=build/scan_check_$(LP)' \
+		four_state='$(MAKE) --no-print-directory lp-four-state' \
+		gated='LAYOUT_DEF=$(LP_FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/gated_share.tcl' \
+		clocks='$(MAKE) --no-print-directory lp-clock-report' \
+		equivalence='$(MAKE) --no-print-directory lp-routed-equivalence' \
+		parent_read='$(MAKE) --no-print-directory lp-parent-read' \
+		gate_open='$(MAKE) --no-print-directory lp-gate-open' \
+		macro_grid='LAYOUT_DEF=$(LP_FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/macro_grid_report.tcl'
+
+
+# every folder that make writes lies under build/, which may be a link and stays
 clean:
-	rm -rf build/cde/synth* build/cde/equivalence* build/cde/final* build/cde/views* build/sim build/scan_check build/ci
-	rm -rf $(addprefix $(FLOW_DIR)/,results logs reports objects views *.sha256)
+	test ! -d build || find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
