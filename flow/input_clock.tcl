@@ -18,6 +18,12 @@ proc sink_mean {sinks} {
 if {$::env(INPUT_CLOCK_LEAD) > 0} {
   set input_target [expr {$mean - $::env(INPUT_CLOCK_LEAD)}]
   set input_taps [ungated_taps $block]
+
+  # a gated memory's branch is no tap, since a load there would move the
+  # memory's clock after its tap was chosen
+  if {$::env(MEMORY_CLOCK_GATED)} {
+    set input_taps [lsearch -all -inline -not -glob -index 0 $input_taps *_clock_tap*]
+  }
   foreach gate_name {u_capture.u_in_gate.u_icg u_capture.u_prev_gate.u_icg} {
     set gate [$block findInst $gate_name]
 

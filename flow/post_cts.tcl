@@ -188,6 +188,47 @@ foreach inst $memories {
 
 source [file join [file dirname [info script]] input_clock.tcl]
 
+# trunk of the tree
+# The gated memory branches and the input gates hang on the first nets of the
+# tree, whose buffers were sized for the registers alone, and in the first
+# layout of cde_lp they made the whole tree 11 ps later at SS than release
+# 1.1's. Each buffer that drives a branch is sized again for the earliest
+# register mean.
+if {$::env(MEMORY_CLOCK_GATED)} {
+  set trunk {}
+  foreach inst [$block getInsts] {
+    if {![string match *_clock_tap* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {[is_buffer $buffer] && ![string match *_clock_tap* [$buffer getName]] && $buffer ni $trunk} {
+      lappend trunk $buffer
+    }
+  }
+  set registers [all_registers -clock clk -edge_triggered -clock_pins]
+  foreach buffer $trunk {
+    set before [sink_mean $registers]
+    set best ""
+    foreach cell $::env(CTS_BUF_LIST) {
+      replace_cell $buffer $cell
+      estimate_parasitics -placement
+      set trial [sink_mean $registers]
+      if {$best eq "" || $trial < [lindex $best 0]} {
+        set best [list $trial $cell]
+      }
+    }
+    replace_cell $buffer [lindex $best 1]
+    puts [format "trunk: %s now %s, register mean %.1f (%.1f before)" [$buffer getName] [lindex $best 1] \
+      [lindex $best 0] $before]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # port budgets count from the built tree, so the constraints are read again
 # with the tree in place before timing is repaired
 set ::clock_tree_built 1
