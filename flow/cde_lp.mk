@@ -20,8 +20,9 @@ export CTS_BUF_LIST = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx
 
 # The stream's input registers are clocked ahead of the mean, so that their
 # hold needs few delay cells. Sign-off allows registers on port paths 5% of the
-# period (50 ps) from the mean.
-export INPUT_CLOCK_LEAD = 38
+# period (50 ps) from the mean. At a lead of 38 ps the farthest input register
+# stood 51 ps ahead in sign-off's extraction, so the lead is 30 ps.
+export INPUT_CLOCK_LEAD = 30
 
 # The ECO stage pads hold up to 2 ps, because the flow's extraction and
 # sign-off's differ by a few tenths of a picosecond.

@@ -13,9 +13,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     set path [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0]
     append line [format "  %s %7.1f" [lindex [split $pin /] end] [get_property $path slack]]
   }
-  set clock_pin [get_pins [$inst getName]/clk]
-  append line [format "  clk %7.1f edge %5.1f" [get_property $clock_pin arrival_max_rise] \
-    [get_property $clock_pin slew_max_rise]]
+  # the memory's clock arrival and edge, once the tree is built
+  if {$memory_stage ne "placed"} {
+    set clock_pin [get_pins [$inst getName]/clk]
+    append line [format "  clk %7.1f edge %5.1f" [get_property $clock_pin arrival_max_rise] \
+      [get_property $clock_pin slew_max_rise]]
+  }
   puts "memory enables: $memory_stage $line"
   puts $report $line
 }
