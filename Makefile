@@ -363,6 +363,7 @@ ci:
 		grade_early='$(MAKE) --no-print-directory grade-early' \
 		grade_floorplan='$(MAKE) --no-print-directory grade-floorplan-check' \
 		lp_bench='$(MAKE) --no-print-directory lp-ci-bench' \
+		lp_gate_open='$(MAKE) --no-print-directory lp-gate-open-rtl' \
 		lp_lanes2='$(MAKE) --no-print-directory lp-lanes2' \
 		lp_flow='$(MAKE) --no-print-directory lp-ci-flow' \
 		lp_placed='$(MAKE) --no-print-directory lp-placed-check' \

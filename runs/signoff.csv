@@ -47,3 +47,19 @@ cde_eco1,setup_slack_ns,0.029784
 cde_eco1,synth_cells,28519
 cde_eco1,timed_endpoints,28880
 cde_eco1,wire_length_um,346960
+cde_lp,bench_capture_interval_max,2
+cde_lp,bench_cycles,26378
+cde_lp,bench_ifft_cycles_max,1109
+cde_lp,cell_area_um2,5009.16
+cde_lp,core_area_um2,32873.1
+cde_lp,die_area_um2,32873.1
+cde_lp,excepted_endpoints,392
+cde_lp,exceptions,7
+cde_lp,hold_slack_ns,0.009002
+cde_lp,max_delays_ns,1
+cde_lp,period_ns,1
+cde_lp,power_mw,44.0123
+cde_lp,setup_slack_ns,0.053561
+cde_lp,synth_cells,27493
+cde_lp,timed_endpoints,28894
+cde_lp,wire_length_um,353026
