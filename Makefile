@@ -705,12 +705,15 @@ lp-four-state: lp-sources
 		$(LP_SRC)/tb/cde_tb.sv,+test=core_reset)
 
 # The bench must catch a memory gate stuck open, planted in a copy of the patched RTL and in the routed netlist. Each
-# run must fail, and on the bench's message for a clock edge without an access.
+# run must fail, and on the bench's message for a clock edge without an access, while the same run of the routed
+# netlist as it is passes.
 LP_GATE_OPEN_DIR := $(LP_DIR)/gate_open
 LP_GATE_OPEN_SOURCES = $(LP_GATE_OPEN_DIR)/rtl/src/tb/models/icgx1_model.sv \
 	$(patsubst $(LP_SRC)/%,$(LP_GATE_OPEN_DIR)/rtl/src/%,$(LP_RTL)) $(LP_GATE_OPEN_DIR)/rtl/src/tb/fakeram7_64x256.sv \
 	$(LP_GATE_OPEN_DIR)/rtl/src/tb/cde_tb.sv
 LP_GATE_OPEN_NETLIST_SOURCES = $(SCAN_DIR)/cells.v $(LP_SRC)/tb/fakeram7_64x256.sv $(LP_GATE_OPEN_DIR)/netlist/cde.v \
+	$(LP_SRC)/tb/cde_tb.sv
+LP_ROUTED_NETLIST_SOURCES = $(SCAN_DIR)/cells.v $(LP_SRC)/tb/fakeram7_64x256.sv build/cde/views_$(LP)/$(TOP).v \
 	$(LP_SRC)/tb/cde_tb.sv
 LP_GATE_OPEN_TEST := +test=single_bin
 
@@ -726,6 +729,7 @@ lp-gate-open-rtl: lp-sources
 	grep -m1 'clock edge at u_' $(LP_GATE_OPEN_DIR)/rtl/run.log
 
 lp-gate-open-netlist: lp-sources $(SCAN_DIR)/cells.v
+	$(MAKE) --no-print-directory lp-gate-open-run LP_GATE_OPEN_RUN=routed LP_GATE_OPEN_FILES="$(LP_ROUTED_NETLIST_SOURCES)"
 	rm -rf $(LP_GATE_OPEN_DIR)/netlist
 	mkdir -p $(LP_GATE_OPEN_DIR)/netlist
 	sed -e '/u_clock_gate\.u_icg /,/);/s/\.ENA([^)]*)/.ENA(1'"'"'b1)/' build/cde/views_$(LP)/$(TOP).v \
