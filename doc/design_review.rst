@@ -252,3 +252,80 @@ the shift mode were worked through without a failing case.
        new figures and the grade is not called a drop-in.
      - ``scripts/clock_report.tcl`` on the layouts of 1.1 and of the grade,
        compared in ``runs/r14_speed_grade.rst``
+
+Power recovery cde_lp
+---------------------
+
+The plan's section for the power recovery of release 1.1 was reviewed once,
+against the requirements, the whole plan and the existing flow, bench and
+constraints, for faults in operation, at resets and mode changes, and against
+the budgets. The enable rates of the memories, the saving of about 14 mW, the
+mutants, the activity rule of the power check and the drop-in rule were
+worked through without a failing case beyond P2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The flow takes every memory's clock pin off its net before the tree
+       is built and taps it to the ungated tree afterwards. On the patched
+       netlist the gate would then drive nothing, every memory would be
+       clocked on every cycle, power would stay near 58.7 mW and the
+       equivalence of the layout with the RTL would fail.
+     - high
+     - For ``cde_lp`` (``MEMORY_CLOCK_GATED``) the flow takes the memory
+       gates' clock inputs off the tree instead and taps each gate so that its
+       memory's pin keeps the lead. The setting is off for the released
+       layouts, which rebuild byte for byte.
+     - Equivalence of the placed and the routed netlists of ``cde_lp`` with
+       the patched RTL (``make lp-equivalence``,
+       ``make lp-routed-equivalence``) and sign-off ``equiv``; the planted
+       stuck-open gate caught on the routed netlist (``make lp-gate-open``);
+       sign-off ``power`` of ``cde_lp`` (``runs/r15_power_recovery.rst``)
+   * - P2
+     - An ICGx1 beside the memory gives about a 200 ps edge at its clock pin,
+       against sign-off's 60 ps limit at TT, and the platform keeps clock
+       gates from repair. Each chip enable into a gate loses the memory lead
+       and the gate's delay, about 160 ps for the accumulator memories and
+       200 ps for the spectrum banks.
+     - high
+     - The flow sizes each memory gate for an edge of at most 60 ps at SS and
+       reports every enable into a gate and into the memory once the tree is
+       built and again after repair. The spectrum banks keep the input
+       registers' lead.
+     - Sign-off ``clocks`` and ``slack`` of ``cde_lp`` at SS and FF; the
+       enable report of the flow (``memory_enables_*.rpt``), quoted in
+       ``runs/r15_power_recovery.rst``
+   * - P3
+     - The other configurations name the checkout's memory model, so a
+       configuration written the same way would run the stuck-open check on
+       the RTL only, where a fault of the layout (P1) cannot appear.
+     - medium
+     - ``signoff/cde_lp.toml`` names the patched copy's memory model, so the
+       check runs in the gate-level simulations of the synthesized and the
+       final netlist.
+     - Sign-off ``gatesim`` of ``cde_lp``; the always-enabled gate planted in
+       the RTL and in the routed netlist fails the bench on the check's
+       message (``make lp-gate-open``, an own check of ``make signoff``)
+   * - P4
+     - The core reset takes a few edges to reach the flops that produce
+       ``ce``, so a check armed from time zero reports the unknown clock of
+       the first edges and fails the four-state reset run. The model cannot
+       see ``scan_en`` either.
+     - medium
+     - The check is armed when the bench starts its activity accounting,
+       after the core reset, and only by the top-level bench, so the scan
+       shift bench never arms it.
+     - The four-state reset run of the patched copy (``make lp-four-state``)
+       and the bench of ``cde_lp``; the scan shift of the routed netlist
+       (``make scan-check`` on the ``cde_lp`` layout)
+
+The flow ties every clock gate's test enable to ``scan_en``, the memory gates'
+too, so the memories are clocked in scan shift. Their contents are not used
+after a shift, so this does no harm.

@@ -299,6 +299,19 @@ This is an estimate, since the memories have a typical view only, and it is
 not the sign-off figure, which feeds the grid at the parent's bumps with each
 memory at 4 mW.
 
+Two memories stacked 0.096 um apart share a gap that lies inside the halo of
+each one's memory grid, and a grid keeps its straps out of every other grid's
+halo. In the released layouts the M5 straps of the six stacked memories
+therefore stop short of the rails within 0.9 um of the gap: the top VDD and
+VSS rails of ``u_spec_lo_even``, ``u_acc_b0`` and ``u_acc_b1`` and the bottom
+VDD rail and two bottom VSS rails of ``u_spec_lo_odd``, ``u_acc_a0`` and
+``u_acc_a1`` have no via, 1.6% of the pin's rails on VDD and up to 3.3% on
+VSS. The memory's own metal joins them to the other rails. The power-recovered
+layout gives each memory a grid of its own with no halo toward a memory
+stacked below or above it (``MACRO_GRID_JOIN_STACKED``), so that every rail
+of every memory supply pin is joined. ``scripts/macro_grid_report.tcl``
+prints the share of each pin's rails that a via joins and fails below 100%.
+
 Only the M8 and M9 straps are supply pins. The core fills the die, so the grid
 meets the die edge on every layer, and the lower layers' edge shapes are
 removed from the pins after the grid is built.
@@ -522,6 +535,44 @@ The speed grade ``cde_1100`` keeps this tree and adds three steps
   ``flow/gate_vt.tcl``), because the platform bars clock gates from timing
   repair. These are the result FIFO's slot and output gates, whose enables
   come from ``res_ready`` with 359 ps inside the block.
+
+The power-recovered layout ``cde_lp`` (``flow/cde_lp.mk``) gates each
+memory's clock and takes the grade's first two steps at 1.0 GHz, with an
+input lead of 30 ps (``INPUT_CLOCK_LEAD``) against sign-off's limit of 50 ps.
+Its own steps are off at the settings of the released layouts:
+
+* The memory gate in each wrapper takes the place of the buffer beside the
+  memory's clock pin (``MEMORY_CLOCK_GATED``). Its clock input leaves the net
+  before the tree is built, and after the tree a buffer at a pin of the
+  ungated tree drives it, tried over taps and sizes until the memory's pin
+  keeps the memory lead, as for the ungated branches. The gate is sized,
+  smallest first, until the edge at the memory's pin is at most 60 ps at the
+  slow corner (``MEMORY_CLOCK_GATES``, ``MEMORY_CLOCK_SLEW``), since the
+  platform keeps clock gates from repair. ICGx5 is the first to meet it,
+  with edges of 52 to 56 ps.
+* A gated branch is longer than the buffered one, because the gate is slower
+  than the buffer it replaces, so it needs an earlier tap, and the early nets of
+  the tree near the memories are few. The spectrum banks, which are clocked
+  furthest ahead, choose first, and branches may share a net of the tree
+  (``MEMORY_CLOCK_SHARED_TAPS``). With a net of its own for each branch, the
+  accumulator memories were clocked only 0 to 19 ps ahead.
+* The branches and the input gates then hang on the first nets of the tree,
+  whose buffers the tree builder sized for the registers alone. In the first
+  layout they made the register mean 11 ps later at SS than release 1.1's, so
+  each tree buffer that drives a branch is sized again for the earliest
+  register mean. The input gates take no tap on a memory branch, because a
+  load there moves the memory's clock after its tap was chosen.
+* Global placement pads every cell by one site on each side
+  (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT``). Without it one vertical edge of
+  the accumulator channel, beside the memories' pin faces, stayed a track over
+  the routing reserve after every global route.
+
+Each chip enable into a memory gate is checked at the gate's clock input,
+which runs ahead of the memory's pin by the gate's delay, so it loses the
+memory lead and the gate's delay against a register-to-register path. The
+flow reports every such enable, and the memory's own ``ce_in``, at placement
+with an ideal clock, once the tree is built and after repair
+(``flow/memory_enables.tcl``).
 
 Slice columns
 -------------
