@@ -33,8 +33,14 @@ absolute values, so 509 ps of the stream's cycle and 359 ps of the result
 port's are left inside the block. Its views are those of its own layout
 (section Speed grade below).
 
+Release 1.3 is the power-recovered layout ``cde_lp``: release 1.1's function
+and register map at 1.0 GHz, laid out anew from synthesis, with each memory's
+clock gated by its own chip enable. It draws less power on the same workload
+and replaces the 1.1 macro without a change in the parent (section
+Power-recovered layout below).
+
 The figures in the sections below are those of release 1.0 unless a table
-names the ECO layout or the speed grade.
+names the ECO layout, the speed grade or the power-recovered layout.
 
 Views
 -----
@@ -628,4 +634,63 @@ the input register's own offset is inside the block's timing: the parent
 keeps the budgets of the port table. Each memory counts 4.4 mW of budget at
 this period, on top of its Liberty power, so power and IR drop are
 pessimistic estimates as in release 1.0.
+
+Power-recovered layout
+----------------------
+
+``make lp-views`` writes the views of ``cde_lp`` to
+``build/cde/views_cde_lp/``, in the same set and form as those of release
+1.0, with the timing views and constraints at 1.0 ns. The outline, the
+notch, every pin's shape and place, the pin order and the supply straps equal
+release 1.1's (sign-off ``frozen`` against release 1.1's DEF), and the parent
+read (``make lp-parent-read``) passes as for release 1.0. Its own views must
+be used for timing, because its port timing and insertion-delay arcs differ
+from release 1.1's by a few picoseconds.
+
+Each memory is clocked through a clock gate beside its clock pin, enabled by
+its chip enable, so a memory sees a clock edge only in a cycle with an access.
+Every register, result and cycle count is that of release 1.1. In scan shift
+the gates are open, as every clock gate of the block is, so the memories are
+clocked during a shift, and their contents are not valid after it. The gates
+and their branches are internal and ask nothing of the parent.
+
+The mean register arrival, which the parent balances its tree to, is within
+7.0 ps of release 1.1's on both clocks at SS and FF (clock report on both
+layouts, ``runs/r15_power_recovery.rst``), so the layout is a drop-in.
+
+.. list-table:: Power-recovered layout at sign-off (``signoff run signoff/cde_lp.toml --record``, layout of commit 37e7c5a; est. where the SRAMs count)
+   :header-rows: 1
+
+   * - Figure
+     - cde_lp
+     - Release 1.1
+   * - Core clock
+     - 1,000 ps, setup +53.6 ps at SS (est.)
+     - 1,000 ps, setup +29.8 ps
+   * - Hold, worst corner
+     - +9.0 ps at FF (est.)
+     - +0.9 ps at FF
+   * - Mean register arrival of ``clk`` at SS and FF (clock report)
+     - 267.3 and 154.4 ps
+     - 260.3 and 148.3 ps
+   * - Mean register arrival of ``reg_clk`` at SS and FF (clock report)
+     - 141.4 and 74.4 ps
+     - 139.8 and 73.5 ps
+   * - Port registers, farthest from the mean
+     - 30.1 ps (limit 50 ps)
+     - 11.1 ps
+   * - Power on the workload at TT
+     - 44.01 mW (est.), memories 33.53 mW of it, leakage 0.952 mW
+     - 58.66 mW, memories 47.89 mW of it, leakage 0.953 mW
+   * - Static IR drop, VDD and VSS
+     - 0.91% and 1.00% (est.)
+     - 0.99% and 1.09%
+
+The memories still count 28 mW of budget, 4 mW each, on top of their Liberty
+power, which falls from 19.90 to 5.53 mW because each memory's clock pin now
+draws its energy only on the 17.5% to 35.0% of cycles in which the workload
+accesses it. The stream's input register and the register of the previous
+beat are clocked about 25 to 30 ps ahead of the mean at SS, and the
+stream's budget still counts from the mean, so the parent keeps the budgets of
+the port table.
 

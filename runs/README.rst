@@ -190,6 +190,51 @@ capacity. Area is the die and the standard-cell area after the last stage.
      - 0
      - 0 (sampled deck)
      - 236.412 × 139.050 um, 5,031 um² (grade)
+   * - :doc:`r15_power_recovery`, trial layouts without placement padding
+     - working trees between 8ed65b9 and 7e5025a
+     - global route; the route gate stopped each
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1 or 2
+     - not routed
+     - 236.412 × 139.050 um
+   * - :doc:`r15_power_recovery`, trial ``cde_lp_pad``
+     - working tree before 7e5025a
+     - ``signoff run``, all but ``record`` passed
+     - +44.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um
+   * - :doc:`r15_power_recovery`, memory grids
+     - 15db041
+     - ``signoff run``, all but ``record`` passed
+     - +60.4
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um
+   * - :doc:`r15_power_recovery`, trunk sized again
+     - ca97c9a
+     - routed, GDS; ``signoff run`` stopped after ``clocks`` failed
+     - +37.0 (flow)
+     - 0
+     - +2.7 (FF, flow)
+     - 0
+     - 0 (router)
+     - 236.412 × 139.050 um
+   * - :doc:`r15_power_recovery`, ``cde_lp``
+     - 37e7c5a
+     - ``signoff run --record``, SIGNOFF PASS
+     - +53.6
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um, 5,009 um²
 
 The releases, by commit, are listed in :doc:`releases`.
 

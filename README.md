@@ -6,16 +6,19 @@ spectrum one clock-tone spacing apart, forms their conjugate products in four
 parallel lanes, accumulates them over a programmed number of blocks, takes a
 256-point inverse FFT of the sums and reports the lag of the largest output
 for each of 16 frequency offsets. It is a flat ASAP7 hard macro, `cde`, with
-seven 64 × 256 SRAMs, closed at 1.0 GHz, and as the speed grade `cde_1100`
-at 1.1 GHz.
+seven 64 × 256 SRAMs, closed at 1.0 GHz, as the speed grade `cde_1100` at
+1.1 GHz, and as the power-recovered layout `cde_lp` at 1.0 GHz, whose
+memories are clocked only in the cycles in which they are accessed.
 
 ![layout](doc/layout.png)
 
-**Status: release 1.2, the 1.1 GHz speed grade of release 1.1, signed off.**
-The grade `cde_1100` is release 1.1's function (the frozen RTL with ECO 1)
-laid out anew from synthesis at 909 ps, with release 1.1's outline, pins and
-pin order, so that it replaces the 1.1 macro in the parent. Releases 1.0 and
-1.1 stay buildable and signed off. The releases are named by commit in
+**Status: release 1.3, the power-recovered layout of release 1.1, signed off.**
+`cde_lp` is release 1.1's function (the frozen RTL with ECO 1, `ID` revision
+1) with each memory's clock gated by its own chip enable, laid out anew from
+synthesis at 1.0 ns with release 1.1's outline, pins and pin order, so that
+it replaces the 1.1 macro in the parent. It draws 44.01 mW (est.) on the
+workload at TT against release 1.1's 58.66 mW. Releases 1.0, 1.1 and 1.2 stay
+buildable and signed off. The releases are named by commit in
 `runs/releases.rst`; the repository carries no tags.
 
 * Release 1.0: the layout of commit `bd37e08` (RTL frozen at `dcb4ea5`),
@@ -24,15 +27,21 @@ pin order, so that it replaces the 1.1 macro in the parent. Releases 1.0 and
 * Release 1.1: commit `dcbe4c8`, release 1.0 with ECO 1, which adds the
   register `CLIPPED` and sets the revision in `ID` to 1
   (`runs/r12_eco1.rst`, `runs/r13_release_1_1.rst`).
-* Release 1.2: commit `49e9cde`, the speed grade. A clean `make signoff`
-  gave SIGNOFF PASS for `cde`, `cde_eco1` and `cde_1100`, with the project's
-  own checks passing on the three layouts, and `signoff run --release` gave
-  SIGNOFF PASS for each configuration (`runs/r14_speed_grade.rst`).
+* Release 1.2: commit `49e9cde`, the speed grade (`runs/r14_speed_grade.rst`).
+* Release 1.3: commit `3b4c28a`, the power-recovered layout. A clean `make
+  signoff` gave SIGNOFF PASS for `cde`, `cde_eco1`, `cde_1100` and `cde_lp`,
+  with the project's own checks passing on the four layouts, and `signoff run
+  --release` gave SIGNOFF PASS for each configuration
+  (`runs/r15_power_recovery.rst`, `runs/releases.rst`).
 
 See [what is closed and what is open](#status).
 
 ## Targets
 
+Figures of the power-recovered layout (release 1.3) come from `signoff run
+signoff/cde_lp.toml --record` on the layout of commit `37e7c5a` and the
+project's own checks on it (`runs/r15_power_recovery.rst`); the clean `make
+signoff` of commit `3b4c28a` rebuilt the same layout (`runs/releases.rst`).
 Figures of the speed grade (release 1.2) come from the sign-off of
 `cde_1100` and the project's own checks in the release run of commit
 `49e9cde` (`runs/r14_speed_grade.rst`, `runs/releases.rst`). Those of
@@ -42,39 +51,80 @@ project's own checks in the release run of commit `dcbe4c8`
 sign-off of `cde`. "est." marks a figure that rests on the SRAMs'
 typical-only timing view or their power budget.
 
-| Target | Limit | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|---|
-| Core clock 1.0 GHz (1.1 GHz for release 1.2), setup at SS with 5% OCV and 30 ps uncertainty | slack ≥ 0 | +25.0 ps at 909 ps (est.) | +29.8 ps (est.) | +41.8 ps (est.) | sign-off |
-| Register clock 250 MHz, 100 ps uncertainty | slack ≥ 0 | met, within the figure above | met, within the figure above | met | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | slack ≥ 0 | +28.0 ps SS, +7.9 ps FF (est.) | +15.6 ps SS, +0.9 ps FF (est.) | +18.3 ps SS, +6.5 ps FF (est.) | sign-off |
-| Scan shift mode at 100 MHz | slack ≥ 0 | setup +538 ps, hold +7.9 ps | setup +703 ps, hold +0.9 ps | setup +620 ps, hold +6.5 ps | sign-off |
-| Full scan, chains of at most 500 flops | ≤ 500 | 16 chains, longest 400, all shift | 16 chains, longest 415, all shift | 16 chains, longest 399, all shift | `make scan-check` on the routed netlist |
-| Clock gating throughout | | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% | `scripts/gated_share.tcl` |
-| Port budgets (stream 400 ps, result 550 ps, register 1.8 ns) | from the mean clock arrival | all met, input registers 40.9 ps ahead of the mean (limit 45.5) | all met, port-register skew 11 ps | all met, 11 ps | sign-off |
-| L outline in a 1.7:1 box, notch ¼ of the width by ⅖ of the height | die area ≤ 32,874 um² | release 1.1's outline, kept | 236.412 × 139.050 um = 32,873 um², notch 59.130 × 55.620 um, empty | the same outline | floorplan check, sign-off goal |
-| Utilization to start | 53% | outline kept, 53.8% routed | outline of 1.0 kept, 54.2% routed | 52.9% at synthesis, 53.8% routed | floorplan check |
-| Pin edges | stream west, result and register south | as in 1.1, pins and pin order unchanged | as in 1.0, pins unchanged | none north, east or in the notch | floorplan check, sign-off `frozen` |
-| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | the same | sign-off |
-| SLVT share | ≤ 28% of cells | 15.8% of 31,038 cells | 4.8% of 32,523 cells | 4.8% of 31,623 cells | floorplan check |
-| Static IR drop per rail, each SRAM at 4 mW (4.4 mW at 1.1 GHz) | ≤ 2.5% | VDD 1.10%, VSS 1.37% (est.) | VDD 0.99%, VSS 1.09% (est.) | VDD 0.99%, VSS 1.09% (est.) | sign-off |
-| Spectrum read to lane operand register | ≤ 4 cycles | 2 cycles, both operands | 2 cycles, both operands | 2 cycles | RTL assertion in every bench run |
-| Rotation crossbar | one registered stage | one | one | one | RTL |
-| Slice registers within 1 um of their sites after routing | ≥ 95% per column | 100% in all 8 columns | 100% in all 8 columns (1,856 registers) | 100% | `scripts/check_slices.py` |
-| Capture at block counts of six or more | one block in two | capture interval 2 | capture interval 2 | interval 2 at both lane counts | bench (`make lanes2` for 1.0) |
-| Inverse FFT and peak search per offset | ≤ 1,400 cycles | 1,109 | 1,109 from the offset's last beat to its result at the port | 1,109 | bench |
-| Results bit-exact against the reference model | | 12 runs of the grade's bench at 0.909 ns pass | 12 bench runs and the IFFT unit bench pass | 12 runs and both unit benches pass | bench |
-| DRC and LVS | clean | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | the same | sign-off |
-| Size | about 28,000 cells (planned, corrected from 48,000) | 27,799 cells in the grade's synthesized netlist | 28,519 cells in the patched reference netlist | 27,648 cells | sign-off `size` |
-| Power on the workload | | 64.4 mW at TT (est.), leakage 0.98 mW | 58.7 mW at TT (est.) | 58.6 mW at TT (est.) | sign-off |
-| ECO: layout kept (ports, pins, pin order, outline, placement) | no change |  | no change; 77 removed cells listed | | sign-off `frozen` |
-| ECO: cells added, cells resized, nets rerouted | ≤ 1,050, 0, ≤ 1,700 |  | 977, 0, 1,565 | | sign-off goals |
-| Grade: outline, ports, pins and pin order of release 1.1 | no change | no change | | | sign-off `frozen` |
-| Grade: mean register arrival against release 1.1 at SS and FF | within 10 ps | `clk` +2.1 and −1.0 ps, `reg_clk` +3.5 and +3.9 ps | | | `scripts/clock_report.tcl` on both layouts |
+The grade's bench runs and the workload run that gives its power were
+simulated with a core clock of 910 ps, not 909 ps. The testbench turns
+`+period_ns` into a half period of `clk`, and at 0.909 ns the simulator's
+time precision of 1 ps rounds that half period of 454.5 ps to 455 ps. The
+power figure is therefore that of a 1.099 GHz clock, and its
+activity-dependent part would be about 0.1% (under 0.05 mW) higher at 909 ps.
+Timing analysis and the constraints use 909 ps.
+
+| Target | Limit | Release 1.3 (power) | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
+|---|---| --- |---|---|---|---|
+| Core clock 1.0 GHz (1.1 GHz for release 1.2), setup at SS with 5% OCV and 30 ps uncertainty | slack ≥ 0 | +53.6 ps (est.) | +25.0 ps at 909 ps (est.) | +29.8 ps (est.) | +41.8 ps (est.) | sign-off |
+| Register clock 250 MHz, 100 ps uncertainty | slack ≥ 0 | met, within the figure above | met, within the figure above | met, within the figure above | met | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | slack ≥ 0 | +28.5 ps SS, +9.0 ps FF (est.) | +28.0 ps SS, +7.9 ps FF (est.) | +15.6 ps SS, +0.9 ps FF (est.) | +18.3 ps SS, +6.5 ps FF (est.) | sign-off |
+| Scan shift mode at 100 MHz | slack ≥ 0 | setup +694 ps, hold +9.0 ps | setup +538 ps, hold +7.9 ps | setup +703 ps, hold +0.9 ps | setup +620 ps, hold +6.5 ps | sign-off |
+| Full scan, chains of at most 500 flops | ≤ 500 | 16 chains, longest 400, all shift | 16 chains, longest 400, all shift | 16 chains, longest 415, all shift | 16 chains, longest 399, all shift | `make scan-check` on the routed netlist |
+| Clock gating throughout | | 97.4% of flops behind a clock gate, each memory clocked through its own gate | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% | `scripts/gated_share.tcl` |
+| Port budgets (stream 400 ps, result 550 ps, register 1.8 ns) | from the mean clock arrival | all met, input registers 30.1 ps ahead of the mean (limit 50) | all met, input registers 40.9 ps ahead of the mean (limit 45.5) | all met, port-register skew 11 ps | all met, 11 ps | sign-off |
+| L outline in a 1.7:1 box, notch ¼ of the width by ⅖ of the height | die area ≤ 32,874 um² | release 1.1's outline, kept | release 1.1's outline, kept | 236.412 × 139.050 um = 32,873 um², notch 59.130 × 55.620 um, empty | the same outline | floorplan check, sign-off goal |
+| Utilization to start | 53% | outline kept, 53.8% routed | outline kept, 53.8% routed | outline of 1.0 kept, 54.2% routed | 52.9% at synthesis, 53.8% routed | floorplan check |
+| Pin edges | stream west, result and register south | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.0, pins unchanged | none north, east or in the notch | floorplan check, sign-off `frozen` |
+| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | the same | sign-off |
+| SLVT share | ≤ 28% of cells | 5.3% of 31,125 cells | 15.8% of 31,038 cells | 4.8% of 32,523 cells | 4.8% of 31,623 cells | floorplan check |
+| Static IR drop per rail, each SRAM at 4 mW (4.4 mW at 1.1 GHz) | ≤ 2.5% | VDD 0.91%, VSS 1.00% (est.), every rail of every memory supply pin joined | VDD 1.10%, VSS 1.37% (est.) | VDD 0.99%, VSS 1.09% (est.) | VDD 0.99%, VSS 1.09% (est.) | sign-off |
+| Spectrum read to lane operand register | ≤ 4 cycles | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles | RTL assertion in every bench run |
+| Rotation crossbar | one registered stage | one | one | one | one | RTL |
+| Slice registers within 1 um of their sites after routing | ≥ 95% per column | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns (1,856 registers) | 100% | `scripts/check_slices.py` |
+| Capture at block counts of six or more | one block in two | capture interval 2 | capture interval 2 | capture interval 2 | interval 2 at both lane counts | bench (`make lanes2` for 1.0) |
+| Inverse FFT and peak search per offset | ≤ 1,400 cycles | 1,109 | 1,109 | 1,109 from the offset's last beat to its result at the port | 1,109 | bench |
+| Results bit-exact against the reference model | | 12 runs of the bench with the clock-edge check pass | 12 runs of the grade's bench at 0.909 ns pass | 12 bench runs and the IFFT unit bench pass | 12 runs and both unit benches pass | bench |
+| DRC and LVS | clean | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | the same | sign-off |
+| Size | about 28,000 cells (planned, corrected from 48,000) | 27,493 cells in the synthesized netlist | 27,799 cells in the grade's synthesized netlist | 28,519 cells in the patched reference netlist | 27,648 cells | sign-off `size` |
+| Power on the workload | | 44.0 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 64.4 mW at TT (est.), leakage 0.98 mW | 58.7 mW at TT (est.) | 58.6 mW at TT (est.) | sign-off |
+| ECO: layout kept (ports, pins, pin order, outline, placement) | no change | |  | no change; 77 removed cells listed | | sign-off `frozen` |
+| ECO: cells added, cells resized, nets rerouted | ≤ 1,050, 0, ≤ 1,700 | |  | 977, 0, 1,565 | | sign-off goals |
+| Grade and power-recovered layout: outline, ports, pins and pin order of release 1.1 | no change | no change | no change | | | sign-off `frozen` |
+| Grade and power-recovered layout: mean register arrival against release 1.1 at SS and FF | within 10 ps | `clk` +7.0 and +6.1 ps, `reg_clk` +1.6 and +0.9 ps | `clk` +2.1 and −1.0 ps, `reg_clk` +3.5 and +3.9 ps | | | `scripts/clock_report.tcl` on both layouts |
 
 ## Status
 
 Closed:
 
+* Release 1.3, the power-recovered layout `cde_lp`
+  (`runs/r15_power_recovery.rst`): `eco/cde_lp_rtl.patch` gates each
+  memory's clock in the wrapper by the `ce` that drives its `ce_in` (the
+  reset does not open the gate), and the layout is synthesized and laid out
+  anew at 1.0 ns on release 1.0's floorplan with release 1.1's outline, pins
+  and pin order (sign-off `frozen`). The flow takes the memory gates' clock
+  inputs off the tree before it is built, places each gate beside its
+  memory's pin as an ICGx5 (edge at most 56 ps at SS) and taps it so that the
+  memory keeps its lead, sizes again the tree buffers that the branches load,
+  clocks the stream's input registers 30 ps ahead, pads the cells in global
+  placement and gives each stacked memory a grid that joins every rail of its
+  supply pins. Power on the workload fell from 58.66 to 44.01 mW (est.),
+  under the goal of 48.0 mW, the memories' own from 19.90 to 5.53 mW. Hold
+  buffers fell from 1,162 to 626 and those on the stream inputs from 546 to
+  263. The mean register arrivals are within 7.0 ps of release 1.1's at SS and
+  FF, so the layout is a drop-in. Review rows P1 to P4 are covered
+  (`doc/design_review.rst`). No enable into a memory gate needed an SLVT gate
+  or an earlier `ce`, so no further RTL patch was made.
+* `cde_lp`'s bench is the locked bench with ECO 1's patch and
+  `eco/cde_lp_tb.patch`: the SRAM model counts each memory's clock edges and
+  a run fails on a rising edge while `ce_in` is not 1, armed once the bench
+  starts its activity accounting after the core reset and never in scan
+  shift. The memory gate planted always open (`tests/faults/`) fails it on
+  the RTL and on the routed netlist (`make lp-gate-open`), while the locked
+  bench alone passes that fault. Sign-off's gate-level runs use the patched
+  copy's memory model.
+* Findings of the review of release 1.2: the interface specification states
+  the ABORT scan's window as the bench checks it; the ECO record names its
+  equivalence target without the tool's name; `make clean` empties `build/`;
+  `make signoff` reads the hand-off views of every release as a parent and
+  fails when a read fails; the memory grid gaps of the released layouts are
+  found and closed in `cde_lp` (`doc/floorplan.rst`, section Power grid); the
+  grade's simulated period of 910 ps is stated here and in its record.
 * Release 1.2, the speed grade `cde_1100` (`runs/r14_speed_grade.rst`):
   release 1.1's function synthesized and laid out at 909 ps on release 1.0's
   floorplan, with release 1.1's outline, pins and pin order (sign-off
@@ -97,9 +147,10 @@ Closed:
   while `CORE_RESET` is 1. `make eco1` edits the routed 1.0 database by
   script (`flow/eco1.tcl`, `scripts/eco_patch.py`), and the equivalence
   checker proves the routed ECO netlist equal to the patched RTL.
-* Releases 1.0 and 1.1 stay buildable and signed off by `signoff/cde.toml`
-  and `signoff/cde_eco1.toml`. The flow's changes for the grade are off at
-  release 1.0's settings, and the rebuilt 1.0 DEF is the same byte for byte.
+* Releases 1.0, 1.1 and 1.2 stay buildable and signed off by
+  `signoff/cde.toml`, `signoff/cde_eco1.toml` and `signoff/cde_1100.toml`.
+  The flow's changes for the grade and for `cde_lp` are off at the settings
+  of the earlier releases, and their rebuilt DEFs are the same byte for byte.
 * The specification, the reference model, the RTL at four lanes, the
   testbench and the unit benches. The RTL is frozen at commit `dcb4ea5`, and
   the outline frozen with it is 236.412 × 139.050 um with a notch of
@@ -122,6 +173,24 @@ Closed:
   patched copy's workload at two lanes (`eco1_lanes2`).
 
 Open, or resting on estimates:
+
+* `cde_lp` routes without overflow only with a site of padding on each side
+  of every cell in global placement: without it one edge of the accumulator
+  channel, at the pin faces of copy B, stayed a track over
+  (`runs/r15_power_recovery.rst`).
+* The released layouts keep their memory grids, in which 12 rails of the six
+  stacked memories have no via (1.6% of a supply pin's rails on VDD, up to
+  3.3% on VSS). The review of release 1.2 saw the IR analysis warn on them.
+  The sign-off command installed here reports every shape connected and
+  prints no such warning, and `scripts/macro_grid_report.tcl` fails on those
+  layouts.
+* The capture's input register and the write-data logic of `u_spec_hi` keep
+  toggling on blocks whose rows are never written (1.5 mW of switching at
+  `u_spec_hi`'s pins). Gating them needs a further RTL change, which was not
+  made.
+* The bench's clock-edge check samples `ce_in` as it was before the edge,
+  which holds while flop outputs settle after the memory clock net, as in
+  both simulators and the gate-level runs of sign-off.
 
 * The SRAMs have a typical-only timing view and no power model. Sign-off
   counts each memory at its Liberty power (about 2.8 mW) plus the 4 mW budget
@@ -155,7 +224,8 @@ Open, or resting on estimates:
 * The zero overflow of 1.0 is measured against a routing reserve of 0.1 on M3
   to M7, lowered from the platform's 0.25 (`runs/r10_overflow.rst`).
 * About 550 hold buffers still delay the stream inputs of releases 1.0 and
-  1.1 (`runs/r09_hold_classes.rst`); the grade has 40.
+  1.1 (`runs/r09_hold_classes.rst`); the grade has 40 and `cde_lp` 263, whose
+  input lead is held to 30 ps by sign-off's port-register rule.
 * The ABORT scan across the last result runs without input clipping, so the
   wrong RTL copy that keeps a clip event over ABORT passes the top bench at
   both periods and is caught by the FFT unit bench only.
@@ -189,11 +259,15 @@ and calls it. It runs, and prints one line per check:
 | `grade_bench` | `signoff run signoff/cde_1100.toml --only lock,design,bench` on the grade's copy at 0.909 ns |
 | `grade_lanes2` | the grade's workload at two lanes and 0.909 ns |
 | `grade_flow`, `grade_placed`, `grade_early`, `grade_floorplan` | the grade's synthesis, flow through global placement and equivalence proof, and the placed, early and floorplan checks on it |
+| `lp_bench` | `signoff run signoff/cde_lp.toml --only lock,design,bench` on the power-recovered copy, with the clock-edge check |
+| `lp_gate_open` | the bench on a copy of that RTL with the memory gate planted always open, which must fail on the clock-edge check |
+| `lp_lanes2` | the power-recovered copy's workload at two lanes |
+| `lp_flow`, `lp_placed`, `lp_early`, `lp_floorplan` | `cde_lp`'s synthesis, flow through global placement and equivalence proof, and the placed, early and floorplan checks on it |
 
 A check that fails while its name is listed in `signoff/pending` is printed
 as a listed miss with its reason; any other failure fails CI.
 
-`make signoff` builds the three releases and signs them off. It rebuilds the 1.0
+`make signoff` builds the four releases and signs them off. It rebuilds the 1.0
 layout to GDS and its hand-off views, runs the whole sign-off (`signoff run
 signoff/cde.toml`) and the project's own checks on the routed layout
 (floorplan and scan targets, slice columns, scan shift of the routed netlist,
@@ -203,7 +277,12 @@ run signoff/cde_eco1.toml` and the same own checks on the ECO layout, with the
 patched bench and the equivalence proof of the routed ECO netlist against the
 patched RTL. Last it synthesizes and lays out the grade (`make grade-final`),
 builds its views, runs `signoff run signoff/cde_1100.toml` and the own checks
-on its layout, with the equivalence proof of its routed netlist. Build
+on its layout, with the equivalence proof of its routed netlist. Then it
+does the same for `cde_lp` (`make lp-final`, `signoff run
+signoff/cde_lp.toml`), whose own checks add the planted stuck-open memory
+gate on the RTL and the routed netlist (`make lp-gate-open`) and the memory
+grid report. The own checks of every release end with the parent read of its
+hand-off views, which fails the run when a read fails. Build
 results go to `build/`, which may be a link to a cache folder. Every layout
 repeats exactly at the thread count of the release runs (`THREADS=8`).
 
@@ -214,15 +293,19 @@ draws `doc/layout.png` from the final layout (`FLOW_VARIANT=eco1` for the
 ECO layout), and `make eco1-picture` draws the ECO record's picture
 with the added cells marked. The grade's targets are `make grade-TARGET`
 (`grade-final`, `grade-views`, `grade-signoff`, `grade-clock-report`,
-`grade-hold-buffers` and others), and `make hold-buffers` counts a layout's
-hold buffers by class.
+`grade-hold-buffers` and others), those of the power-recovered layout
+`make lp-TARGET` (`lp-final`, `lp-views`, `lp-signoff`, `lp-clock-report`,
+`lp-gate-open`, `lp-picture` and others), `make hold-buffers` counts a
+layout's hold buffers by class, `scripts/power_by_unit.py` splits a sign-off
+power report by unit and `make clean` empties `build/`.
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off, configured
-in `signoff/cde.toml`, `signoff/cde_eco1.toml` and `signoff/cde_1100.toml`
-with the locked limits in `signoff/cde.limits.toml`,
-`signoff/cde_eco1.limits.toml` and `signoff/cde_1100.limits.toml`),
+in `signoff/cde.toml`, `signoff/cde_eco1.toml`, `signoff/cde_1100.toml` and
+`signoff/cde_lp.toml` with the locked limits in `signoff/cde.limits.toml`,
+`signoff/cde_eco1.limits.toml`, `signoff/cde_1100.limits.toml` and
+`signoff/cde_lp.limits.toml`),
 OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, OpenROAD,
 Verilator, Python 3 with NumPy and pytest, KLayout's Python module for the
 ECO picture, and the team's synthesis,
@@ -235,10 +318,11 @@ describes (`tools/README.rst`).
 |---|---|
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file (frozen at release 1.0) |
-| `eco/` | the RTL and bench changes of ECO 1 and the grade's bench change, as patches on `rtl/` and `tb/` |
+| `eco/` | the RTL and bench changes of ECO 1, the grade's bench change and the power-recovered layout's RTL and bench changes, as patches on `rtl/` and `tb/` |
 | `tb/` | testbench, unit benches, SRAM and clock-gate models |
 | `model/` | Python reference model and the generators of the expected results |
 | `tests/cases/` | test cases (parameters and generated expected results) |
+| `tests/faults/` | planted faults that a check must catch |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | layout flow settings and scripts |
 | `scripts/` | own checks and reports |
