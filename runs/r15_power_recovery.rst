@@ -342,8 +342,32 @@ the ``single_bin`` run on the RTL and on the routed netlist with "clock edge
 at u_spec_lo_even while ce_in is 0" while the routed netlist as it is passes
 the same run.
 
-The picture of the README (``doc/layout.png``, ``make lp-picture``) shows this
-layout.
+The 446 pin blocks of the abstract (``make lp-views``) are the same as those
+of release 1.1's abstract. The picture of the README (``doc/layout.png``,
+``make lp-picture``) shows this layout.
+
+Release run
+-----------
+
+A clean clone of commit 3b4c28a with an empty ``build/`` ran ``make signoff
+THREADS=8`` in 74 minutes, beside a rehearsal of CI on the same machine. It
+gave SIGNOFF PASS for ``cde`` (29 passed), ``cde_eco1`` (30), ``cde_1100``
+(30) and ``cde_lp`` (30, ``frozen``, ``goals`` with ``power_mw`` and
+``record`` judged), and the own checks passed on the four layouts (7, 8, 8
+and 10, each with the parent read of its views; ``cde_lp``'s with
+``gate_open`` and ``macro_grid``)::
+
+    SIGNOFF PASS cde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cde_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cde_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cde_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The rebuilt 1.0, 1.1 and 1.2 DEFs equal those of release 1.2's build byte for
+byte, and ``cde_lp``'s DEF equals the one that ``--record`` judged. ``signoff
+run --release`` of the four configurations on that build gave SIGNOFF PASS
+for each. ``make ci`` in another clean clone, with an empty ``HOME`` and only
+``PATH`` in the environment, passed 28 checks in 25 minutes while the release
+run shared the machine. ``signoff lock`` passes in the working tree.
 
 The bench patch
 ---------------

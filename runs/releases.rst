@@ -17,6 +17,17 @@ still fails on a routed layout with a cell moved into the notch.
 The route gate then read its two congestion reports through one procedure;
 the grade rebuilt from that commit gave the same DEF byte for byte.
 
+The layouts of releases 1.0, 1.1 and 1.2 keep their memory grids, in which
+the straps of the six stacked memories stop short of the rails nearest the
+0.096 um gap between each pair: 12 supply pins have one or two rails with no
+via, 1.6% of a pin's rails on VDD and up to 3.3% on VSS, worst on
+``u_acc_a0``, ``u_acc_a1`` and ``u_spec_lo_odd``. The review of release 1.2
+saw the IR analysis warn on both nets that these pins have metal that no wire
+or via joins, and take it as joined to the pin's nearest metal inside the
+macro. The sign-off command installed here reports every shape connected on
+these layouts, and ``scripts/macro_grid_report.tcl`` fails on them. Release
+1.3 joins every rail (``doc/floorplan.rst``, section Power grid).
+
 .. list-table::
    :header-rows: 1
    :widths: 8 14 40 38
@@ -50,3 +61,17 @@ the grade rebuilt from that commit gave the same DEF byte for byte.
        for byte.
      - The speed grade ``cde_1100``: release 1.1's function laid out anew at
        909 ps (1.1 GHz) with release 1.1's outline, pins and pin order.
+   * - 1.3
+     - ``3b4c28a``
+     - ``make signoff`` from a clean clone with ``THREADS=8`` (SIGNOFF PASS
+       for ``cde``, ``cde_eco1``, ``cde_1100`` and ``cde_lp``, own checks on
+       the four layouts, parent reads of the four sets of views),
+       ``signoff run signoff/cde_lp.toml --record`` on the same layout
+       before it (commit 37e7c5a), and ``--release`` of the four
+       configurations after it, each SIGNOFF PASS
+       (:doc:`r15_power_recovery`). The rebuilt 1.0, 1.1 and 1.2 DEFs equal
+       those of release 1.2's build byte for byte.
+     - The power-recovered layout ``cde_lp``: release 1.1's function at
+       1.0 GHz with each memory's clock gated by its chip enable, laid out
+       anew with release 1.1's outline, pins and pin order, 44.01 mW (est.)
+       on the workload against 58.66 mW.
