@@ -367,7 +367,7 @@ byte, and ``cde_lp``'s DEF equals the one that ``--record`` judged. ``signoff
 run --release`` of the four configurations on that build gave SIGNOFF PASS
 for each. ``make ci`` in another clean clone, with an empty ``HOME`` and only
 ``PATH`` in the environment, passed 28 checks in 25 minutes while the release
-run shared the machine. ``signoff lock`` passes in the working tree.
+run shared the machine, and again in 13 minutes alone on commit aa01edf. ``signoff lock`` passes in the working tree.
 
 The bench patch
 ---------------
