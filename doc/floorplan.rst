@@ -750,6 +750,102 @@ The registers are fixed at their sites before global placement, so a
 displacement shows only where a later step has moved or replaced one. None
 was missing from the routed layout.
 
+Spare cells
+-----------
+
+The spare-cell base ``cde_spare`` carries groups of unused cells spread over
+the standard-cell rows, so that a later functional change can be made in metal
+and vias alone. The groups are generic: they are planned from the netlist and
+the floorplan before any such change is known. Releases 1.0 to 1.3 carry none,
+and the flow adds them only for the ``cde_spare`` variant (``flow/cde_spare.mk``).
+
+The mix follows the control logic, where late fixes land. In the synthesized
+netlist of ``cde_lp``, the 977 combinational cells in the fan-in of the
+registers of ``u_reg_if`` and ``u_sweep`` are 32% inverters, 23% NAND and AND,
+17% AND-OR, 15% NOR and OR, 11% OR-AND and 2% XOR
+(``scripts/control_histogram.py``). A group therefore holds the cells below.
+Its two-input NAND and NOR and its AND-OR-invert and OR-AND-invert build the
+AND, OR and AND-OR terms of that logic with the inverters, and the XNOR serves
+a compare. The buffer and the delay cell can pad a hold path, which a
+metal-only change can fix in no other way.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs held at
+   * - INVx1
+     - 3
+     - 0
+   * - NAND2x1
+     - 2
+     - 1
+   * - NOR2x1
+     - 2
+     - 0
+   * - AOI21x1
+     - 1
+     - 1
+   * - OAI21x1
+     - 1
+     - 0
+   * - XNOR2x1
+     - 1
+     - 0
+   * - BUFx2
+     - 1
+     - 0
+   * - HB1xp67 (delay cell)
+     - 1
+     - 0
+   * - SDFHx1
+     - 2
+     - D at 0, scan from the chain
+   * - ICGx1
+     - 1
+     - enable at 0, test enable at ``scan_en``
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     -
+
+A group has 17 cells in about 7.8 um of row. At 24 groups the base carries
+408 spare cells, 1.5% of the 27,493 cells of the synthesized netlist. Every
+input of a spare is held by the group's own tie cells and every output is
+left open. The cells are named ``spare_gNN_CELL_K`` (for example
+``spare_g07_nand2x1_1``), and the flow lists each group's place, clock and
+cells in the report ``spare_groups.rpt``.
+
+The two scan flops of a group are clocked by its own clock gate, whose
+functional enable is held low. They take no functional clock, but they shift
+in their chains like every other flop, so a flop that a change uses is
+already scanned. The three groups nearest the registers of ``u_reg_if`` take
+``reg_clk`` and the others ``clk``. Each gate hangs on the tree as a sink of
+its clock, and the clock report gives the arrival of its flops against the
+register mean.
+
+The groups are placed after global placement, before the chains are stitched.
+Their places are chosen so that every row site outside the notch, the macros
+and their halos lies within 30 um of a cell of a group. A group starts at the
+free site nearest its place, in the row segment with the most free area
+around it, and fills that row and the next. The groups' places are spread
+over the rows by taking each next place at the site farthest from every place
+chosen so far. Every spare cell is then fixed. The combinational spares and
+the tie cells are also kept from repair, while the flops and the gates are
+left to the tree builder, which can't build a tree through a cell that is
+kept from repair.
+
+The accumulator channel between the cluster's columns runs from x 125.97 to
+142.02 um and from y 43.2 um to the north edge. Its rows hold the
+accumulator path at every other row, so its groups are small: an inverter, a
+NAND2, a NOR2, an AOI21, a delay cell and the two tie cells, with no flop. The
+channel counts for the reach like every other row, and the global route must
+stay at zero overflow with its groups in place.
+
+The floorplan check measures the reach on the layout. A separate report reads
+the routed layout and fails when the count, type, place or clock of a spare
+differs from the plan, or when a spare of the base drives a load.
+
 Checks
 ------
 
