@@ -188,7 +188,7 @@ Registers
    * - 0x08
      - ``STATUS``
      - RO, W1C
-     - 11:0
+     - 12:0
      - 0
      - see below
    * - 0x0C
@@ -250,9 +250,12 @@ Unused bits read as 0 and are ignored on writes. The counters saturate at
 0xFFFF, are cleared by an accepted START and by a core reset, and read as 0
 while ``STATUS.CORE_RESET`` is 1.
 
-The revision R in bits 7:4 of ``ID`` is 0 in release 1.0 and 1 in release 1.1,
-which is release 1.0 with ECO 1. ECO 1 adds ``CLIPPED``, which reads as 0 in
-release 1.0 like any unlisted address. ``CLIPPED`` is read like a counter: it
+The revision R in bits 7:4 of ``ID`` is 0 in release 1.0 and 1 in releases 1.1
+to 1.3, which carry ECO 1. It is 2 in the layout ``cde_eco2`` of release 1.4,
+which is the spare-cell base ``cde_spare`` with ECO 2. ``cde_spare`` itself has
+the function of release 1.3 and reads 1. ECO 2 adds ``STATUS.ENDED``, which
+reads as 0 at revisions 0 and 1 like any unused bit. ECO 1 adds ``CLIPPED``,
+which reads as 0 in release 1.0 like any unlisted address. ``CLIPPED`` is read like a counter: it
 is cleared by an accepted START and by a core reset, reads as 0 while
 ``STATUS.CORE_RESET`` is 1, and a read returns a snapshot of the 16 bits taken
 by the core between the request and the acknowledge. A register reset leaves
@@ -297,10 +300,40 @@ it alone. The specification (section Input clipping) says when a bit is set.
      - ``LOST``
      - sticky
      - a command in flight was withdrawn by a core reset
+   * - 12
+     - ``ENDED``
+     - sticky
+     - a sweep has ended, with its last result, by ABORT or by a core reset
+       (revision 2)
 
 Live bits follow the core through two-flop synchronizers and lag it by a few
 cycles. Sticky bits are cleared by writing 1 to them. A sticky bit set in the
 same cycle as a write that clears it stays set.
+
+End of a sweep
+~~~~~~~~~~~~~~
+
+``BUSY`` reaches the register side through a synchronizer, so it can still
+read 0 for a few cycles after an accepted START. Firmware that waits for a
+sweep therefore clears ``ENDED`` before the START and waits for ``ENDED`` = 1,
+not for ``BUSY`` = 0.
+
+``ENDED`` is set when the register side's synchronized ``BUSY`` falls, however
+the sweep ended. Let edge n − 1 be the last rising edge of ``reg_clk`` at which
+an acknowledged STATUS read would show ``BUSY`` = 1 in a sweep, so that a read
+acknowledged at edge n is the first to show ``BUSY`` = 0. ``ENDED`` is set at
+edge n. The read acknowledged at edge n does not yet show the set, and every
+read acknowledged at edge n + 1 or later shows ``ENDED`` = 1 until the bit is
+cleared. A write of 1 to bit 12 of ``STATUS`` acknowledged at edge n leaves
+``ENDED`` = 1, and one acknowledged at edge n + 1 or later clears it.
+
+``ENDED`` is cleared only by a write of 1 to bit 12 and by a register reset.
+START, ABORT and a core reset never clear it, and a set while it is already 1
+changes nothing, so it does not count sweeps. A fall of ``BUSY`` sets it only
+if a STATUS read after the last register reset could have shown ``BUSY`` = 1.
+If a read acknowledged at the fourth rising edge after ``reg_rst_n`` rises
+shows ``BUSY`` = 0, ``ENDED`` stays 0 until a later sweep ends, even when a
+sweep ended during the register reset.
 
 Commands
 --------
@@ -578,3 +611,52 @@ below with its outcome. The last column names the testbench run
      - ``core_reset`` (reset in a transform of ``clip_mix``, with
        ``CLIPPED`` read while ``CORE_RESET`` is 1 and in the first cycle
        after ``rst_n`` rises)
+   * - The last result of a sweep (revision 2)
+     - ``BUSY`` falls and ``ENDED`` is set at the edge at which the first
+       STATUS read showing ``BUSY`` = 0 is acknowledged. Reads from the next
+       edge on show ``ENDED`` = 1.
+     - bench
+   * - An ABORT during a sweep (revision 2)
+     - ``ENDED`` is set as at the end of a sweep, whether or not the last
+       result reached the FIFO. An ABORT while no sweep runs leaves ``ENDED``
+       as it was.
+     - bench
+   * - A core reset alone during a sweep (revision 2)
+     - The sweep is aborted and ``ENDED`` is set as at the end of a sweep. It
+       stays set through the core reset. A core reset while no sweep runs
+       leaves ``ENDED`` as it was.
+     - bench
+   * - A write of 1 to ``ENDED`` and its setting at one edge (revision 2)
+     - The bit stays set. A write of 1 acknowledged one edge later clears it.
+     - bench
+   * - A write to ``STATUS`` with bit 12 at 0 (revision 2)
+     - ``ENDED`` is left as it is, also when the write clears other sticky
+       bits.
+     - bench
+   * - A register reset (revision 2)
+     - ``ENDED`` is cleared with the other sticky bits.
+     - bench
+   * - A register reset during a sweep (revision 2)
+     - ``ENDED`` is cleared and the sweep goes on. When the sweep ends,
+       ``ENDED`` is set as at the end of any sweep. It stays 0 only if a STATUS
+       read acknowledged at the fourth rising edge after ``reg_rst_n`` rises
+       already shows ``BUSY`` = 0.
+     - bench
+   * - A START while ``ENDED`` is 1 (revision 2)
+     - The START is accepted or refused as usual and leaves ``ENDED`` at 1,
+       through the new sweep, until it is cleared.
+     - bench
+   * - Back-to-back sweeps (revision 2)
+     - The end of each sweep sets ``ENDED``. If it is cleared after the first
+       sweep has ended, it is set again when the second ends. If it is not
+       cleared, it stays 1 and does not show how many sweeps have ended.
+     - bench
+   * - A refused START (revision 2)
+     - ``BUSY`` does not rise for it, so ``ENDED`` is not set. A START refused
+       because a sweep runs leaves ``ENDED`` to the end of that sweep.
+     - bench
+   * - A START in flight when a core reset begins (revision 2)
+     - ``LOST`` is set. ``ENDED`` is set only if the core took the START and
+       the register side saw ``BUSY`` = 1 before the reset acted, so whether
+       it is set is not specified.
+     - bench

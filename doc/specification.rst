@@ -87,6 +87,26 @@ configuration is outside these ranges:
 
 Offset k of the sweep (k = 0 to 15) is OFFSET_FIRST + k, a signed number.
 
+End of a sweep
+~~~~~~~~~~~~~~
+
+From revision 2 (the layout ``cde_eco2``, release 1.4), the sticky bit
+``STATUS.ENDED`` tells firmware that a sweep has ended since it last cleared
+the bit. It is set when ``BUSY`` falls at the register side, however the sweep
+ended: with the result of offset 15 entering the result FIFO, by ABORT or by a
+core reset. A START that the core refuses never raises ``BUSY`` and sets
+nothing. The bit is cleared by writing 1 to it and by a register reset, and
+never by START, ABORT or a core reset.
+
+The register side keeps the last value of its synchronized ``BUSY`` in a flop
+of its own, reset to 0 by the register reset, and sets ``ENDED`` at the edge
+after the first one at which the synchronized ``BUSY`` reads 0 after reading
+1. The bit therefore crosses no clock domain beyond the existing synchronizer,
+and it lags ``BUSY`` by one ``reg_clk`` cycle. The interface specification
+(section Registers, End of a sweep) gives the STATUS read that first shows it,
+and its collision rows give the outcome against a clearing write, each reset
+and a refused START. Nothing else changes with revision 2.
+
 Blocks and slots
 ----------------
 
@@ -383,6 +403,63 @@ reset synchronizer, the gate's enable and so the macro's clock may be
 unknown. In the scan shift mode every clock gate, the memory gates
 included, passes the clock because its test enable is ``scan_en``. The
 macros' contents are not used after a shift.
+
+Enables checked in simulation
+-----------------------------
+
+Three internal enables change no memory access and no output when they are
+stuck at 1. They only clock a register in cycles in which nothing uses its
+value, or give a copy's macros to the idle inverse FFT, so the mutant runs of
+every release left them as survivors. Their enabled cycles are specified here,
+and the testbench counts the cycles in which each one is enabled against the
+cycles that its unit needs.
+
+The cycles of a transform are numbered from its first read. Cycle 0 is the
+cycle in which the transform presents its first read to macro 0 of its copy,
+the second cycle after the last accumulator write of the offset's last slot.
+Cycle −1, between the two, is the launch. The offset's result enters the
+result FIFO at the end of cycle 1,035, so ``res_valid`` rises at that edge
+when the FIFO is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Enable
+     - Enabled in
+     - Cycles
+   * - ``u_ifft``
+     - top-row buffer gate ``u_gate_top``
+     - cycles 7 to 902 of each transform, in which a butterfly of stages 0 to
+       6 reaches the output rows
+     - 896 per transform
+   * - ``u_accum``
+     - copy select (``fft_on_a`` for copy A, ``fft_on_b`` for copy B)
+     - cycles −1 to 1,035 of each transform of that copy
+     - 1,037 per transform of the copy
+   * - ``u_accum``
+     - read-data register gate ``u_read_gate``, enabled by ``read_pending_q``
+     - the cycle two cycles before each accumulator write of a product pass,
+       including the first slot of an offset, in which the register loads
+       zeros
+     - 64 per active slot, at either lane count
+
+In every other cycle each of these is off, so the gates pass no clock edge and
+each copy's macros belong to the accumulate path. A transform or pass that
+ABORT or a core reset stops is enabled in no cycle after the one in which the
+stop reaches its unit. A stopped pass may still clock the read-data register
+in up to two cycles whose row is never written. While the core is in reset
+the synchronous reset forces every clock gate open (design review, finding
+R7), so those cycles are not counted.
+
+A sweep that runs to its end therefore clocks the top-row buffer in 16 × 896
+= 14,336 cycles, gives each copy to the transform for 8 × 1,037 = 8,296 cycles,
+and clocks the read-data register in 64 cycles for each of its 16 N active
+slots (N the block count).
+
+These checks are made in RTL simulation only. The synthesized and routed
+netlists are flat and do not keep these signals under their RTL names, so
+they rest on the equivalence proof against the RTL.
 
 Stream generator
 ----------------
