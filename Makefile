@@ -368,19 +368,25 @@ ci:
 		lp_flow='$(MAKE) --no-print-directory lp-ci-flow' \
 		lp_placed='$(MAKE) --no-print-directory lp-placed-check' \
 		lp_early='$(MAKE) --no-print-directory lp-early' \
-		lp_floorplan='$(MAKE) --no-print-directory lp-floorplan-check'
+		lp_floorplan='$(MAKE) --no-print-directory lp-floorplan-check' \
+		spare_flow='$(MAKE) --no-print-directory spare-ci-flow' \
+		spare_placed='$(MAKE) --no-print-directory spare-placed-check' \
+		spare_early='$(MAKE) --no-print-directory spare-early' \
+		spare_floorplan='$(MAKE) --no-print-directory spare-floorplan-check' \
+		eco2_bench='$(MAKE) --no-print-directory eco2-ci-bench'
 
 ci-flow: synth place equivalence
 
 # the sign-off command, then the checks of our own on the routed layout
-# releases 1.0 and 1.1 (ECO 1 on the 1.0 database), the speed grade and the power-recovered layout, each to the end
-# even if another fails, with the hand-off views of each read as a parent reads them
+# releases 1.0 and 1.1 (ECO 1 on the 1.0 database), the speed grade, the power-recovered layout and the spare-cell
+# base, each to the end even if another fails, with the hand-off views of each read as a parent reads them
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory base-signoff || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	exit $$status
 
 .PHONY: base-signoff
@@ -557,211 +563,180 @@ eco1-four-state: $(ECO1_SRC)/patched
 	$(call simulate,cde_tb,$(SIM_DIR)/eco1_four_state,$(addprefix $(ECO1_SRC)/,$(CELL_MODELS)) $(ECO1_RTL) \
 		$(ECO1_SRC)/tb/cde_tb.sv,+test=core_reset)
 
-# speed grade cde_1100
-# Release 1.1's function at 909 ps, laid out anew from synthesis. Its sources are the frozen RTL and testbench with
-# ECO 1's patches and then the grade's own, and it is built by the common rules in folders of its own.
-GRADE := cde_1100
-GRADE_PERIOD_PS := 909
-GRADE_DIR := build/$(GRADE)
-GRADE_SRC := $(GRADE_DIR)/src
-GRADE_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/$(GRADE)_*.patch))
-GRADE_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(FROZEN_RTL))
-GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
-# a trial layout of the grade goes by another variant name, cde_1100_NAME
-GRADE_VARIANT := $(GRADE)
-GRADE_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) SYNTH_DIR=$(GRADE_SYNTH_DIR) \
-	RTL_FILES="$(GRADE_RTL)" CORE_PERIOD_PS=$(GRADE_PERIOD_PS)
+# configurations
+# A configuration is given by a variable that holds its name (LP := cde_lp), its patches in the order in which they
+# apply (LP_PATCHES) and, where its core period is not the block's, that period (GRADE_PERIOD_PS). The frozen RTL and
+# testbench are copied to build/NAME/src and patched there, and its targets (lp-TARGET) run the common rules on that
+# copy in a make of their own. LP_CHECKS lists the checks of our own on its layout, to which it may add.
+define configuration_rules
+$(2)_DIR := build/$$($(2))
+$(2)_SRC := $$($(2)_DIR)/src
+$(2)_RTL := $$(patsubst rtl/%,$$($(2)_SRC)/rtl/%,$$(FROZEN_RTL))
+$(2)_SYNTH_DIR := $$($(2)_DIR)/synth
+# a trial layout goes by another variant name, the configuration's name with a suffix
+$(2)_VARIANT := $$($(2))
+$(2)_MAKE = $$(MAKE) --no-print-directory FLOW_VARIANT=$$($(2)_VARIANT) SYNTH_DIR=$$($(2)_SYNTH_DIR) \
+	RTL_FILES="$$($(2)_RTL)"$$(if $$($(2)_PERIOD_PS), CORE_PERIOD_PS=$$($(2)_PERIOD_PS))
+$(2)_PLUSARGS = $$(if $$($(2)_PERIOD_PS), +period_ns=$$($(2)_PERIOD_PS)e-3)
 
-$(GRADE_SRC)/inputs.sha256: FORCE
-	$(call stamp,design.json $(FROZEN_RTL) $(wildcard tb/*.sv tb/models/*.sv) $(GRADE_PATCHES),$(GRADE_PERIOD_PS))
+$$($(2)_SRC)/inputs.sha256: FORCE
+	$$(call stamp,design.json $$(FROZEN_RTL) $$(wildcard tb/*.sv tb/models/*.sv) $$($(2)_PATCHES),$$($(2)_PERIOD_PS))
 
-$(GRADE_SRC)/patched: $(GRADE_SRC)/inputs.sha256
-	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb
-	cp -r rtl tb $(GRADE_SRC)/
-	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
-	$(PYTHON) -c 'import json; \
+$$($(2)_SRC)/patched: $$($(2)_SRC)/inputs.sha256
+	rm -rf $$($(2)_SRC)/rtl $$($(2)_SRC)/tb
+	cp -r rtl tb $$($(2)_SRC)/
+	for patch in $$($(2)_PATCHES); do patch -s -p1 -d $$($(2)_SRC) < $$$$patch || exit 1; done
+	$$(PYTHON) -c 'import json; \
 		design = json.load(open("design.json")); \
-		moved = lambda files: ["$(GRADE_SRC)/" + name for name in files]; \
+		moved = lambda files: ["$$($(2)_SRC)/" + name for name in files]; \
 		design["files"] = moved(design["files"]); \
 		design["bench"]["files"] = moved(design["bench"]["files"]); \
-		clock = design["clocks"][0]; \
-		assert clock["port"] == "clk"; \
-		clock["period_ns"] = clock["target_ns"] = $(GRADE_PERIOD_PS) / 1000; \
-		open("$(GRADE_SRC)/design.json", "w").write(json.dumps(design, indent=2) + "\n")'
-	touch $@
+		$$(if $$($(2)_PERIOD_PS),$$(call period_edit,$$($(2)_PERIOD_PS))) \
+		open("$$($(2)_SRC)/design.json", "w").write(json.dumps(design, indent=2) + "\n")'
+	touch $$@
 
-.PHONY: grade-sources grade-synth grade-place grade-grt grade-final grade-views grade-equivalence \
-	grade-routed-equivalence grade-placed-check grade-early grade-floorplan-check grade-ci-flow grade-clock-report grade-hold-buffers \
-	grade-picture grade-parent-read
-grade-sources: $(GRADE_SRC)/patched
+.PHONY: $(1)-sources $(1)-synth $(1)-bench $(1)-ci-bench $(1)-lanes2 $(1)-four-state
+$(1)-sources: $$($(2)_SRC)/patched
 
-# the common rules with the grade's sources, netlist, layout folders and period
-grade-synth grade-place grade-grt grade-final grade-views grade-equivalence grade-routed-equivalence \
-		grade-placed-check grade-floorplan-check grade-ci-flow grade-clock-report grade-hold-buffers grade-picture \
-		grade-parent-read: grade-sources
-	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+$(1)-synth: $(1)-sources
+	$$($(2)_MAKE) $$(patsubst $(1)-%,%,$$@)
 
-grade-early: grade-sources
-	$(GRADE_MAKE) early EARLY_CONFIG=signoff/$(GRADE).toml EARLY_OUT=build/signoff-$(GRADE)-early
+$(1)-ci-bench: $(1)-sources
+	signoff run signoff/$$($(2)).toml --only lock,design,bench --out build/signoff-$$($(2))-ci-bench
 
-.PHONY: grade-bench grade-ci-bench grade-lanes2 grade-four-state grade-signoff
-grade-ci-bench: grade-sources
-	signoff run signoff/$(GRADE).toml --only lock,design,bench --out build/signoff-$(GRADE)-ci-bench
-
-grade-bench: grade-sources
-	signoff run signoff/$(GRADE).toml --only lock,design,bench,coverage,mutants --out build/signoff-$(GRADE)-bench
-
-# the workload at the grade's period on two lanes, with the top's default changed as for lanes2
-$(SIM_DIR)/$(GRADE)_lanes2/cde.sv: $(GRADE_SRC)/patched
-	mkdir -p $(dir $@)
-	sed 's/parameter int LANES = 4/parameter int LANES = 2/' $(GRADE_SRC)/rtl/cde.sv > $@
-	grep -q 'parameter int LANES = 2' $@
-
-grade-lanes2: $(SIM_DIR)/$(GRADE)_lanes2/cde.sv
-	$(call simulate,cde_tb,$(SIM_DIR)/$(GRADE)_lanes2,$(addprefix $(GRADE_SRC)/,$(CELL_MODELS)) \
-		$(filter-out %/cde.sv,$(GRADE_RTL)) $< $(GRADE_SRC)/tb/cde_tb.sv,+test=workload +period_ns=$(GRADE_PERIOD_PS)e-3)
-
-grade-four-state: grade-sources
-	$(call simulate,cde_tb,$(SIM_DIR)/$(GRADE)_four_state,$(addprefix $(GRADE_SRC)/,$(CELL_MODELS)) $(GRADE_RTL) \
-		$(GRADE_SRC)/tb/cde_tb.sv,+test=core_reset +period_ns=$(GRADE_PERIOD_PS)e-3)
-
-# sign-off of the grade, then the checks of our own on its layout
-GRADE_FINAL_DIR := build/cde/final_$(GRADE)
-GRADE_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/$(GRADE)
-
-grade-signoff: grade-views
-	signoff run signoff/$(GRADE).toml --out build/signoff-$(GRADE)
-	$(PYTHON) scripts/run_checks.py --log-dir build/signoff-$(GRADE)-own \
-		floorplan='$(PYTHON) scripts/check_floorplan.py --def $(GRADE_FINAL_DIR)/$(TOP).def \
-			--chains $(GRADE_REPORTS)/scan_chains.rpt --variant $(GRADE)' \
-		slices='$(PYTHON) scripts/check_slices.py $(GRADE_REPORTS)/slice_columns_routed.rpt' \
-		scan='$(MAKE) --no-print-directory scan-check SCAN_NETLIST=build/cde/views_$(GRADE)/$(TOP).v \
-			SCAN_DEF=$(GRADE_FINAL_DIR)/$(TOP).def SCAN_REPORT=$(GRADE_REPORTS)/scan_chains.rpt SCAN_DIR=build/scan_check_$(GRADE)' \
-		four_state='$(MAKE) --no-print-directory grade-four-state' \
-		gated='LAYOUT_DEF=$(GRADE_FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/gated_share.tcl' \
-		clocks='$(MAKE) --no-print-directory grade-clock-report' \
-		equivalence='$(MAKE) --no-print-directory grade-routed-equivalence' \
-		parent_read='$(MAKE) --no-print-directory grade-parent-read'
-
-# power-recovered layout cde_lp
-# Release 1.1's function with each memory's clock gated by its own chip enable, at 1.0 ns. Its sources are the frozen
-# RTL and testbench with ECO 1's patches and then its own, and it is built by the common rules in folders of its own.
-LP := cde_lp
-LP_DIR := build/$(LP)
-LP_SRC := $(LP_DIR)/src
-LP_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/$(LP)_*.patch))
-LP_RTL := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(FROZEN_RTL))
-LP_SYNTH_DIR := $(LP_DIR)/synth
-# a trial layout goes by another variant name, cde_lp_NAME
-LP_VARIANT := $(LP)
-LP_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(LP_VARIANT) SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(LP_RTL)"
-
-$(LP_SRC)/inputs.sha256: FORCE
-	$(call stamp,design.json $(FROZEN_RTL) $(wildcard tb/*.sv tb/models/*.sv) $(LP_PATCHES),)
-
-$(LP_SRC)/patched: $(LP_SRC)/inputs.sha256
-	rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb
-	cp -r rtl tb $(LP_SRC)/
-	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$patch || exit 1; done
-	$(PYTHON) -c 'import json; \
-		design = json.load(open("design.json")); \
-		moved = lambda files: ["$(LP_SRC)/" + name for name in files]; \
-		design["files"] = moved(design["files"]); \
-		design["bench"]["files"] = moved(design["bench"]["files"]); \
-		open("$(LP_SRC)/design.json", "w").write(json.dumps(design, indent=2) + "\n")'
-	touch $@
-
-.PHONY: lp-sources lp-synth lp-place lp-grt lp-final lp-views lp-equivalence lp-routed-equivalence lp-placed-check \
-	lp-early lp-floorplan-check lp-ci-flow lp-clock-report lp-hold-buffers lp-picture lp-parent-read
-lp-sources: $(LP_SRC)/patched
-
-# the common rules with the layout's sources, netlist and folders
-lp-synth lp-place lp-grt lp-final lp-views lp-equivalence lp-routed-equivalence lp-placed-check lp-floorplan-check \
-		lp-ci-flow lp-clock-report lp-hold-buffers lp-picture lp-parent-read: lp-sources
-	$(LP_MAKE) $(patsubst lp-%,%,$@)
-
-lp-early: lp-sources
-	$(LP_MAKE) early EARLY_CONFIG=signoff/$(LP).toml EARLY_OUT=build/signoff-$(LP)-early
-
-.PHONY: lp-bench lp-ci-bench lp-lanes2 lp-four-state lp-signoff
-lp-ci-bench: lp-sources
-	signoff run signoff/$(LP).toml --only lock,design,bench --out build/signoff-$(LP)-ci-bench
-
-lp-bench: lp-sources
-	signoff run signoff/$(LP).toml --only lock,design,bench,coverage,mutants --out build/signoff-$(LP)-bench
+$(1)-bench: $(1)-sources
+	signoff run signoff/$$($(2)).toml --only lock,design,bench,coverage,mutants --out build/signoff-$$($(2))-bench
 
 # the workload on two lanes, with the top's default changed as for lanes2
-$(SIM_DIR)/$(LP)_lanes2/cde.sv: $(LP_SRC)/patched
-	mkdir -p $(dir $@)
-	sed 's/parameter int LANES = 4/parameter int LANES = 2/' $(LP_SRC)/rtl/cde.sv > $@
-	grep -q 'parameter int LANES = 2' $@
+$$(SIM_DIR)/$$($(2))_lanes2/cde.sv: $$($(2)_SRC)/patched
+	mkdir -p $$(dir $$@)
+	sed 's/parameter int LANES = 4/parameter int LANES = 2/' $$($(2)_SRC)/rtl/cde.sv > $$@
+	grep -q 'parameter int LANES = 2' $$@
 
-lp-lanes2: $(SIM_DIR)/$(LP)_lanes2/cde.sv
-	$(call simulate,cde_tb,$(SIM_DIR)/$(LP)_lanes2,$(addprefix $(LP_SRC)/,$(CELL_MODELS)) \
-		$(filter-out %/cde.sv,$(LP_RTL)) $< $(LP_SRC)/tb/cde_tb.sv,+test=workload)
+$(1)-lanes2: $$(SIM_DIR)/$$($(2))_lanes2/cde.sv
+	$$(call simulate,cde_tb,$$(SIM_DIR)/$$($(2))_lanes2,$$(addprefix $$($(2)_SRC)/,$$(CELL_MODELS)) \
+		$$(filter-out %/cde.sv,$$($(2)_RTL)) $$< $$($(2)_SRC)/tb/cde_tb.sv,+test=workload$$($(2)_PLUSARGS))
 
-lp-four-state: lp-sources
-	$(call simulate,cde_tb,$(SIM_DIR)/$(LP)_four_state,$(addprefix $(LP_SRC)/,$(CELL_MODELS)) $(LP_RTL) \
-		$(LP_SRC)/tb/cde_tb.sv,+test=core_reset)
+$(1)-four-state: $(1)-sources
+	$$(call simulate,cde_tb,$$(SIM_DIR)/$$($(2))_four_state,$$(addprefix $$($(2)_SRC)/,$$(CELL_MODELS)) $$($(2)_RTL) \
+		$$($(2)_SRC)/tb/cde_tb.sv,+test=core_reset$$($(2)_PLUSARGS))
+endef
+
+# the clock of a configuration at its own period, in its copy of design.json
+period_edit = clock = design["clocks"][0]; assert clock["port"] == "clk"; clock["period_ns"] = clock["target_ns"] = $(1) / 1000;
+
+# layout of a configuration by the flow, its sign-off and the checks of our own on it
+define layout_rules
+.PHONY: $(1)-place $(1)-grt $(1)-final $(1)-views $(1)-equivalence $(1)-routed-equivalence $(1)-placed-check \
+	$(1)-early $(1)-floorplan-check $(1)-ci-flow $(1)-clock-report $(1)-hold-buffers $(1)-picture $(1)-parent-read \
+	$(1)-signoff
+$(1)-place $(1)-grt $(1)-final $(1)-views $(1)-equivalence $(1)-routed-equivalence $(1)-placed-check \
+		$(1)-floorplan-check $(1)-ci-flow $(1)-clock-report $(1)-hold-buffers $(1)-picture $(1)-parent-read: $(1)-sources
+	$$($(2)_MAKE) $$(patsubst $(1)-%,%,$$@)
+
+$(1)-early: $(1)-sources
+	$$($(2)_MAKE) early EARLY_CONFIG=signoff/$$($(2)).toml EARLY_OUT=build/signoff-$$($(2))-early
+
+$(2)_FINAL_DIR := build/cde/final_$$($(2))
+$(2)_REPORTS := $$(FLOW_DIR)/reports/asap7/$$(TOP)/$$($(2))
+$(2)_CHECKS = floorplan='$$(PYTHON) scripts/check_floorplan.py --def $$($(2)_FINAL_DIR)/$$(TOP).def \
+		--chains $$($(2)_REPORTS)/scan_chains.rpt --variant $$($(2))' \
+	slices='$$(PYTHON) scripts/check_slices.py $$($(2)_REPORTS)/slice_columns_routed.rpt' \
+	scan='$$(MAKE) --no-print-directory scan-check SCAN_NETLIST=build/cde/views_$$($(2))/$$(TOP).v \
+		SCAN_DEF=$$($(2)_FINAL_DIR)/$$(TOP).def SCAN_REPORT=$$($(2)_REPORTS)/scan_chains.rpt SCAN_DIR=build/scan_check_$$($(2))' \
+	four_state='$$(MAKE) --no-print-directory $(1)-four-state' \
+	gated='LAYOUT_DEF=$$($(2)_FINAL_DIR)/$$(TOP).def openroad -exit -no_init scripts/gated_share.tcl' \
+	clocks='$$(MAKE) --no-print-directory $(1)-clock-report' \
+	equivalence='$$(MAKE) --no-print-directory $(1)-routed-equivalence' \
+	parent_read='$$(MAKE) --no-print-directory $(1)-parent-read'
+
+# sign-off, then the checks of our own on the layout
+# The checks start make, which make can't see through the variable, so their line is marked.
+$(1)-signoff: $(1)-views
+	signoff run signoff/$$($(2)).toml --out build/signoff-$$($(2))
+	+$$(PYTHON) scripts/run_checks.py --log-dir build/signoff-$$($(2))-own $$($(2)_CHECKS)
+endef
 
 # The bench must catch a memory gate stuck open, planted in a copy of the patched RTL and in the routed netlist. Each
 # run must fail, and on the bench's message for a clock edge without an access, while the same run of the routed
 # netlist as it is passes.
-LP_GATE_OPEN_DIR := $(LP_DIR)/gate_open
-LP_GATE_OPEN_SOURCES = $(LP_GATE_OPEN_DIR)/rtl/src/tb/models/icgx1_model.sv \
-	$(patsubst $(LP_SRC)/%,$(LP_GATE_OPEN_DIR)/rtl/src/%,$(LP_RTL)) $(LP_GATE_OPEN_DIR)/rtl/src/tb/fakeram7_64x256.sv \
-	$(LP_GATE_OPEN_DIR)/rtl/src/tb/cde_tb.sv
-LP_GATE_OPEN_NETLIST_SOURCES = $(SCAN_DIR)/cells.v $(LP_SRC)/tb/fakeram7_64x256.sv $(LP_GATE_OPEN_DIR)/netlist/cde.v \
-	$(LP_SRC)/tb/cde_tb.sv
-LP_ROUTED_NETLIST_SOURCES = $(SCAN_DIR)/cells.v $(LP_SRC)/tb/fakeram7_64x256.sv build/cde/views_$(LP)/$(TOP).v \
-	$(LP_SRC)/tb/cde_tb.sv
-LP_GATE_OPEN_TEST := +test=single_bin
+MEMORY_GATE_FAULT := tests/faults/cde_lp_gate_open.patch
+MEMORY_COUNT := 7
 
-.PHONY: lp-gate-open lp-gate-open-rtl lp-gate-open-netlist lp-gate-open-run
-lp-gate-open: lp-gate-open-rtl lp-gate-open-netlist
+define memory_gate_rules
+$(2)_GATE_OPEN_DIR := $$($(2)_DIR)/gate_open
+$(2)_GATE_OPEN_SOURCES = $$($(2)_GATE_OPEN_DIR)/rtl/src/tb/models/icgx1_model.sv \
+	$$(patsubst $$($(2)_SRC)/%,$$($(2)_GATE_OPEN_DIR)/rtl/src/%,$$($(2)_RTL)) $$($(2)_GATE_OPEN_DIR)/rtl/src/tb/fakeram7_64x256.sv \
+	$$($(2)_GATE_OPEN_DIR)/rtl/src/tb/cde_tb.sv
+$(2)_GATE_OPEN_NETLIST_SOURCES = $$(SCAN_DIR)/cells.v $$($(2)_SRC)/tb/fakeram7_64x256.sv $$($(2)_GATE_OPEN_DIR)/netlist/cde.v \
+	$$($(2)_SRC)/tb/cde_tb.sv
+$(2)_ROUTED_NETLIST_SOURCES = $$(SCAN_DIR)/cells.v $$($(2)_SRC)/tb/fakeram7_64x256.sv build/cde/views_$$($(2))/$$(TOP).v \
+	$$($(2)_SRC)/tb/cde_tb.sv
+$(2)_GATE_OPEN_TEST := +test=single_bin
 
-lp-gate-open-rtl: lp-sources
-	rm -rf $(LP_GATE_OPEN_DIR)/rtl
-	mkdir -p $(LP_GATE_OPEN_DIR)/rtl
-	cp -r $(LP_SRC) $(LP_GATE_OPEN_DIR)/rtl/src
-	patch -s -p1 -d $(LP_GATE_OPEN_DIR)/rtl/src < tests/faults/cde_lp_gate_open.patch
-	! $(MAKE) --no-print-directory lp-gate-open-run LP_GATE_OPEN_RUN=rtl LP_GATE_OPEN_FILES="$(LP_GATE_OPEN_SOURCES)"
-	grep -m1 'clock edge at u_' $(LP_GATE_OPEN_DIR)/rtl/run.log
+.PHONY: $(1)-gate-open $(1)-gate-open-rtl $(1)-gate-open-netlist $(1)-gate-open-run
+$(1)-gate-open: $(1)-gate-open-rtl $(1)-gate-open-netlist
 
-lp-gate-open-netlist: lp-sources $(SCAN_DIR)/cells.v
-	$(MAKE) --no-print-directory lp-gate-open-run LP_GATE_OPEN_RUN=routed LP_GATE_OPEN_FILES="$(LP_ROUTED_NETLIST_SOURCES)"
-	rm -rf $(LP_GATE_OPEN_DIR)/netlist
-	mkdir -p $(LP_GATE_OPEN_DIR)/netlist
-	sed -e '/u_clock_gate\.u_icg /,/);/s/\.ENA([^)]*)/.ENA(1'"'"'b1)/' build/cde/views_$(LP)/$(TOP).v \
-		> $(LP_GATE_OPEN_DIR)/netlist/cde.v
-	test "$$(grep -c "\.ENA(1'b1)" $(LP_GATE_OPEN_DIR)/netlist/cde.v)" -eq 7
-	! $(MAKE) --no-print-directory lp-gate-open-run LP_GATE_OPEN_RUN=netlist \
-		LP_GATE_OPEN_FILES="$(LP_GATE_OPEN_NETLIST_SOURCES)"
-	grep -m1 'clock edge at u_' $(LP_GATE_OPEN_DIR)/netlist/run.log
+$(1)-gate-open-rtl: $(1)-sources
+	rm -rf $$($(2)_GATE_OPEN_DIR)/rtl
+	mkdir -p $$($(2)_GATE_OPEN_DIR)/rtl
+	cp -r $$($(2)_SRC) $$($(2)_GATE_OPEN_DIR)/rtl/src
+	patch -s -p1 -d $$($(2)_GATE_OPEN_DIR)/rtl/src < $$(MEMORY_GATE_FAULT)
+	! $$(MAKE) --no-print-directory $(1)-gate-open-run $(2)_GATE_OPEN_RUN=rtl $(2)_GATE_OPEN_FILES="$$($(2)_GATE_OPEN_SOURCES)"
+	grep -m1 'clock edge at u_' $$($(2)_GATE_OPEN_DIR)/rtl/run.log
 
-lp-gate-open-run:
-	$(call simulate,cde_tb,$(LP_GATE_OPEN_DIR)/$(LP_GATE_OPEN_RUN),$(LP_GATE_OPEN_FILES),$(LP_GATE_OPEN_TEST))
+$(1)-gate-open-netlist: $(1)-sources $$(SCAN_DIR)/cells.v
+	$$(MAKE) --no-print-directory $(1)-gate-open-run $(2)_GATE_OPEN_RUN=routed $(2)_GATE_OPEN_FILES="$$($(2)_ROUTED_NETLIST_SOURCES)"
+	rm -rf $$($(2)_GATE_OPEN_DIR)/netlist
+	mkdir -p $$($(2)_GATE_OPEN_DIR)/netlist
+	sed -e '/u_clock_gate\.u_icg /,/);/s/\.ENA([^)]*)/.ENA(1'"'"'b1)/' build/cde/views_$$($(2))/$$(TOP).v \
+		> $$($(2)_GATE_OPEN_DIR)/netlist/cde.v
+	test "$$$$(grep -c "\.ENA(1'b1)" $$($(2)_GATE_OPEN_DIR)/netlist/cde.v)" -eq $$(MEMORY_COUNT)
+	! $$(MAKE) --no-print-directory $(1)-gate-open-run $(2)_GATE_OPEN_RUN=netlist \
+		$(2)_GATE_OPEN_FILES="$$($(2)_GATE_OPEN_NETLIST_SOURCES)"
+	grep -m1 'clock edge at u_' $$($(2)_GATE_OPEN_DIR)/netlist/run.log
 
-# sign-off of the layout, then the checks of our own on it
-LP_FINAL_DIR := build/cde/final_$(LP)
-LP_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/$(LP)
+$(1)-gate-open-run:
+	$$(call simulate,cde_tb,$$($(2)_GATE_OPEN_DIR)/$$($(2)_GATE_OPEN_RUN),$$($(2)_GATE_OPEN_FILES),$$($(2)_GATE_OPEN_TEST))
+endef
 
-lp-signoff: lp-views
-	signoff run signoff/$(LP).toml --out build/signoff-$(LP)
-	$(PYTHON) scripts/run_checks.py --log-dir build/signoff-$(LP)-own \
-		floorplan='$(PYTHON) scripts/check_floorplan.py --def $(LP_FINAL_DIR)/$(TOP).def \
-			--chains $(LP_REPORTS)/scan_chains.rpt --variant $(LP)' \
-		slices='$(PYTHON) scripts/check_slices.py $(LP_REPORTS)/slice_columns_routed.rpt' \
-		scan='$(MAKE) --no-print-directory scan-check SCAN_NETLIST=build/cde/views_$(LP)/$(TOP).v \
-			SCAN_DEF=$(LP_FINAL_DIR)/$(TOP).def SCAN_REPORT=$(LP_REPORTS)/scan_chains.rpt SCAN_DIR=build/scan_check_$(LP)' \
-		four_state='$(MAKE) --no-print-directory lp-four-state' \
-		gated='LAYOUT_DEF=$(LP_FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/gated_share.tcl' \
-		clocks='$(MAKE) --no-print-directory lp-clock-report' \
-		equivalence='$(MAKE) --no-print-directory lp-routed-equivalence' \
-		parent_read='$(MAKE) --no-print-directory lp-parent-read' \
-		gate_open='$(MAKE) --no-print-directory lp-gate-open' \
-		macro_grid='LAYOUT_DEF=$(LP_FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/macro_grid_report.tcl'
+# checks of a layout whose memories are clocked through their own gates
+memory_checks = gate_open='$(MAKE) --no-print-directory $(1)-gate-open' \
+	macro_grid='LAYOUT_DEF=$($(2)_FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/macro_grid_report.tcl'
 
+# speed grade cde_1100
+# Release 1.1's function at 909 ps, laid out anew from synthesis, with ECO 1's patches and then the grade's own.
+GRADE := cde_1100
+GRADE_PERIOD_PS := 909
+GRADE_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/$(GRADE)_*.patch))
+$(eval $(call configuration_rules,grade,GRADE))
+$(eval $(call layout_rules,grade,GRADE))
+
+# power-recovered layout cde_lp
+# Release 1.1's function with each memory's clock gated by its own chip enable, at 1.0 ns, with ECO 1's patches and
+# then its own.
+LP := cde_lp
+LP_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/$(LP)_*.patch))
+$(eval $(call configuration_rules,lp,LP))
+$(eval $(call layout_rules,lp,LP))
+$(eval $(call memory_gate_rules,lp,LP))
+LP_CHECKS += $(call memory_checks,lp,LP)
+
+# spare-cell base cde_spare
+# The function of cde_lp, from the same sources, laid out anew with groups of spare cells.
+SPARE := cde_spare
+SPARE_PATCHES := $(LP_PATCHES)
+$(eval $(call configuration_rules,spare,SPARE))
+$(eval $(call layout_rules,spare,SPARE))
+$(eval $(call memory_gate_rules,spare,SPARE))
+SPARE_CHECKS += $(call memory_checks,spare,SPARE)
+
+# ECO 2 cde_eco2
+# The function of cde_lp with the ECO 2 patches applied last. The patched RTL is synthesized as the reference of the
+# ECO, whose layout is an edit of the routed cde_spare database in metal and vias, so it has no flow rules here.
+ECO2 := cde_eco2
+ECO2_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/$(ECO2)_*.patch))
+$(eval $(call configuration_rules,eco2,ECO2))
 
 # every folder that make writes lies under build/, which may be a link and stays
 clean:

@@ -263,26 +263,30 @@ and calls it. It runs, and prints one line per check:
 | `lp_gate_open` | the bench on a copy of that RTL with the memory gate planted always open, which must fail on the clock-edge check |
 | `lp_lanes2` | the power-recovered copy's workload at two lanes |
 | `lp_flow`, `lp_placed`, `lp_early`, `lp_floorplan` | `cde_lp`'s synthesis, flow through global placement and equivalence proof, and the placed, early and floorplan checks on it |
+| `spare_flow`, `spare_placed`, `spare_early`, `spare_floorplan` | the same for the spare-cell base `cde_spare` |
+| `eco2_bench` | `signoff run signoff/cde_eco2.toml --only lock,design,bench` on ECO 2's patched copy |
 
 A check that fails while its name is listed in `signoff/pending` is printed
 as a listed miss with its reason; any other failure fails CI.
 
-`make signoff` builds the four releases and signs them off. It rebuilds the 1.0
-layout to GDS and its hand-off views, runs the whole sign-off (`signoff run
-signoff/cde.toml`) and the project's own checks on the routed layout
-(floorplan and scan targets, slice columns, scan shift of the routed netlist,
-the four-state reset run, the gated share and the clock report). It then
-applies ECO 1 to that database (`make eco1`), builds its views, runs `signoff
-run signoff/cde_eco1.toml` and the same own checks on the ECO layout, with the
-patched bench and the equivalence proof of the routed ECO netlist against the
-patched RTL. Last it synthesizes and lays out the grade (`make grade-final`),
-builds its views, runs `signoff run signoff/cde_1100.toml` and the own checks
-on its layout, with the equivalence proof of its routed netlist. Then it
-does the same for `cde_lp` (`make lp-final`, `signoff run
-signoff/cde_lp.toml`), whose own checks add the planted stuck-open memory
-gate on the RTL and the routed netlist (`make lp-gate-open`) and the memory
-grid report. The own checks of every release end with the parent read of its
-hand-off views, which fails the run when a read fails. Build
+`make signoff` builds the four releases and the spare-cell base and signs them
+off. It rebuilds the 1.0 layout to GDS and its hand-off views, runs the whole
+sign-off (`signoff run signoff/cde.toml`) and the project's own checks on the
+routed layout (floorplan and scan targets, slice columns, scan shift of the
+routed netlist, the four-state reset run, the gated share and the clock
+report). It then applies ECO 1 to that database (`make eco1`), builds its
+views, runs `signoff run signoff/cde_eco1.toml` and the same own checks on the
+ECO layout, with the patched bench and the equivalence proof of the routed ECO
+netlist against the patched RTL. Last it synthesizes and lays out the grade
+(`make grade-final`), builds its views, runs `signoff run
+signoff/cde_1100.toml` and the own checks on its layout, with the equivalence
+proof of its routed netlist. Then it does the same for `cde_lp` (`make
+lp-final`, `signoff run signoff/cde_lp.toml`), whose own checks add the
+planted stuck-open memory gate on the RTL and the routed netlist (`make
+lp-gate-open`) and the memory grid report. The spare-cell base follows in the
+same way (`make spare-final`, `signoff run signoff/cde_spare.toml`), with the
+own checks of `cde_lp`. The own checks of every layout end with the parent
+read of its hand-off views, which fails the run when a read fails. Build
 results go to `build/`, which may be a link to a cache folder. Every layout
 repeats exactly at the thread count of the release runs (`THREADS=8`).
 
@@ -295,9 +299,14 @@ with the added cells marked. The grade's targets are `make grade-TARGET`
 (`grade-final`, `grade-views`, `grade-signoff`, `grade-clock-report`,
 `grade-hold-buffers` and others), those of the power-recovered layout
 `make lp-TARGET` (`lp-final`, `lp-views`, `lp-signoff`, `lp-clock-report`,
-`lp-gate-open`, `lp-picture` and others), `make hold-buffers` counts a
-layout's hold buffers by class, `scripts/power_by_unit.py` splits a sign-off
-power report by unit and `make clean` empties `build/`.
+`lp-gate-open`, `lp-picture` and others) and those of the spare-cell base
+`make spare-TARGET` with the same names. ECO 2 has no layout rules yet, and
+its targets are `eco2-sources`, `eco2-synth`, `eco2-bench`, `eco2-ci-bench`,
+`eco2-lanes2` and `eco2-four-state`. The own checks of each layout are listed
+in the Makefile's variable `NAME_CHECKS` (`LP_CHECKS`, `SPARE_CHECKS`), to
+which a configuration can add its own. `make hold-buffers` counts a layout's
+hold buffers by class, `scripts/power_by_unit.py` splits a sign-off power
+report by unit and `make clean` empties `build/`.
 
 ## Tools
 
