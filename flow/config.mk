@@ -75,6 +75,8 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slices.tcl
 # every other row stays open for wires across the channel
 export SLICE_CHANNEL_ABREAST = 2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# spare-cell groups, added ahead of the stitch; none before cde_spare
+export SPARE_GROUPS = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_report.tcl
 
 # clock tree
@@ -141,4 +143,9 @@ endif
 # power-recovered layout cde_lp and its trial variants
 ifneq ($(filter cde_lp cde_lp_%,$(FLOW_VARIANT)),)
 include $(FLOW_SCRIPTS)/cde_lp.mk
+endif
+
+# spare-cell base cde_spare and its trial variants
+ifneq ($(filter cde_spare cde_spare_%,$(FLOW_VARIANT)),)
+include $(FLOW_SCRIPTS)/cde_spare.mk
 endif

@@ -1,3 +1,6 @@
+if {$::env(SPARE_GROUPS) > 0} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
 set block [ord::get_db_block]
 set chain_count 16
 set chain_limit 500
