@@ -70,8 +70,8 @@ FLOW_STAMP := $(FLOW_DIR)/$(FLOW_VARIANT).sha256
 RESULTS := $(abspath $(FLOW_DIR))/results/$(FLOW_RUN)
 VIEWS := $(FLOW_DIR)/views/$(FLOW_VARIANT)
 FINAL_DIR := build/cde/final$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
-# the ECO 1 layout is made by its own edit of the 1.0 database, every other variant by the flow
-LAYOUT_TARGET := $(if $(filter eco1,$(FLOW_VARIANT)),eco1,final)
+# the ECO layouts are made by their own edits of a routed database, every other variant by the flow
+LAYOUT_TARGET := $(if $(filter eco1,$(FLOW_VARIANT)),eco1,$(if $(filter cde_eco2,$(FLOW_VARIANT)),eco2,final))
 HANDOFF_DIR := build/cde/views$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
@@ -79,7 +79,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 $(FLOW_STAMP): $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC) $(filter-out $(ECO_FILES),$(sort $(wildcard flow/*.mk flow/*.tcl))),$(CORE_PERIOD_PS))
+	$(call stamp,$(NETLIST) $(SDC) $(filter-out $(ECO_FILES) $(ECO2_FILES),$(sort $(wildcard flow/*.mk flow/*.tcl))),$(CORE_PERIOD_PS))
 
 $(RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
 	rm -rf $(foreach folder,results logs reports objects,$(FLOW_DIR)/$(folder)/$(FLOW_RUN)) $(VIEWS) $(FINAL_DIR)
@@ -737,6 +737,52 @@ SPARE_CHECKS += $(call memory_checks,spare,SPARE)
 ECO2 := cde_eco2
 ECO2_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/$(ECO2)_*.patch))
 $(eval $(call configuration_rules,eco2,ECO2))
+
+# The netlist patch finds the nets that the change needs by their function and maps the new logic onto the base's
+# spare cells, chosen by distance. The edit, the route of the changed nets alone, the splice of their wiring and the
+# GDS follow, each from the last one's files.
+SPARE_RESULTS := $(abspath $(FLOW_DIR))/results/asap7/$(TOP)/$(SPARE)
+ECO2_RESULTS := $(abspath $(FLOW_DIR))/results/asap7/$(TOP)/$(ECO2)
+ECO2_LAYOUT := $(ECO2_DIR)/layout
+ECO2_FINAL_DIR := build/cde/final_$(ECO2)
+ECO2_STAMP := $(ECO2_LAYOUT)/inputs.sha256
+ECO2_FILES := scripts/eco2_patch.py scripts/def_splice.py flow/eco2_edit.tcl flow/eco2_route.tcl flow/eco2_finish.tcl
+SPARE_GROUPS_REPORT := $(FLOW_DIR)/reports/asap7/$(TOP)/$(SPARE)/spare_groups.rpt
+ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=$(ECO2) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
+	SDC_FILE=$(abspath $(SDC))
+
+$(ECO2_STAMP): FORCE
+	@test -f $(SPARE_RESULTS)/6_final.odb || $(MAKE) --no-print-directory spare-final
+	$(call stamp,$(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.v $(SPARE_GROUPS_REPORT) $(ECO2_FILES) \
+		flow/layer_rc.tcl,$(LIBERTY))
+
+$(ECO2_FINAL_DIR)/$(TOP).def: $(ECO2_STAMP)
+	rm -rf $(foreach folder,results logs reports objects,$(FLOW_DIR)/$(folder)/asap7/$(TOP)/$(ECO2)) $(ECO2_FINAL_DIR)
+	mkdir -p $(ECO2_RESULTS) $(ECO2_FINAL_DIR) $(ECO2_LAYOUT) $(foreach folder,logs reports objects,$(FLOW_DIR)/$(folder)/asap7/$(TOP)/$(ECO2))
+	$(PYTHON) scripts/eco2_patch.py --netlist $(SPARE_RESULTS)/6_final.v --def build/cde/final_$(SPARE)/$(TOP).def \
+		--groups $(SPARE_GROUPS_REPORT) --liberty $(LIBERTY) --patch $(ECO2_LAYOUT)/patch.tcl --used $(ECO2_LAYOUT)/used.txt \
+		> $(ECO2_LAYOUT)/patch.log || { cat $(ECO2_LAYOUT)/patch.log; exit 1; }
+	ECO2_START_DB=$(SPARE_RESULTS)/6_final.odb ECO2_PATCH=$(ECO2_LAYOUT)/patch.tcl ECO2_NETS=$(ECO2_LAYOUT)/nets.txt \
+		ECO2_OUT_DEF=$(ECO2_LAYOUT)/edit.def $(ROUTER_RUN) flow/eco2_edit.tcl > $(ECO2_LAYOUT)/edit.log 2>&1 \
+		|| { tail -20 $(ECO2_LAYOUT)/edit.log; exit 1; }
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO2_EDIT_DEF=$(ECO2_LAYOUT)/edit.def ECO2_NETS=$(ECO2_LAYOUT)/nets.txt \
+		ECO2_DRC_REPORT=$(ECO2_LAYOUT)/route_drc.rpt ECO2_ROUTED_DEF=$(ECO2_LAYOUT)/routed.def \
+		$(ROUTER_RUN) flow/eco2_route.tcl > $(ECO2_LAYOUT)/route.log 2>&1 || { tail -20 $(ECO2_LAYOUT)/route.log; exit 1; }
+	test ! -s $(ECO2_LAYOUT)/route_drc.rpt || { head -20 $(ECO2_LAYOUT)/route_drc.rpt; exit 1; }
+	$(PYTHON) scripts/def_splice.py --into $(ECO2_LAYOUT)/edit.def --from $(ECO2_LAYOUT)/routed.def \
+		--nets $(ECO2_LAYOUT)/nets.txt --out $(ECO2_RESULTS)/6_final.def
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO2_FINAL_DEF=$(ECO2_RESULTS)/6_final.def RESULTS_DIR=$(ECO2_RESULTS) \
+		LAYER_PARASITICS_FILE=flow/layer_rc.tcl RCX_RULES=$(RC_RULES) \
+		$(ROUTER_RUN) flow/eco2_finish.tcl > $(ECO2_LAYOUT)/finish.log 2>&1 || { tail -20 $(ECO2_LAYOUT)/finish.log; exit 1; }
+	cp $(SPARE_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc
+	$(ECO2_ORFS) do-gds > $(ECO2_LAYOUT)/gds.log 2>&1 || { tail -30 $(ECO2_LAYOUT)/gds.log; exit 1; }
+	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_FINAL_DIR)/$(TOP).gds
+	grep '^eco2:' $(ECO2_LAYOUT)/patch.log $(ECO2_LAYOUT)/edit.log | sed 's/^[^:]*://'
+	cp $(ECO2_RESULTS)/6_final.def $@
+
+.PHONY: eco2
+eco2: $(ECO2_FINAL_DIR)/$(TOP).def
 
 # every folder that make writes lies under build/, which may be a link and stays
 clean:
