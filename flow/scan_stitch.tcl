@@ -6,8 +6,9 @@ set chain_count 16
 set chain_limit 500
 
 # a chain may not end on these, since the scan output would then load a
-# synchronizer stage that must feed only its own next stage
-set last_forbidden {*stage1_q* *reset_sync*}
+# synchronizer stage that must feed only its own next stage, or take its
+# timing from a spare flop, whose gate is held off in the functional mode
+set last_forbidden {*stage1_q* *reset_sync* spare_*}
 
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
