@@ -261,6 +261,32 @@ foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$::env(SPARE_REG_C
   lappend reg_groups [lindex $entry 0]
 }
 
+# Every flop of the block is reset synchronously, through its gate's enable
+# where it is gated, and so are the spare flops: each spare gate is enabled by
+# the reset of its clock, so that the flops load their held-low input while the
+# reset lasts and keep it, unclocked, after it. The reset is taken behind the
+# inverter that follows the reset synchronizer's last flop.
+proc reset_net {clock} {
+  global block
+  set domain [dict get {clk u_core_reset_sync reg_clk u_reg_reset_sync} $clock]
+  foreach inst [$block getInsts] {
+    if {![string match "${domain}.reset_q*" [$inst getName]]} {
+      continue
+    }
+    foreach load [[[$inst findITerm QN] getNet] getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[string match INV* [$master getName]] && [$load isInputSignal]} {
+        foreach output [[$load getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            return [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  error "no inverter after the reset flop of $domain"
+}
+
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -345,7 +371,7 @@ foreach place $places {
       }
       ICG* {
         [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
-        [$inst findITerm ENA] connect $low
+        [$inst findITerm ENA] connect [reset_net $clock]
         [$inst findITerm SE] connect $scan_enable
         set gated [odb::dbNet_create $block spare_${group}_gclk]
         [$inst findITerm GCLK] connect $gated

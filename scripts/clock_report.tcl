@@ -85,6 +85,19 @@ foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
     }
 }
 
+# The gate of a spare group is held off by a tie cell, so its flops see no
+# clock. Its enable is taken off the tie here, for this report only, to give
+# the arrival that a change using the spares would see, and the spare flops
+# are kept out of the means.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        set enable [$inst findITerm ENA]
+        if {[$enable getNet] ne "NULL" && [string match spare_*_lo [[$enable getNet] getName]]} {
+            $enable disconnect
+        }
+    }
+}
+
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     if {![get_property $clock is_propagated]} {
@@ -96,6 +109,7 @@ foreach clock [all_clocks] {
     set late {}
     set early {}
     set memories {}
+    set spares {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set name [get_full_name $pin]
         set max [get_property $pin arrival_max_rise]
@@ -106,6 +120,8 @@ foreach clock [all_clocks] {
         }
         if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
             lappend memories [list $name $max $min]
+        } elseif {[string match spare_* $name]} {
+            lappend spares [list $name $max $min]
         } else {
             dict set late $name $max
             dict set early $name $min
@@ -161,6 +177,20 @@ foreach clock [all_clocks] {
             puts [format "  %-30s %8.1f %8.1f %12.1f %12.1f" $name $max $min \
                 [expr {$max - $late_mean}] [expr {$min - $early_mean}]]
         }
+    }
+
+    # spare flops against the register means
+    if {[llength $spares]} {
+        set spare_late {}
+        set spare_early {}
+        foreach spare $spares {
+            lappend spare_late [expr {[lindex $spare 1] - $late_mean}]
+            lappend spare_early [expr {[lindex $spare 2] - $early_mean}]
+        }
+        lassign [stats $spare_late] low high
+        lassign [stats $spare_early] early_low early_high
+        puts [format "  spare flops %d, late arrival %.1f to %.1f and early %.1f to %.1f from the means" \
+            [llength $spares] $low $high $early_low $early_high]
     }
 }
 
