@@ -378,15 +378,20 @@ ci:
 ci-flow: synth place equivalence
 
 # the sign-off command, then the checks of our own on the routed layout
-# releases 1.0 and 1.1 (ECO 1 on the 1.0 database), the speed grade, the power-recovered layout and the spare-cell
-# base, each to the end even if another fails, with the hand-off views of each read as a parent reads them
+# releases 1.0 and 1.1 (ECO 1 on the 1.0 database), the speed grade, the power-recovered layout, the spare-cell base
+# and ECO 2 on it, each to the end even if another fails, with the hand-off views of each read as a parent reads them.
+# One runs at a time, since a sign-off run alone keeps about eleven cores busy, and each one's time and peak memory
+# are written to build/signoff-times.txt.
+SIGNOFF_CONFIGURATIONS := base eco1 grade lp spare eco2
 signoff:
+	mkdir -p build
+	rm -f build/signoff-times.txt
 	status=0; \
-	$(MAKE) --no-print-directory base-signoff || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	$(MAKE) --no-print-directory grade-signoff || status=1; \
-	$(MAKE) --no-print-directory lp-signoff || status=1; \
-	$(MAKE) --no-print-directory spare-signoff || status=1; \
+	for configuration in $(SIGNOFF_CONFIGURATIONS); do \
+		/usr/bin/time -a -o build/signoff-times.txt -f "$$configuration %e s, peak %M KB" \
+			$(MAKE) --no-print-directory $$configuration-signoff || status=1; \
+	done; \
+	cat build/signoff-times.txt; \
 	exit $$status
 
 .PHONY: base-signoff
@@ -783,6 +788,37 @@ $(ECO2_FINAL_DIR)/$(TOP).def: $(ECO2_STAMP)
 
 .PHONY: eco2
 eco2: $(ECO2_FINAL_DIR)/$(TOP).def
+
+# the common rules on the edited layout, with ECO 2's sources and reference
+.PHONY: eco2-views eco2-routed-equivalence eco2-clock-report eco2-hold-buffers eco2-parent-read eco2-signoff eco2-picture
+eco2-views eco2-routed-equivalence eco2-clock-report eco2-hold-buffers eco2-parent-read: eco2-sources
+	$(ECO2_MAKE) $(patsubst eco2-%,%,$@)
+
+$(eval $(call memory_gate_rules,eco2,ECO2))
+
+# the layout picture of the ECO record, with the spares that the ECO took marked
+KIT_CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(KIT_LEF)/fakeram7_64x256.lef
+eco2-picture: eco2
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO2_FINAL_DIR)/$(TOP).def --used $(ECO2_LAYOUT)/used.txt --spares \
+		--lef $(KIT_CELL_LEFS) --png runs/r17_eco2.png --width 1200
+
+# The checks of our own read the base's chain report and settings, since the ECO keeps every cell and chain.
+SPARE_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/$(SPARE)
+ECO2_CHECKS = floorplan='$(PYTHON) scripts/check_floorplan.py --def $(ECO2_FINAL_DIR)/$(TOP).def \
+		--chains $(SPARE_REPORTS)/scan_chains.rpt --variant $(SPARE)' \
+	scan='$(MAKE) --no-print-directory scan-check SCAN_NETLIST=build/cde/views_$(ECO2)/$(TOP).v \
+		SCAN_DEF=$(ECO2_FINAL_DIR)/$(TOP).def SCAN_REPORT=$(SPARE_REPORTS)/scan_chains.rpt SCAN_DIR=build/scan_check_$(ECO2)' \
+	four_state='$(MAKE) --no-print-directory eco2-four-state' \
+	gated='LAYOUT_DEF=$(ECO2_FINAL_DIR)/$(TOP).def openroad -exit -no_init scripts/gated_share.tcl' \
+	clocks='$(MAKE) --no-print-directory eco2-clock-report' \
+	equivalence='$(MAKE) --no-print-directory eco2-routed-equivalence' \
+	parent_read='$(MAKE) --no-print-directory eco2-parent-read' \
+	$(call memory_checks,eco2,ECO2)
+
+eco2-signoff: eco2-views
+	signoff run signoff/$(ECO2).toml --out build/signoff-$(ECO2)
+	+$(PYTHON) scripts/run_checks.py --log-dir build/signoff-$(ECO2)-own $(ECO2_CHECKS)
 
 # every folder that make writes lies under build/, which may be a link and stays
 clean:
