@@ -804,22 +804,26 @@ metal-only change can fix in no other way.
      - D at 0, scan from the chain
    * - ICGx1
      - 1
-     - enable at 0, test enable at ``scan_en``
+     - enable at the reset of its clock, test enable at ``scan_en``
    * - TIEHIx1, TIELOx1
      - 1 each
      -
 
-A group has 17 cells in about 7.8 um of row. At 24 groups the base carries
-408 spare cells, 1.5% of the 27,493 cells of the synthesized netlist. Every
-input of a spare is held by the group's own tie cells and every output is
-left open. The cells are named ``spare_gNN_CELL_K`` (for example
+A group has 17 cells in about 7.8 um of row. The base carries 24 such groups
+and two small groups in the accumulator channel (below), 422 spare cells or
+1.5% of the 27,493 cells of the synthesized netlist. Every input of a spare
+is held by the group's own tie cells and every output is left open. The cells are named ``spare_gNN_CELL_K`` (for example
 ``spare_g07_nand2x1_1``), and the flow lists each group's place, clock and
 cells in the report ``spare_groups.rpt``.
 
 The two scan flops of a group are clocked by its own clock gate, whose
-functional enable is held low. They take no functional clock, but they shift
-in their chains like every other flop, so a flop that a change uses is
-already scanned. The three groups nearest the registers of ``u_reg_if`` take
+functional enable is held low. As at every other gate of the block, the
+synchronous reset of the gate's clock forces the enable, so the flops load
+their held-low input while the reset lasts and then keep it, unclocked. They
+take no functional clock after the reset, but they shift in their chains like
+every other flop, so a flop that a change uses is already scanned and reset.
+No chain ends on a spare flop, so that every scan output keeps a timing arc
+from its clock in the functional mode. The three groups nearest the registers of ``u_reg_if`` take
 ``reg_clk`` and the others ``clk``. Each gate hangs on the tree as a sink of
 its clock, and the clock report gives the arrival of its flops against the
 register mean.
