@@ -63,3 +63,19 @@ cde_lp,setup_slack_ns,0.053561
 cde_lp,synth_cells,27493
 cde_lp,timed_endpoints,28894
 cde_lp,wire_length_um,353026
+cde_spare,bench_capture_interval_max,2
+cde_spare,bench_cycles,26378
+cde_spare,bench_ifft_cycles_max,1109
+cde_spare,cell_area_um2,5078.52
+cde_spare,core_area_um2,32873.1
+cde_spare,die_area_um2,32873.1
+cde_spare,excepted_endpoints,392
+cde_spare,exceptions,7
+cde_spare,hold_slack_ns,0.004152
+cde_spare,max_delays_ns,1
+cde_spare,period_ns,1
+cde_spare,power_mw,44.1753
+cde_spare,setup_slack_ns,0.04206
+cde_spare,synth_cells,27493
+cde_spare,timed_endpoints,29038
+cde_spare,wire_length_um,356447
