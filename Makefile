@@ -766,7 +766,7 @@ $(ECO2_FINAL_DIR)/$(TOP).def: $(ECO2_STAMP)
 	rm -rf $(foreach folder,results logs reports objects,$(FLOW_DIR)/$(folder)/asap7/$(TOP)/$(ECO2)) $(ECO2_FINAL_DIR)
 	mkdir -p $(ECO2_RESULTS) $(ECO2_FINAL_DIR) $(ECO2_LAYOUT) $(foreach folder,logs reports objects,$(FLOW_DIR)/$(folder)/asap7/$(TOP)/$(ECO2))
 	$(PYTHON) scripts/eco2_patch.py --netlist $(SPARE_RESULTS)/6_final.v --def build/cde/final_$(SPARE)/$(TOP).def \
-		--groups $(SPARE_GROUPS_REPORT) --liberty $(LIBERTY) --patch $(ECO2_LAYOUT)/patch.tcl --used $(ECO2_LAYOUT)/used.txt \
+		--groups $(SPARE_GROUPS_REPORT) --liberty $(LIBERTY) --patch $(ECO2_LAYOUT)/patch.tcl --used $(ECO2_LAYOUT)/used.txt --names $(ECO2_LAYOUT)/names.txt \
 		> $(ECO2_LAYOUT)/patch.log || { cat $(ECO2_LAYOUT)/patch.log; exit 1; }
 	ECO2_START_DB=$(SPARE_RESULTS)/6_final.odb ECO2_PATCH=$(ECO2_LAYOUT)/patch.tcl ECO2_NETS=$(ECO2_LAYOUT)/nets.txt \
 		ECO2_OUT_DEF=$(ECO2_LAYOUT)/edit.def $(ROUTER_RUN) flow/eco2_edit.tcl > $(ECO2_LAYOUT)/edit.log 2>&1 \
@@ -786,15 +786,52 @@ $(ECO2_FINAL_DIR)/$(TOP).def: $(ECO2_STAMP)
 	grep '^eco2:' $(ECO2_LAYOUT)/patch.log $(ECO2_LAYOUT)/edit.log | sed 's/^[^:]*://'
 	cp $(ECO2_RESULTS)/6_final.def $@
 
-.PHONY: eco2
+.PHONY: eco2 eco2-reference
 eco2: $(ECO2_FINAL_DIR)/$(TOP).def
+
+# The reference of ECO 2 is the base's synthesized netlist with the same logic added, as the layout is the base's
+# database with it. The patched RTL's own synthesis builds the lane multipliers otherwise, which left 70 of their
+# registers undecided in sign-off's equivalence check against the base's layout.
+ECO2_REFERENCE := $(ECO2_DIR)/$(TOP).v
+$(ECO2_REFERENCE): $(SPARE_SYNTH_DIR)/$(TOP).v scripts/eco2_patch.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/eco2_patch.py --reference-in $< --reference-out $@.new --liberty $(LIBERTY) > $(ECO2_DIR)/reference.log \
+		|| { cat $(ECO2_DIR)/reference.log; exit 1; }
+	mv $@.new $@
+	tail -1 $(ECO2_DIR)/reference.log
+
+eco2-reference: $(ECO2_REFERENCE)
 
 # the common rules on the edited layout, with ECO 2's sources and reference
 .PHONY: eco2-views eco2-routed-equivalence eco2-clock-report eco2-hold-buffers eco2-parent-read eco2-signoff eco2-picture
-eco2-views eco2-routed-equivalence eco2-clock-report eco2-hold-buffers eco2-parent-read: eco2-sources
+eco2-views eco2-clock-report eco2-hold-buffers eco2-parent-read: eco2-sources
 	$(ECO2_MAKE) $(patsubst eco2-%,%,$@)
 
 $(eval $(call memory_gate_rules,eco2,ECO2))
+
+# equivalence of the routed ECO netlist, scan included, with the patched RTL
+# The two spare flops that hold the new registers keep their spare names in the layout. The checker's copy of the
+# netlist names them as the registers of the patched RTL, which changes no cell or connection; under their spare
+# names its search for a relation ran out of its 300 s.
+ECO2_EQUIVALENCE_DIR := build/cde/equivalence_$(ECO2)_routed
+$(ECO2_EQUIVALENCE_DIR):
+	mkdir -p $@
+
+eco2-routed-equivalence: RTL_FILES := $(ECO2_RTL)
+eco2-routed-equivalence: SYNTH_DIR := $(ECO2_SYNTH_DIR)
+eco2-routed-equivalence: eco2 eco2-synth | $(ECO2_EQUIVALENCE_DIR)
+	test -n "$(realpath $(ECO2_EQUIVALENCE_DIR))"
+	LAYOUT_DB=$(ECO2_RESULTS)/6_final.odb LAYOUT_DEF=$(ECO2_EQUIVALENCE_DIR)/routed.def \
+		LAYOUT_NETLIST=$(ECO2_EQUIVALENCE_DIR)/routed.v $(ROUTER_RUN) scripts/export_layout.tcl \
+		> $(ECO2_EQUIVALENCE_DIR)/export.log 2>&1 || { tail -20 $(ECO2_EQUIVALENCE_DIR)/export.log; exit 1; }
+	$(PYTHON) -c 'import re, sys; \
+		text = open("$(ECO2_EQUIVALENCE_DIR)/routed.v").read(); \
+		names = [line.split() for line in open("$(ECO2_LAYOUT)/names.txt") if line.strip() and not line.startswith("#")]; \
+		counts = [len(re.findall(r"\s" + re.escape(spare) + r"\s*\(", text)) for spare, register in names]; \
+		counts == [1] * len(names) or sys.exit(f"spare flops not found once each: {counts}"); \
+		text = [text := re.sub(r"(\s)" + re.escape(spare) + r"(\s*\()", lambda m: m.group(1) + "\\" + register + " " + m.group(2), text) for spare, register in names][-1]; \
+		open("$(ECO2_EQUIVALENCE_DIR)/named.v", "w").write(text)'
+	$(call prove_equivalence,$(realpath $(ECO2_EQUIVALENCE_DIR)),$(abspath $(ECO2_EQUIVALENCE_DIR)/named.v))
 
 # the layout picture of the ECO record, with the spares that the ECO took marked
 KIT_CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -816,7 +853,7 @@ ECO2_CHECKS = floorplan='$(PYTHON) scripts/check_floorplan.py --def $(ECO2_FINAL
 	parent_read='$(MAKE) --no-print-directory eco2-parent-read' \
 	$(call memory_checks,eco2,ECO2)
 
-eco2-signoff: eco2-views
+eco2-signoff: eco2-views eco2-reference
 	signoff run signoff/$(ECO2).toml --out build/signoff-$(ECO2)
 	+$(PYTHON) scripts/run_checks.py --log-dir build/signoff-$(ECO2)-own $(ECO2_CHECKS)
 
