@@ -875,7 +875,12 @@ any of these does not hold:
 * signals route on M2 to M7,
 * there are 16 chains of at most 500 flops, each on one clock, holding every
   flop, joined to their scan pins, and none ending on a synchronizer stage,
-* SLVT cells are at most 28% of the cells.
+* SLVT cells are at most 28% of the cells,
+* in a layout with spare cells, every group holds exactly the cells of its
+  mix, by instance name and master, and every row site lies within the
+  planned reach of a spare cell, measured from the centre of the site to the
+  centre of the cell (the worst site in the accumulator channel is also
+  reported on its own).
 
 A globally placed layout still has cells over a keep-out beside a macro pin,
 such as the driver of the chip enable of ``u_spec_lo_odd``, which

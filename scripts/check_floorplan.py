@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import math
 import os
 import re
@@ -21,25 +22,35 @@ CHAIN_LIMIT = 500
 CHAIN_COUNT = 16
 LAST_FORBIDDEN = [re.compile(r"stage1_q"), re.compile(r"reset_sync")]
 SLVT_LIMIT = 0.28
+# settings of a variant with spare cells, read when it has spare groups
+SPARE_SETTINGS = ["SPARE_GROUPS", "SPARE_CHANNEL_GROUPS", "SPARE_GROUP_CELLS", "SPARE_CHANNEL_CELLS", "SPARE_REACH",
+                  "SPARE_REG_CLK_GROUPS"]
+SPARE_NAME = re.compile(r"spare_g(\d{2})_([a-z0-9]+)_(\d+)")
 
 
 def flow_settings(config, variant):
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     command = ["make", "--no-print-directory", "-s", "-f", f"{flow_home}/Makefile", f"DESIGN_CONFIG={config}"]
     command += [f"FLOW_VARIANT={variant}"]
-    command += [f"print-{name}" for name in SETTINGS]
+    command += [f"print-{name}" for name in SETTINGS + SPARE_SETTINGS]
     result = subprocess.run(command, capture_output=True, text=True, cwd="/tmp")
     if result.returncode != 0:
         raise RuntimeError(f"make could not evaluate {config}: {result.stderr.strip()[-400:]}")
     values = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition(": ")
-        if name in SETTINGS:
+        if name in SETTINGS + SPARE_SETTINGS:
             values[name] = value.strip()
     missing = [name for name in SETTINGS if not values.get(name)]
+    if spare_groups(values):
+        missing += [name for name in SPARE_SETTINGS if not values.get(name)]
     if missing:
         raise RuntimeError(f"settings not found in {config}: {' '.join(missing)}")
     return values
+
+
+def spare_groups(settings):
+    return int(settings.get("SPARE_GROUPS") or 0)
 
 
 def lef_sizes(paths):
@@ -91,7 +102,7 @@ def read_def(path):
               "wires": [], "nets": {}}
     for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
         x, y, count, step = (int(value) for value in match.groups())
-        layout["rows"].append((x / units, y / units, (x + count * step) / units))
+        layout["rows"].append((x / units, y / units, (x + count * step) / units, step / units, count))
     for item in statements(text, "COMPONENTS"):
         words = item.split()
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", item)
@@ -323,7 +334,162 @@ def check(layout, settings, sizes, classes, chains, m4_pitch):
     share = sum(1 for master in cells if master.endswith("_SL")) / max(len(cells), 1)
     verdict("slvt", [f"SLVT share {share:.1%} is over {SLVT_LIMIT:.0%}"] if share > SLVT_LIMIT else [],
             f"{share:.1%} of {len(cells)} cells")
+
+    # spare groups: count and mix by name and master, then the reach of every row site
+    if spare_groups(settings):
+        groups, failures = spare_mix_failures(layout, settings)
+        counts = " and ".join(f"{sum(1 for group in groups.values() if group['kind'] == kind)} {kind}"
+                              for kind in ("full", "channel"))
+        verdict("spare mix", failures[:10], f"{len(groups)} groups ({counts}), "
+                f"{sum(len(group['cells']) for group in groups.values())} cells")
+        figure, failures = spare_reach_failures(layout, settings, sizes, groups, row_height)
+        verdict("spare reach", failures, figure)
     return results
+
+
+def spare_mix(text):
+    words = text.split()
+    if len(words) % 2 or not all(count.isdigit() for count in words[1::2]):
+        raise RuntimeError(f"unparsed spare mix: {text}")
+    return {master.split("_ASAP7")[0].lower(): (master, int(count)) for master, count in zip(words[::2], words[1::2])}
+
+
+def spare_mix_failures(layout, settings):
+    full, channel = spare_groups(settings), int(settings["SPARE_CHANNEL_GROUPS"])
+    mixes = {"full": spare_mix(settings["SPARE_GROUP_CELLS"]), "channel": spare_mix(settings["SPARE_CHANNEL_CELLS"])}
+    groups = {number: {"kind": "full" if number < full else "channel", "cells": []} for number in range(full + channel)}
+    failures = []
+    for name, (master, location) in layout["components"].items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if not match:
+            failures.append(f"{name} is not named as a spare of a group")
+            continue
+        number, tag, index = int(match.group(1)), match.group(2), int(match.group(3))
+        if number not in groups:
+            failures.append(f"{name} belongs to no planned group ({full} full and {channel} channel groups)")
+            continue
+        group = groups[number]
+        group["cells"].append((name, master, location))
+        wanted = mixes[group["kind"]].get(tag)
+        if not wanted or index >= wanted[1]:
+            failures.append(f"{name} is not in the mix of a {group['kind']} group")
+        elif master != wanted[0]:
+            failures.append(f"{name} is a {master}, not a {wanted[0]}")
+        if location is None:
+            failures.append(f"{name} is not placed")
+    for number, group in groups.items():
+        names = {cell[0] for cell in group["cells"]}
+        missing = [f"spare_g{number:02d}_{tag}_{index}" for tag, (master, count) in mixes[group["kind"]].items()
+                   for index in range(count) if f"spare_g{number:02d}_{tag}_{index}" not in names]
+        if len(missing) == sum(count for master, count in mixes[group["kind"]].values()):
+            failures.append(f"{group['kind']} group {number:02d} is missing")
+        elif missing:
+            failures.append(f"{group['kind']} group {number:02d} lacks {' '.join(missing)}")
+    return groups, failures
+
+
+def nearest_envelope(points, y):
+    # Lower envelope of the squared distances from a row at height y to the points, which are sorted by x: each
+    # entry is the nearest point from its start to the next entry's start.
+    hull, starts = [], []
+    for x, point_y, group in points:
+        rise = (point_y - y) ** 2
+        while hull and x == hull[-1][0] and rise < hull[-1][1]:
+            hull.pop()
+            starts.pop()
+        if hull and x == hull[-1][0]:
+            continue
+        start = -math.inf
+        while hull:
+            last_x, last_rise, _ = hull[-1]
+            start = (x * x + rise - last_x * last_x - last_rise) / (2 * (x - last_x))
+            if start > starts[-1]:
+                break
+            hull.pop()
+            starts.pop()
+            start = -math.inf
+        hull.append((x, rise, group))
+        starts.append(start)
+    return hull, starts
+
+
+def farthest_site(hull, starts, origin, step, first, last, reach):
+    # Farthest site centre from the nearest point over sites first to last of a row, and the number of sites beyond
+    # reach. Within one entry of the envelope the distance is convex in x, so the ends of its span hold the farthest.
+    worst, beyond = (-1.0, None, None), 0
+    centre = lambda index: origin + (index + 0.5) * step
+    piece = max(bisect.bisect_right(starts, centre(first)) - 1, 0)
+    while piece < len(hull) and first <= last:
+        end = starts[piece + 1] if piece + 1 < len(hull) else math.inf
+        stop = last if end == math.inf else min(last, math.ceil((end - origin) / step - 0.5 - 1e-9) - 1)
+        x, rise, group = hull[piece]
+        if stop >= first:
+            for index in (first, stop):
+                distance = math.sqrt((centre(index) - x) ** 2 + rise)
+                if distance > worst[0]:
+                    worst = (distance, centre(index), group)
+            span = math.sqrt(reach * reach - rise) if rise < reach * reach else -1.0
+            inside = 0
+            if span >= 0:
+                low = max(math.ceil((x - span - origin) / step - 0.5), first)
+                high = min(math.floor((x + span - origin) / step - 0.5), stop)
+                inside = max(high - low + 1, 0)
+            beyond += stop - first + 1 - inside
+            first = stop + 1
+        piece += 1
+    return worst, beyond
+
+
+def spare_reach_failures(layout, settings, sizes, groups, row_height):
+    reach = float(settings["SPARE_REACH"])
+    points = []
+    for number, group in groups.items():
+        for name, master, location in group["cells"]:
+            if location:
+                box = footprint(sizes, master, location)
+                points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, number))
+    if not points:
+        return "no spare cell", ["no spare cell is placed"]
+    points.sort()
+
+    # accumulator channel between the halos of the left and right memories
+    memories = sorted((location[0], location[1], sizes[master]) for name, (master, location)
+                      in layout["components"].items() if name.startswith("u_acc_") and master == MEMORY and location)
+    if len(memories) != 4:
+        raise RuntimeError(f"{len(memories)} accumulator memories, not 4")
+    halo = float(settings["MACRO_HALO"])
+    channel = (max(x + size[0] for x, y, size in memories[:2]) + halo, min(y for x, y, size in memories),
+               min(x for x, y, size in memories[2:]) - halo)
+
+    worst, worst_channel, beyond, sites = (-1.0, None, None, None), (-1.0, None, None, None), 0, 0
+    for origin, y, end, step, count in layout["rows"]:
+        hull, starts = nearest_envelope(points, y + row_height / 2)
+        (distance, x, group), outside = farthest_site(hull, starts, origin, step, 0, count - 1, reach)
+        if distance > worst[0]:
+            worst = (distance, x, y + row_height / 2, group)
+        beyond += outside
+        sites += count
+        if y >= channel[1] - 0.001:
+            first = max(math.ceil((channel[0] - origin) / step - 0.5 - 1e-9), 0)
+            last = min(math.floor((channel[2] - origin) / step - 0.5 + 1e-9), count - 1)
+            if first <= last:
+                distance, x, group = farthest_site(hull, starts, origin, step, first, last, reach)[0]
+                if distance > worst_channel[0]:
+                    worst_channel = (distance, x, y + row_height / 2, group)
+
+    describe = lambda site: f"{site[0]:.1f} um at ({site[1]:.3f}, {site[2]:.3f}) from group {site[3]:02d}"
+    figure = f"worst {describe(worst)}, channel worst " + (describe(worst_channel) if worst_channel[1] is not None else "none")
+    figure += f", {sites} sites, limit {reach:g} um"
+    failures = []
+    if worst_channel[1] is None:
+        failures.append(f"no row site in the accumulator channel, x {channel[0]:.3f} to {channel[2]:.3f} from "
+                        f"y {channel[1]:.3f}")
+    if beyond:
+        failures.append(f"{beyond} row sites ({beyond * row_height * layout['rows'][0][3]:.1f} um2) lie farther than "
+                        f"{reach:g} um from every spare group, the worst {describe(worst)}")
+    return figure, failures
 
 
 def buffered(layout, port, enter, leave):
