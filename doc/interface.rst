@@ -615,48 +615,65 @@ below with its outcome. The last column names the testbench run
      - ``BUSY`` falls and ``ENDED`` is set at the edge at which the first
        STATUS read showing ``BUSY`` = 0 is acknowledged. Reads from the next
        edge on show ``ENDED`` = 1.
-     - bench
+     - ``back_pressure`` (the first sweep read at alternate edges from its
+       START, the second at the others, so that together they show every
+       edge around the fall), and the STATUS reads of every sweep in every
+       run
    * - An ABORT during a sweep (revision 2)
      - ``ENDED`` is set as at the end of a sweep, whether or not the last
        result reached the FIFO. An ABORT while no sweep runs leaves ``ENDED``
        as it was.
-     - bench
+     - ``reg_reset`` (sweeps with no stream stopped by ABORT and read at
+       every edge, and an ABORT while no sweep runs with ``ENDED`` at 1),
+       ``block_count_1`` (ABORT against the last result)
    * - A core reset alone during a sweep (revision 2)
      - The sweep is aborted and ``ENDED`` is set as at the end of a sweep. It
        stays set through the core reset. A core reset while no sweep runs
        leaves ``ENDED`` as it was.
-     - bench
+     - ``core_reset`` (sweeps with no stream stopped by a core reset and
+       read at every edge, core resets with no sweep and ``ENDED`` at 1 and
+       at 0, and the reset in mid-traffic)
    * - A write of 1 to ``ENDED`` and its setting at one edge (revision 2)
      - The bit stays set. A write of 1 acknowledged one edge later clears it.
-     - bench
+     - ``reg_reset`` (a write of 1 to bit 12 one edge before, at and one
+       edge after the edge that sets the bit)
    * - A write to ``STATUS`` with bit 12 at 0 (revision 2)
      - ``ENDED`` is left as it is, also when the write clears other sticky
        bits.
-     - bench
+     - ``reg_reset`` (writes of 0 and of the other sticky bits with
+       ``ENDED`` at 1), and every clearing of the other sticky bits in every
+       run
    * - A register reset (revision 2)
      - ``ENDED`` is cleared with the other sticky bits.
-     - bench
+     - ``reg_reset`` (with ``ENDED`` at 1 and no sweep)
    * - A register reset during a sweep (revision 2)
      - ``ENDED`` is cleared and the sweep goes on. When the sweep ends,
        ``ENDED`` is set as at the end of any sweep. It stays 0 only if a STATUS
        read acknowledged at the fourth rising edge after ``reg_rst_n`` rises
        already shows ``BUSY`` = 0.
-     - bench
+     - ``reg_reset`` (a sweep started with ``ENDED`` at 1 and stopped by
+       ABORT after the reset, and the reset in mid-sweep followed by the
+       sweep's last result)
    * - A START while ``ENDED`` is 1 (revision 2)
      - The START is accepted or refused as usual and leaves ``ENDED`` at 1,
        through the new sweep, until it is cleared.
-     - bench
+     - ``reg_reset`` (an accepted START read through its sweep),
+       ``back_pressure`` (a START refused while results wait)
    * - Back-to-back sweeps (revision 2)
      - The end of each sweep sets ``ENDED``. If it is cleared after the first
        sweep has ended, it is set again when the second ends. If it is not
        cleared, it stays 1 and does not show how many sweeps have ended.
-     - bench
+     - ``reg_reset`` (a second sweep with and without clearing ``ENDED``
+       between the two)
    * - A refused START (revision 2)
      - ``BUSY`` does not rise for it, so ``ENDED`` is not set. A START refused
        because a sweep runs leaves ``ENDED`` to the end of that sweep.
-     - bench
+     - ``reg_reset`` (a START refused for its range, read for 20 cycles,
+       and one refused while a sweep runs), ``random_window``,
+       ``back_pressure``
    * - A START in flight when a core reset begins (revision 2)
      - ``LOST`` is set. ``ENDED`` is set only if the core took the START and
        the register side saw ``BUSY`` = 1 before the reset acted, so whether
        it is set is not specified.
-     - bench
+     - ``core_reset`` (the passes of a START cut by a core reset agree on
+       STATUS at every edge, ``ENDED`` included)
