@@ -734,7 +734,27 @@ SPARE_PATCHES := $(LP_PATCHES)
 $(eval $(call configuration_rules,spare,SPARE))
 $(eval $(call layout_rules,spare,SPARE))
 $(eval $(call memory_gate_rules,spare,SPARE))
-SPARE_CHECKS += $(call memory_checks,spare,SPARE)
+SPARE_CHECKS += $(call memory_checks,spare,SPARE) \
+	spares='$(PYTHON) scripts/spare_report.py --def $(SPARE_FINAL_DIR)/$(TOP).def \
+		--groups $(SPARE_REPORTS)/spare_groups.rpt --variant $(SPARE)'
+
+# planted fault of the spare checks: the routed base without group 00, whose south-west corner is then out of reach
+SPARE_FAULT_DIR := $(SPARE_DIR)/group_removed
+SPARE_FAULT_GROUPS := 0
+
+.PHONY: spare-group-removed
+spare-group-removed:
+	mkdir -p $(SPARE_FAULT_DIR)
+	$(PYTHON) tests/faults/spare_group_removed.py --def $(SPARE_FINAL_DIR)/$(TOP).def --group $(SPARE_FAULT_GROUPS) \
+		--out $(SPARE_FAULT_DIR)/$(TOP).def
+	! $(PYTHON) scripts/check_floorplan.py --def $(SPARE_FAULT_DIR)/$(TOP).def --chains $(SPARE_REPORTS)/scan_chains.rpt \
+		--variant $(SPARE) > $(SPARE_FAULT_DIR)/floorplan.log
+	grep -A1 '^FAIL  spare reach' $(SPARE_FAULT_DIR)/floorplan.log
+	! $(PYTHON) scripts/spare_report.py --def $(SPARE_FAULT_DIR)/$(TOP).def --groups $(SPARE_REPORTS)/spare_groups.rpt \
+		--variant $(SPARE) > $(SPARE_FAULT_DIR)/report.log
+	grep '^FAIL  full group 00 is missing' $(SPARE_FAULT_DIR)/report.log
+
+SPARE_CHECKS += spare_fault='$(MAKE) --no-print-directory spare-group-removed'
 
 # ECO 2 cde_eco2
 # The function of cde_lp with the ECO 2 patches applied last. The patched RTL is synthesized as the reference of the
@@ -841,7 +861,6 @@ eco2-picture: eco2
 		--lef $(KIT_CELL_LEFS) --png runs/r17_eco2.png --width 1200
 
 # The checks of our own read the base's chain report and settings, since the ECO keeps every cell and chain.
-SPARE_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/$(SPARE)
 ECO2_CHECKS = floorplan='$(PYTHON) scripts/check_floorplan.py --def $(ECO2_FINAL_DIR)/$(TOP).def \
 		--chains $(SPARE_REPORTS)/scan_chains.rpt --variant $(SPARE)' \
 	scan='$(MAKE) --no-print-directory scan-check SCAN_NETLIST=build/cde/views_$(ECO2)/$(TOP).v \
@@ -851,6 +870,8 @@ ECO2_CHECKS = floorplan='$(PYTHON) scripts/check_floorplan.py --def $(ECO2_FINAL
 	clocks='$(MAKE) --no-print-directory eco2-clock-report' \
 	equivalence='$(MAKE) --no-print-directory eco2-routed-equivalence' \
 	parent_read='$(MAKE) --no-print-directory eco2-parent-read' \
+	spares='$(PYTHON) scripts/spare_report.py --def $(ECO2_FINAL_DIR)/$(TOP).def \
+		--groups $(SPARE_REPORTS)/spare_groups.rpt --variant $(SPARE) --used $(ECO2_LAYOUT)/used.txt' \
 	$(call memory_checks,eco2,ECO2)
 
 eco2-signoff: eco2-views eco2-reference
