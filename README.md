@@ -34,6 +34,14 @@ buildable and signed off. The releases are named by commit in
   --release` gave SIGNOFF PASS for each configuration
   (`runs/r15_power_recovery.rst`, `runs/releases.rst`).
 
+Release 1.4 (the spare-cell base `cde_spare` with ECO 2, `STATUS.ENDED`
+and `ID` revision 2, made in metal and vias only as `cde_eco2`) is in work
+and not released: `cde_spare` is signed off (`signoff run
+signoff/cde_spare.toml --record` on the layout of commit `14d8422`, SIGNOFF
+PASS, 44.18 mW est.), while `cde_eco2` has passed only the sign-off checks
+listed in `runs/r16_spare_cells.rst` and no whole sign-off run
+(see [Status](#status)).
+
 See [what is closed and what is open](#status).
 
 ## Targets
@@ -173,6 +181,22 @@ Closed:
   patched copy's workload at two lanes (`eco1_lanes2`).
 
 Open, or resting on estimates:
+
+* Release 1.4 is not made. Done: the per-configuration Makefile rules are
+  written once (the four released DEFs rebuilt byte for byte from commit
+  `cf55063`), the spare plan (`doc/floorplan.rst`, section Spare cells), the
+  spare flow, `cde_spare` signed off, its floorplan reach rule and spare
+  report with their planted fault, ECO 2's specification, RTL and bench
+  patches, wrong copies and survivors under `tests/faults/`, and the
+  metal-only edit `make eco2` (`runs/r16_spare_cells.rst`). Open: the whole
+  sign-off of `cde_eco2` and its own checks, its `[[fault]]` rows, the
+  release run of the six configurations with `--release`, the byte-for-byte
+  rebuild of releases 1.0 to 1.3 at the current commit (the flow's stamp and
+  `flow/scan_stitch.tcl` changed after `cf55063`, with no effect at
+  `SPARE_GROUPS = 0`), the design review rows S1 to S5 in
+  `doc/design_review.rst`, and the integration notes of release 1.4.
+* `cde_spare` has 756 hold buffers against `cde_lp`'s 626; the rise is in
+  the functional class and was not traced.
 
 * `cde_lp` routes without overflow only with a site of padding on each side
   of every cell in global placement: without it one edge of the accumulator
