@@ -763,6 +763,20 @@ ECO2 := cde_eco2
 ECO2_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/$(ECO2)_*.patch))
 $(eval $(call configuration_rules,eco2,ECO2))
 
+# The enable probes of ECO 2's bench, armed by +enable_checks, in the four runs of the extra bench: the cycles in which
+# the FFT top-row gate, the copy selects and the read-data gate are enabled, against the specification. The runs take
+# the patched copy as it stands and never remake it, so that a wrong copy planted in it is what they simulate; with no
+# patched copy they fail.
+ECO2_PROBE_RUNS := workload block_count_2 core_reset reg_reset
+.PHONY: eco2-enable-checks $(addprefix eco2-enable-check-,$(ECO2_PROBE_RUNS))
+eco2-enable-checks: $(addprefix eco2-enable-check-,$(ECO2_PROBE_RUNS))
+$(addprefix eco2-enable-check-,$(ECO2_PROBE_RUNS)): eco2-enable-check-%:
+	@test -f $(ECO2_SRC)/patched && test -f $(ECO2_SRC)/tb/cde_enable_probes.sv \
+		|| { echo "eco2-enable-checks: no patched copy in $(ECO2_SRC) (make eco2-sources)"; exit 1; }
+	@echo "enable probes, run $*"
+	@$(call simulate,cde_tb,$(SIM_DIR)/$(ECO2)_enable_$*,$(addprefix $(ECO2_SRC)/,$(CELL_MODELS)) $(ECO2_RTL) \
+		$(ECO2_SRC)/tb/cde_tb.sv $(ECO2_SRC)/tb/cde_enable_probes.sv,+test=$* +enable_checks)
+
 # The netlist patch finds the nets that the change needs by their function and maps the new logic onto the base's
 # spare cells, chosen by distance. The edit, the route of the changed nets alone, the splice of their wiring and the
 # GDS follow, each from the last one's files.
@@ -858,7 +872,7 @@ KIT_CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p
 	$(KIT_LEF)/fakeram7_64x256.lef
 eco2-picture: eco2
 	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO2_FINAL_DIR)/$(TOP).def --used $(ECO2_LAYOUT)/used.txt --spares \
-		--lef $(KIT_CELL_LEFS) --png runs/r17_eco2.png --width 1200
+		--lef $(KIT_CELL_LEFS) --png runs/r16_eco2.png --width 1200
 
 # The checks of our own read the base's chain report and settings, since the ECO keeps every cell and chain.
 ECO2_CHECKS = floorplan='$(PYTHON) scripts/check_floorplan.py --def $(ECO2_FINAL_DIR)/$(TOP).def \
@@ -870,12 +884,18 @@ ECO2_CHECKS = floorplan='$(PYTHON) scripts/check_floorplan.py --def $(ECO2_FINAL
 	clocks='$(MAKE) --no-print-directory eco2-clock-report' \
 	equivalence='$(MAKE) --no-print-directory eco2-routed-equivalence' \
 	parent_read='$(MAKE) --no-print-directory eco2-parent-read' \
+	enables='$(MAKE) --no-print-directory eco2-enable-checks' \
 	spares='$(PYTHON) scripts/spare_report.py --def $(ECO2_FINAL_DIR)/$(TOP).def \
 		--groups $(SPARE_REPORTS)/spare_groups.rpt --variant $(SPARE) --used $(ECO2_LAYOUT)/used.txt' \
 	$(call memory_checks,eco2,ECO2)
 
 eco2-signoff: eco2-views eco2-reference
 	signoff run signoff/$(ECO2).toml --out build/signoff-$(ECO2)
+	+$(MAKE) --no-print-directory eco2-own-checks
+
+# the own checks alone, on the layout as built
+.PHONY: eco2-own-checks
+eco2-own-checks:
 	+$(PYTHON) scripts/run_checks.py --log-dir build/signoff-$(ECO2)-own $(ECO2_CHECKS)
 
 # every folder that make writes lies under build/, which may be a link and stays
