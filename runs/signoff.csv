@@ -47,6 +47,22 @@ cde_eco1,setup_slack_ns,0.029784
 cde_eco1,synth_cells,28519
 cde_eco1,timed_endpoints,28880
 cde_eco1,wire_length_um,346960
+cde_eco2,bench_capture_interval_max,2
+cde_eco2,bench_cycles,26378
+cde_eco2,bench_ifft_cycles_max,1109
+cde_eco2,cell_area_um2,5078.52
+cde_eco2,core_area_um2,32873.1
+cde_eco2,die_area_um2,32873.1
+cde_eco2,excepted_endpoints,392
+cde_eco2,exceptions,7
+cde_eco2,hold_slack_ns,0.004732
+cde_eco2,max_delays_ns,1
+cde_eco2,period_ns,1
+cde_eco2,power_mw,44.1773
+cde_eco2,setup_slack_ns,0.04206
+cde_eco2,synth_cells,27509
+cde_eco2,timed_endpoints,29040
+cde_eco2,wire_length_um,357088
 cde_lp,bench_capture_interval_max,2
 cde_lp,bench_cycles,26378
 cde_lp,bench_ifft_cycles_max,1109
