@@ -373,7 +373,8 @@ ci:
 		spare_placed='$(MAKE) --no-print-directory spare-placed-check' \
 		spare_early='$(MAKE) --no-print-directory spare-early' \
 		spare_floorplan='$(MAKE) --no-print-directory spare-floorplan-check' \
-		eco2_bench='$(MAKE) --no-print-directory eco2-ci-bench'
+		eco2_bench='$(MAKE) --no-print-directory eco2-ci-bench' \
+		eco2_enables='$(MAKE) --no-print-directory eco2-sources eco2-enable-checks'
 
 ci-flow: synth place equivalence
 
