@@ -85,10 +85,11 @@ foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
     }
 }
 
-# The gate of a spare group is held off by a tie cell, so its flops see no
-# clock. Its enable is taken off the tie here, for this report only, to give
-# the arrival that a change using the spares would see, and the spare flops
-# are kept out of the means.
+# A spare gate whose enable is held off by a tie cell would give its flops no
+# clock. Such an enable is taken off the tie here, for this report only, to
+# give the arrival that a change using the spares would see. The spare gates
+# of the layouts are enabled by the reset of their clock, so none is held off
+# today. The spare flops are kept out of the means.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
         set enable [$inst findITerm ENA]
@@ -110,12 +111,20 @@ foreach clock [all_clocks] {
     set early {}
     set memories {}
     set spares {}
+    set unclocked_spares {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set name [get_full_name $pin]
         set max [get_property $pin arrival_max_rise]
         set min [get_property $pin arrival_min_rise]
-        if {$max eq "" || $min eq "" || $max > 1e9 || $min < -1e9} {
-            fail "$name has no arrival of $clock_name"
+        if {$max eq "" || $min eq "" || abs($max) > 1e9 || abs($min) > 1e9} {
+            # A spare flop that a metal-only change has taken sits behind a gate whose enable is tied high, and the
+            # timer here takes the tied gate for a constant and gives its flops no arrival, while sign-off's timer
+            # clocks them. Such a flop is named, not counted; any other register without an arrival fails.
+            if {[string match spare_* $name]} {
+                lappend unclocked_spares $name
+            } else {
+                fail "$name has no arrival of $clock_name"
+            }
             continue
         }
         if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
@@ -191,6 +200,9 @@ foreach clock [all_clocks] {
         lassign [stats $spare_early] early_low early_high
         puts [format "  spare flops %d, late arrival %.1f to %.1f and early %.1f to %.1f from the means" \
             [llength $spares] $low $high $early_low $early_high]
+    }
+    if {[llength $unclocked_spares]} {
+        puts "  spare flops without an arrival here, behind a gate tied open: [lsort $unclocked_spares]"
     }
 }
 
