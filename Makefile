@@ -875,6 +875,13 @@ eco2-picture: eco2
 	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO2_FINAL_DIR)/$(TOP).def --used $(ECO2_LAYOUT)/used.txt --spares \
 		--lef $(KIT_CELL_LEFS) --png runs/r16_eco2.png --width 1200
 
+# the layers and vias of each net that the ECO routed, in the ECO layout and in the base, and the masks they touch
+.PHONY: eco2-masks
+eco2-masks: eco2
+	$(PYTHON) scripts/net_layers.py --def $(ECO2_FINAL_DIR)/$(TOP).def --base build/cde/final_$(SPARE)/$(TOP).def \
+		--nets $(ECO2_LAYOUT)/nets.txt > $(ECO2_LAYOUT)/masks.txt || { cat $(ECO2_LAYOUT)/masks.txt; exit 1; }
+	grep -E '^(nets|mask) ' $(ECO2_LAYOUT)/masks.txt
+
 # The checks of our own read the base's chain report and settings, since the ECO keeps every cell and chain.
 ECO2_CHECKS = floorplan='$(PYTHON) scripts/check_floorplan.py --def $(ECO2_FINAL_DIR)/$(TOP).def \
 		--chains $(SPARE_REPORTS)/scan_chains.rpt --variant $(SPARE)' \
