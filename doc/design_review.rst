@@ -329,3 +329,92 @@ worked through without a failing case beyond P2.
 The flow ties every clock gate's test enable to ``scan_en``, the memory gates'
 too, so the memories are clocked in scan shift. Their contents are not used
 after a shift, so this does no harm.
+
+Spare cells and metal-only ECO 2
+--------------------------------
+
+The plan's section for the spare-cell base ``cde_spare`` and ECO 2 in metal
+(``cde_eco2``) was reviewed once against the requirements, the whole plan, the
+register map, the register interface RTL, the floorplan notes and the sign-off
+command's help, for faults in operation, at resets and mode changes, and
+against the budgets. The ``ENDED`` bit was worked through a normal sweep,
+ABORT, each reset alone, a clearing write at the edge that sets it and
+back-to-back sweeps without a failing case, as were the cell count,
+utilization, chain lengths and the power goal. The ids below are this
+section's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The accumulator channel's rows run from x 125.97 to 142.02 um and from
+       y 43.2 um to the north edge. With no group inside, a site near its
+       north end lies about 37 um from the nearest row outside it, beyond the
+       30 um reach, and an ECO on the accumulator path would find its spares
+       across the block's most crowded routing.
+     - high
+     - Two small groups (an inverter, a NAND2, a NOR2, an AOI21, a delay cell
+       and the two ties, no flop) stand in the channel's free rows, and the
+       channel counts for the reach like every other row (floorplan notes,
+       section Spare cells).
+     - The floorplan check on ``cde_spare``: worst site 26.9 um, in the
+       channel, 24.9 um outside it; the check and the spare report fail with
+       group 00 removed (``make spare-group-removed``); global-route overflow
+       0 (``runs/r16_spare_cells.rst``)
+   * - S2
+     - A spare flop kept from repair stops the tree builder, so a flow that
+       keeps every spare from repair stops at clock-tree synthesis.
+     - high
+     - Only the combinational spares and the tie cells are kept from repair;
+       the spare flops and gates are left free. A report of the routed
+       layout checks the count, type, place and clock of every spare.
+     - The spare report (``scripts/spare_report.py``, an own check of
+       ``make spare-signoff`` and ``make eco2-signoff``) on the routed
+       ``cde_spare`` and ``cde_eco2``
+   * - S3
+     - Routing the changed nets on a routed database also moves neighbouring
+       nets and clock trunks, so hold at FF, repaired to within picoseconds
+       of zero, could fail with no cell left to mend it, and the shipped
+       layout would not be the one whose clock arrival was measured.
+     - high
+     - The ECO routes only the nets that it changes, with every other net
+       held as special wiring, and splices their wiring back into the edited
+       layout (``flow/eco2_route.tcl``, ``scripts/def_splice.py``).
+     - Sign-off ``frozen`` of ``cde_eco2`` (no base-layer change, 0 cells
+       added, removed, moved or resized, 34 nets rerouted against a ceiling
+       of 40), ``slack`` at FF and the clock report on ``cde_eco2``; the list
+       of changed nets and masks in ``runs/r16_spare_cells.rst``
+   * - S4
+     - ``ENDED``'s clear path starts at ``reg_wdata[12]`` with a minimum
+       input delay of 0 ps, and the flop holding the last ``BUSY`` takes the
+       synchronized ``BUSY`` through one gate. A spare flop behind a late
+       gated branch then misses hold at FF, which a metal-only change can't
+       pad without a delay cell in the group.
+     - medium
+     - Each spare gate hangs on the tree as a sink of its clock, so its flops
+       are clocked near the register mean, and every group, the channel's
+       too, holds a delay cell (HB1xp67) and a buffer.
+     - Hold at FF in sign-off of ``cde_spare`` and ``cde_eco2``; the spare
+       flops' arrival in the clock report (``make spare-clock-report``,
+       ``make eco2-clock-report``); the ECO path report
+       (``scripts/eco_paths.tcl``)
+   * - S5
+     - The three survivors change only which registers are clocked, so
+       their checks must look at gates inside ``u_ifft`` and ``u_accum``,
+       which the flattened netlists don't have; the specification also said
+       nothing of when those gates must open.
+     - medium
+     - The specification (section Enables checked in simulation) states the cycles in which
+       each gate or register must be enabled. The bench patch checks them
+       through probes bound into the two units (``tb/cde_enable_probes.sv``),
+       armed in RTL runs only; the netlists rest on the equivalence proof.
+     - Each survivor planted as a ``[[fault]]`` of ``signoff/cde_eco2.toml``
+       that fails ``make eco2-enable-checks`` (the four probe runs, also an
+       own check of ``make eco2-signoff``); the gate-level runs of
+       ``cde_eco2`` in sign-off ``gatesim``
