@@ -16,7 +16,7 @@ final DEF and GDS as those views.
 Revisions
 ---------
 
-Two releases of the block exist. Release 1.0 is revision 0 of the register
+Five releases of the block exist. Release 1.0 is revision 0 of the register
 map. Release 1.1 is release 1.0 with ECO 1, revision 1: it adds the read-only
 register ``CLIPPED`` at 0x2C and sets bits 7:4 of ``ID`` to 1, so ``ID`` reads
 0xCDE10014 at four lanes (interface specification, section Registers). Ports,
@@ -39,8 +39,16 @@ clock gated by its own chip enable. It draws less power on the same workload
 and replaces the 1.1 macro without a change in the parent (section
 Power-recovered layout below).
 
+Release 1.4 is the spare-cell base ``cde_spare`` with ECO 2 made on it in
+metal and vias only, ``cde_eco2``: ``cde_lp``'s function laid out anew with
+422 spare cells in 26 groups, and then ``STATUS.ENDED`` (bit 12) and ``ID``
+revision 2 wired from 17 of those spares (section Spare cells and ECO 2
+below). ``ID`` reads 0xCDE10024 at four lanes. Both replace the 1.3 macro
+without a change in the parent.
+
 The figures in the sections below are those of release 1.0 unless a table
-names the ECO layout, the speed grade or the power-recovered layout.
+names the ECO layout, the speed grade, the power-recovered layout or release
+1.4.
 
 Views
 -----
@@ -694,3 +702,80 @@ beat are clocked about 25 to 30 ps ahead of the mean at SS, and the
 stream's budget still counts from the mean, so the parent keeps the budgets of
 the port table.
 
+
+Spare cells and ECO 2
+---------------------
+
+``make spare-views`` and ``make eco2-views`` write the views of ``cde_spare``
+and ``cde_eco2`` to ``build/cde/views_cde_spare/`` and
+``build/cde/views_cde_eco2/``, in the same set and form as those of release
+1.0, with the timing views and constraints at 1.0 ns. The outline, the notch,
+every pin's shape and place, the pin order and the supply straps equal release
+1.1's (sign-off ``frozen`` of ``cde_spare`` against release 1.1's DEF, and of
+``cde_eco2`` against ``cde_spare``'s, which also keeps every base layer and M8
+and M9). The parent read of each set of views passes (``make
+spare-parent-read``, ``make eco2-parent-read``). Their own views must be used
+for timing: the port timing and insertion-delay arcs differ from release
+1.3's by a few picoseconds.
+
+.. list-table:: Release 1.4 against release 1.3 (sign-off of each, ``--record`` runs of commits 14d8422 and 8211f4a; est. where the SRAMs count)
+   :header-rows: 1
+
+   * - Figure
+     - cde_eco2
+     - cde_spare
+     - Release 1.3 (cde_lp)
+   * - Register map
+     - revision 2: ``STATUS.ENDED``, ``ID`` 0xCDE10024
+     - revision 1, as release 1.3
+     - revision 1
+   * - Core clock, setup at SS
+     - 1,000 ps, +42.1 ps (est.)
+     - 1,000 ps, +42.1 ps (est.)
+     - 1,000 ps, +53.6 ps (est.)
+   * - Hold, worst corner
+     - +4.7 ps at FF (est.)
+     - +4.2 ps at FF (est.)
+     - +9.0 ps at FF (est.)
+   * - Mean register arrival of ``clk`` at SS and FF (sign-off)
+     - 268.6 and 149.9 ps
+     - 268.6 and 149.9 ps
+     - 267.8 and 155.0 ps
+   * - Mean register arrival of ``reg_clk`` at SS and FF (sign-off)
+     - 141.9 and 75.7 ps
+     - 140.4 and 74.9 ps
+     - 139.3 and 73.5 ps
+   * - Port registers, farthest from the mean (sign-off, SS)
+     - 34.5 ps (limit 50 ps)
+     - 34.5 ps
+     - 30.1 ps
+   * - Power on the workload at TT
+     - 44.18 mW (est.), leakage 0.95 mW
+     - 44.18 mW (est.), leakage 0.95 mW
+     - 44.01 mW (est.), leakage 0.95 mW
+   * - Static IR drop, VDD and VSS
+     - 1.06% and 1.04% (est.)
+     - 1.06% and 1.04% (est.)
+     - 0.91% and 1.00% (est.)
+   * - Cells of the layout, without fill and taps
+     - 31,707, 17 of the 422 spares in use
+     - 31,707, 422 spares
+     - 31,132
+
+The spare cells sit in 24 groups of 17 cells (inverters, NAND2, NOR2, AOI21,
+OAI21, XNOR2, a buffer, a delay cell, two scan flops, a clock gate and two
+ties) spread over the rows, and two small groups in the accumulator channel
+(floorplan notes, section Spare cells). Every row site lies within 30 um of a
+spare cell. The 48 spare flops are scan flops in the chains: there are
+still 16 chains, the longest of 403 flops against 400 in release 1.3, and the
+scan patterns must be generated from the release's own netlist. The unused
+spares draw only leakage.
+
+ECO 2 changes no port and no pin, and no timing arc at a port beyond a few
+tenths of a picosecond. A parent that reads ``STATUS`` ignores bit 12 at
+revisions 0 and 1, where it reads 0. Software that waits for a sweep to end
+may poll ``ENDED`` instead of ``BUSY``: it clears ``ENDED`` by writing 1 to
+bit 12 before START and waits for ``ENDED`` = 1 (interface specification,
+section Registers, STATUS). ``cde_eco2`` is therefore a drop-in for release
+1.3 and for ``cde_spare``, and the only change that a parent sees is the
+register map's revision 2.

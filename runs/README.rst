@@ -235,6 +235,24 @@ capacity. Area is the die and the standard-cell area after the last stage.
      - 0
      - 0 (sampled deck)
      - 236.412 × 139.050 um, 5,009 um²
+   * - :doc:`r16_spare_cells`, ``cde_spare``
+     - 14d8422
+     - ``signoff run --record``, SIGNOFF PASS
+     - +42.1
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um, 5,079 um²
+   * - :doc:`r16_spare_cells`, ``cde_eco2``
+     - 8211f4a
+     - ECO in metal, ``signoff run --record``, SIGNOFF PASS
+     - +42.1
+     - 0
+     - +4.7 (FF)
+     - not run (ECO route of 34 nets, 0 violations)
+     - 0 (sampled deck)
+     - 236.412 × 139.050 um, 5,079 um²
 
 The releases, by commit, are listed in :doc:`releases`.
 
