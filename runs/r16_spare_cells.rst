@@ -310,3 +310,20 @@ latency (midway) against release 1.1's:
 Every figure is within the 10 ps of the plan. ``cde_eco2``'s differ from
 ``cde_spare``'s by up to 5.9 ps with no clock net changed, because the two
 rest on different extractions (What went unchecked, above).
+
+``signoff run --release`` of the six configurations on that build, two at a
+time (``cde_spare`` with ``cde_eco2``, ``cde_lp`` with ``cde_1100``,
+``cde`` with ``cde_eco1``), took 61 minutes, each run 15 to 24 minutes with
+a peak of 7.5 GB at most::
+
+    SIGNOFF PASS cde_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cde_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS cde_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cde_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cde_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At the release, where the extra bench with the enable probes does not count,
+``cde_eco2``'s ``mutants`` still passes with 28 of 30, the three survivors
+named, and its ``faults`` passes 7 of 7. ``signoff lock`` passes in the
+working tree.

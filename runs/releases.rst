@@ -75,3 +75,20 @@ these layouts, and ``scripts/macro_grid_report.tcl`` fails on them. Release
        1.0 GHz with each memory's clock gated by its chip enable, laid out
        anew with release 1.1's outline, pins and pin order, 44.01 mW (est.)
        on the workload against 58.66 mW.
+   * - 1.4
+     - ``89ac3a3``
+     - ``make ci`` from a clean clone of ``8a9ad14`` (34 passed), then
+       ``make signoff THREADS=8`` in the same clone moved to ``89ac3a3``
+       (SIGNOFF PASS for ``cde``, ``cde_eco1``, ``cde_1100``, ``cde_lp``,
+       ``cde_spare`` and ``cde_eco2``, own checks on the six layouts, parent
+       reads of the six sets of views, 95.7 minutes),
+       ``signoff run --record`` of ``cde_spare`` (commit 14d8422) and of
+       ``cde_eco2`` (commit 8211f4a) on the same layouts before it, and
+       ``--release`` of the six configurations after it, each SIGNOFF PASS
+       (:doc:`r16_spare_cells`). The rebuilt 1.0 to 1.3 DEFs equal those of
+       release 1.3's build byte for byte.
+     - The spare-cell base ``cde_spare``: release 1.3's function laid out
+       anew with 422 spare cells in 26 groups; and ECO 2 on its routed
+       database in metal and vias only, ``cde_eco2``: ``STATUS.ENDED`` and
+       ``ID`` revision 2 from 17 spares, 34 nets routed, no cell added,
+       removed, moved or resized.

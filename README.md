@@ -7,19 +7,24 @@ parallel lanes, accumulates them over a programmed number of blocks, takes a
 256-point inverse FFT of the sums and reports the lag of the largest output
 for each of 16 frequency offsets. It is a flat ASAP7 hard macro, `cde`, with
 seven 64 × 256 SRAMs, closed at 1.0 GHz, as the speed grade `cde_1100` at
-1.1 GHz, and as the power-recovered layout `cde_lp` at 1.0 GHz, whose
-memories are clocked only in the cycles in which they are accessed.
+1.1 GHz, as the power-recovered layout `cde_lp` at 1.0 GHz, whose
+memories are clocked only in the cycles in which they are accessed, and as
+that layout with spare cells, `cde_spare`, on which ECO 2 is made in metal
+only as `cde_eco2`.
 
 ![layout](doc/layout.png)
 
-**Status: release 1.3, the power-recovered layout of release 1.1, signed off.**
-`cde_lp` is release 1.1's function (the frozen RTL with ECO 1, `ID` revision
-1) with each memory's clock gated by its own chip enable, laid out anew from
-synthesis at 1.0 ns with release 1.1's outline, pins and pin order, so that
-it replaces the 1.1 macro in the parent. It draws 44.01 mW (est.) on the
-workload at TT against release 1.1's 58.66 mW. Releases 1.0, 1.1 and 1.2 stay
-buildable and signed off. The releases are named by commit in
-`runs/releases.rst`; the repository carries no tags.
+**Status: release 1.4, the spare-cell base `cde_spare` with ECO 2 made in
+metal and vias only as `cde_eco2`, signed off.** `cde_spare` is release
+1.3's function (`cde_lp`) laid out anew with 422 spare cells in 26 groups,
+every row site within 30 um of one, at 44.18 mW (est.) on the workload.
+`cde_eco2` is ECO 2 (`STATUS.ENDED`, `ID` revision 2) wired on the routed
+`cde_spare` database from 17 of those spares: no cell added, removed, moved
+or resized, 34 nets routed on M1 to M7, every base layer and M8 and M9
+unchanged. Both keep release 1.1's outline, pins and pin order and replace
+the 1.3 macro in the parent. Releases 1.0 to 1.3 stay buildable and signed
+off. The releases are named by commit in `runs/releases.rst`; the
+repository carries no tags.
 
 * Release 1.0: the layout of commit `bd37e08` (RTL frozen at `dcb4ea5`),
   signed off with `make signoff` and `signoff run --release`
@@ -28,25 +33,26 @@ buildable and signed off. The releases are named by commit in
   register `CLIPPED` and sets the revision in `ID` to 1
   (`runs/r12_eco1.rst`, `runs/r13_release_1_1.rst`).
 * Release 1.2: commit `49e9cde`, the speed grade (`runs/r14_speed_grade.rst`).
-* Release 1.3: commit `3b4c28a`, the power-recovered layout. A clean `make
-  signoff` gave SIGNOFF PASS for `cde`, `cde_eco1`, `cde_1100` and `cde_lp`,
-  with the project's own checks passing on the four layouts, and `signoff run
-  --release` gave SIGNOFF PASS for each configuration
-  (`runs/r15_power_recovery.rst`, `runs/releases.rst`).
-
-Release 1.4 (the spare-cell base `cde_spare` with ECO 2, `STATUS.ENDED`
-and `ID` revision 2, made in metal and vias only as `cde_eco2`) is in work
-and not released: `cde_spare` is signed off (`signoff run
-signoff/cde_spare.toml --record` on the layout of commit `14d8422`, SIGNOFF
-PASS, 44.18 mW est.), while `cde_eco2` has passed only the sign-off checks
-listed in `runs/r16_spare_cells.rst` and no whole sign-off run
-(see [Status](#status)).
+* Release 1.3: commit `3b4c28a`, the power-recovered layout
+  (`runs/r15_power_recovery.rst`).
+* Release 1.4: commit `89ac3a3`, the spare-cell base and ECO 2. A
+  clean `make ci` (of commit `8a9ad14`) and `make signoff THREADS=8` (95.7
+  minutes) gave SIGNOFF PASS for the six
+  configurations `cde`, `cde_eco1`, `cde_1100`, `cde_lp`, `cde_spare` and
+  `cde_eco2` with the project's own checks passing on the six layouts, and
+  `signoff run --release` gave SIGNOFF PASS for each
+  (`runs/r16_spare_cells.rst`, `runs/releases.rst`).
 
 See [what is closed and what is open](#status).
 
 ## Targets
 
-Figures of the power-recovered layout (release 1.3) come from `signoff run
+Figures of release 1.4 come from `signoff run signoff/cde_spare.toml
+--record` on the layout of commit `14d8422` and `signoff run
+signoff/cde_eco2.toml --record` on the layout of commit `8211f4a`, and from
+the project's own checks on those layouts (`runs/r16_spare_cells.rst`); the
+clean `make signoff` of the release commit rebuilt the same two layouts
+(`runs/releases.rst`). Figures of the power-recovered layout (release 1.3) come from `signoff run
 signoff/cde_lp.toml --record` on the layout of commit `37e7c5a` and the
 project's own checks on it (`runs/r15_power_recovery.rst`); the clean `make
 signoff` of commit `3b4c28a` rebuilt the same layout (`runs/releases.rst`).
@@ -67,38 +73,72 @@ power figure is therefore that of a 1.099 GHz clock, and its
 activity-dependent part would be about 0.1% (under 0.05 mW) higher at 909 ps.
 Timing analysis and the constraints use 909 ps.
 
-| Target | Limit | Release 1.3 (power) | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
-|---|---| --- |---|---|---|---|
-| Core clock 1.0 GHz (1.1 GHz for release 1.2), setup at SS with 5% OCV and 30 ps uncertainty | slack ≥ 0 | +53.6 ps (est.) | +25.0 ps at 909 ps (est.) | +29.8 ps (est.) | +41.8 ps (est.) | sign-off |
-| Register clock 250 MHz, 100 ps uncertainty | slack ≥ 0 | met, within the figure above | met, within the figure above | met, within the figure above | met | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | slack ≥ 0 | +28.5 ps SS, +9.0 ps FF (est.) | +28.0 ps SS, +7.9 ps FF (est.) | +15.6 ps SS, +0.9 ps FF (est.) | +18.3 ps SS, +6.5 ps FF (est.) | sign-off |
-| Scan shift mode at 100 MHz | slack ≥ 0 | setup +694 ps, hold +9.0 ps | setup +538 ps, hold +7.9 ps | setup +703 ps, hold +0.9 ps | setup +620 ps, hold +6.5 ps | sign-off |
-| Full scan, chains of at most 500 flops | ≤ 500 | 16 chains, longest 400, all shift | 16 chains, longest 400, all shift | 16 chains, longest 415, all shift | 16 chains, longest 399, all shift | `make scan-check` on the routed netlist |
-| Clock gating throughout | | 97.4% of flops behind a clock gate, each memory clocked through its own gate | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% | `scripts/gated_share.tcl` |
-| Port budgets (stream 400 ps, result 550 ps, register 1.8 ns) | from the mean clock arrival | all met, input registers 30.1 ps ahead of the mean (limit 50) | all met, input registers 40.9 ps ahead of the mean (limit 45.5) | all met, port-register skew 11 ps | all met, 11 ps | sign-off |
-| L outline in a 1.7:1 box, notch ¼ of the width by ⅖ of the height | die area ≤ 32,874 um² | release 1.1's outline, kept | release 1.1's outline, kept | 236.412 × 139.050 um = 32,873 um², notch 59.130 × 55.620 um, empty | the same outline | floorplan check, sign-off goal |
-| Utilization to start | 53% | outline kept, 53.8% routed | outline kept, 53.8% routed | outline of 1.0 kept, 54.2% routed | 52.9% at synthesis, 53.8% routed | floorplan check |
-| Pin edges | stream west, result and register south | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.0, pins unchanged | none north, east or in the notch | floorplan check, sign-off `frozen` |
-| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | the same | sign-off |
-| SLVT share | ≤ 28% of cells | 5.3% of 31,125 cells | 15.8% of 31,038 cells | 4.8% of 32,523 cells | 4.8% of 31,623 cells | floorplan check |
-| Static IR drop per rail, each SRAM at 4 mW (4.4 mW at 1.1 GHz) | ≤ 2.5% | VDD 0.91%, VSS 1.00% (est.), every rail of every memory supply pin joined | VDD 1.10%, VSS 1.37% (est.) | VDD 0.99%, VSS 1.09% (est.) | VDD 0.99%, VSS 1.09% (est.) | sign-off |
-| Spectrum read to lane operand register | ≤ 4 cycles | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles | RTL assertion in every bench run |
-| Rotation crossbar | one registered stage | one | one | one | one | RTL |
-| Slice registers within 1 um of their sites after routing | ≥ 95% per column | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns (1,856 registers) | 100% | `scripts/check_slices.py` |
-| Capture at block counts of six or more | one block in two | capture interval 2 | capture interval 2 | capture interval 2 | interval 2 at both lane counts | bench (`make lanes2` for 1.0) |
-| Inverse FFT and peak search per offset | ≤ 1,400 cycles | 1,109 | 1,109 | 1,109 from the offset's last beat to its result at the port | 1,109 | bench |
-| Results bit-exact against the reference model | | 12 runs of the bench with the clock-edge check pass | 12 runs of the grade's bench at 0.909 ns pass | 12 bench runs and the IFFT unit bench pass | 12 runs and both unit benches pass | bench |
-| DRC and LVS | clean | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | the same | sign-off |
-| Size | about 28,000 cells (planned, corrected from 48,000) | 27,493 cells in the synthesized netlist | 27,799 cells in the grade's synthesized netlist | 28,519 cells in the patched reference netlist | 27,648 cells | sign-off `size` |
-| Power on the workload | | 44.0 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 64.4 mW at TT (est.), leakage 0.98 mW | 58.7 mW at TT (est.) | 58.6 mW at TT (est.) | sign-off |
-| ECO: layout kept (ports, pins, pin order, outline, placement) | no change | |  | no change; 77 removed cells listed | | sign-off `frozen` |
-| ECO: cells added, cells resized, nets rerouted | ≤ 1,050, 0, ≤ 1,700 | |  | 977, 0, 1,565 | | sign-off goals |
-| Grade and power-recovered layout: outline, ports, pins and pin order of release 1.1 | no change | no change | no change | | | sign-off `frozen` |
-| Grade and power-recovered layout: mean register arrival against release 1.1 at SS and FF | within 10 ps | `clk` +7.0 and +6.1 ps, `reg_clk` +1.6 and +0.9 ps | `clk` +2.1 and −1.0 ps, `reg_clk` +3.5 and +3.9 ps | | | `scripts/clock_report.tcl` on both layouts |
+| Target | Limit | Release 1.4 `cde_eco2` (ECO 2 in metal) | Release 1.4 base `cde_spare` | Release 1.3 (power) | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
+|---|---| --- | --- | --- |---|---|---|---|
+| Core clock 1.0 GHz (1.1 GHz for release 1.2), setup at SS with 5% OCV and 30 ps uncertainty | slack ≥ 0 | +42.1 ps (est.) | +42.1 ps (est.) | +53.6 ps (est.) | +25.0 ps at 909 ps (est.) | +29.8 ps (est.) | +41.8 ps (est.) | sign-off |
+| Register clock 250 MHz, 100 ps uncertainty | slack ≥ 0 | met, within the figure above | met, within the figure above | met, within the figure above | met, within the figure above | met, within the figure above | met | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | slack ≥ 0 | +10.3 ps SS, +4.7 ps FF (est.) | +9.4 ps SS, +4.2 ps FF (est.) | +28.5 ps SS, +9.0 ps FF (est.) | +28.0 ps SS, +7.9 ps FF (est.) | +15.6 ps SS, +0.9 ps FF (est.) | +18.3 ps SS, +6.5 ps FF (est.) | sign-off |
+| Scan shift mode at 100 MHz | slack ≥ 0 | setup +698 ps, hold +4.7 ps | setup +702 ps, hold +4.2 ps | setup +694 ps, hold +9.0 ps | setup +538 ps, hold +7.9 ps | setup +703 ps, hold +0.9 ps | setup +620 ps, hold +6.5 ps | sign-off |
+| Full scan, chains of at most 500 flops | ≤ 500 | 16 chains, longest 403, all shift, the two used spare flops included | 16 chains, longest 403, all shift | 16 chains, longest 400, all shift | 16 chains, longest 400, all shift | 16 chains, longest 415, all shift | 16 chains, longest 399, all shift | `make scan-check` on the routed netlist |
+| Clock gating throughout | | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate, each memory clocked through its own gate | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% | `scripts/gated_share.tcl` |
+| Port budgets (stream 400 ps, result 550 ps, register 1.8 ns) | from the mean clock arrival | all met, port registers 34.5 ps from the mean (limit 50) | all met, port registers 34.5 ps from the mean (limit 50) | all met, input registers 30.1 ps ahead of the mean (limit 50) | all met, input registers 40.9 ps ahead of the mean (limit 45.5) | all met, port-register skew 11 ps | all met, 11 ps | sign-off |
+| L outline in a 1.7:1 box, notch ¼ of the width by ⅖ of the height | die area ≤ 32,874 um² | `cde_spare`'s outline and base layers, kept | release 1.1's outline, kept | release 1.1's outline, kept | release 1.1's outline, kept | 236.412 × 139.050 um = 32,873 um², notch 59.130 × 55.620 um, empty | the same outline | floorplan check, sign-off goal |
+| Utilization to start | 53% | outline kept, 54.0% routed | outline kept, 54.0% routed | outline kept, 53.8% routed | outline kept, 53.8% routed | outline of 1.0 kept, 54.2% routed | 52.9% at synthesis, 53.8% routed | floorplan check |
+| Pin edges | stream west, result and register south | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.0, pins unchanged | none north, east or in the notch | floorplan check, sign-off `frozen` |
+| Layers | signals M1 to M7, M8 and M9 power | ECO wiring on M1 (via landings) to M7; M8 and M9 unchanged | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | the same | sign-off |
+| SLVT share | ≤ 28% of cells | 5.3% of 31,700 cells | 5.3% of 31,700 cells | 5.3% of 31,125 cells | 15.8% of 31,038 cells | 4.8% of 32,523 cells | 4.8% of 31,623 cells | floorplan check |
+| Static IR drop per rail, each SRAM at 4 mW (4.4 mW at 1.1 GHz) | ≤ 2.5% | VDD 1.06%, VSS 1.04% (est.) | VDD 1.06%, VSS 1.04% (est.) | VDD 0.91%, VSS 1.00% (est.), every rail of every memory supply pin joined | VDD 1.10%, VSS 1.37% (est.) | VDD 0.99%, VSS 1.09% (est.) | VDD 0.99%, VSS 1.09% (est.) | sign-off |
+| Spectrum read to lane operand register | ≤ 4 cycles | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles | RTL assertion in every bench run |
+| Rotation crossbar | one registered stage | one | one | one | one | one | one | RTL |
+| Slice registers within 1 um of their sites after routing | ≥ 95% per column | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns (1,856 registers) | 100% | `scripts/check_slices.py` |
+| Capture at block counts of six or more | one block in two | capture interval 2 | capture interval 2 | capture interval 2 | capture interval 2 | capture interval 2 | interval 2 at both lane counts | bench (`make lanes2` for 1.0) |
+| Inverse FFT and peak search per offset | ≤ 1,400 cycles | 1,109 | 1,109 | 1,109 | 1,109 | 1,109 from the offset's last beat to its result at the port | 1,109 | bench |
+| Results bit-exact against the reference model | | 12 runs of the ECO 2 bench and 4 runs with the enable probes pass | 12 runs of `cde_lp`'s bench pass | 12 runs of the bench with the clock-edge check pass | 12 runs of the grade's bench at 0.909 ns pass | 12 bench runs and the IFFT unit bench pass | 12 runs and both unit benches pass | bench |
+| DRC and LVS | clean | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | the same | sign-off |
+| Size | about 28,000 cells (planned, corrected from 48,000) | 27,509 cells in the reference netlist (base and ECO logic) | 27,493 cells in the synthesized netlist, 422 spares added in layout | 27,493 cells in the synthesized netlist | 27,799 cells in the grade's synthesized netlist | 28,519 cells in the patched reference netlist | 27,648 cells | sign-off `size` |
+| Power on the workload | | 44.2 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 44.2 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 44.0 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 64.4 mW at TT (est.), leakage 0.98 mW | 58.7 mW at TT (est.) | 58.6 mW at TT (est.) | sign-off |
+| ECO: layout kept (ports, pins, pin order, outline, placement) | no change | no change; base layers, M8 and M9 also unchanged |  | |  | no change; 77 removed cells listed | | sign-off `frozen` |
+| ECO: cells added, cells resized, nets rerouted | ≤ 1,050, 0, ≤ 1,700 (ECO 1); 0, 0, ≤ 40 (ECO 2) | 0, 0, 34; 17 spare cells used |  | |  | 977, 0, 1,565 | | sign-off goals |
+| Grade, power-recovered and spare layouts: outline, ports, pins and pin order of release 1.1 | no change | no change | no change | no change | no change | | | sign-off `frozen` |
+| Grade, power-recovered and spare layouts: mean register arrival against release 1.1 at SS and FF | within 10 ps | `clk` +1.8 and −5.0 ps, `reg_clk` +3.0 and +1.8 ps | `clk` +7.2 and +0.8 ps, `reg_clk` +2.7 and +2.4 ps | `clk` +7.0 and +6.1 ps, `reg_clk` +1.6 and +0.9 ps | `clk` +2.1 and −1.0 ps, `reg_clk` +3.5 and +3.9 ps | | | `scripts/clock_report.tcl` on both layouts |
+| Spare cells: every row site within reach of a spare cell | ≤ 30 um | 26.9 um; 17 of the 422 spares used, 405 free | 26.9 um worst (in the accumulator channel), 24.9 um outside it; 26 groups, 422 cells | | | | | floorplan check, spare report |
 
 ## Status
 
 Closed:
+
+* Release 1.4 (`runs/r16_spare_cells.rst`). The spare-cell base
+  `cde_spare`: 24 groups of 17 cells and two groups of 7 in the accumulator
+  channel (`doc/floorplan.rst`, section Spare cells), placed fixed after
+  global placement; the combinational spares and ties are kept from repair,
+  the spare flops and gates are left to the tree builder. The floorplan
+  check measures the reach (26.9 um worst against 30 um) and fails with group
+  00 removed, as does the spare report (`make spare-group-removed`). Cost
+  against `cde_lp`: 575 more cells, 69 um² more cell area, 44.18 against
+  44.01 mW (est.), setup +42.1 against +53.6 ps, hold +4.2 against +9.0 ps.
+* ECO 2 (`STATUS.ENDED`, `ID` revision 2): specification
+  (`doc/interface.rst`, `doc/specification.rst`), RTL patch, and a bench
+  patch written from the specification alone, apart from the RTL patch. The four wrong copies (set on BUSY rising, a clear winning over
+  a set, no register reset, revision 1) fail the bench, and the three
+  survivors of every release fail the enable probes
+  (`make eco2-enable-checks`, run in CI), all seven as `[[fault]]` rows of
+  `signoff/cde_eco2.toml`. `make eco2` maps the change onto 17 spares by
+  function and distance, edits the routed `cde_spare` database, routes the 34
+  changed nets with every other net held, and splices their wiring back;
+  sign-off `frozen` finds no base-layer, M8, M9, port, pin or outline change
+  and the goals hold cells added, removed, moved and resized at 0 and nets
+  rerouted at 34 (≤ 40). The equivalence checker proves the routed ECO
+  netlist equal to the patched RTL. The changed nets and masks (M1 to M7,
+  VIA12 to VIA67) are listed by `make eco2-masks`, and the picture
+  `runs/r16_eco2.png` marks the used spares.
+* Findings of the review of release 1.3: the per-configuration Makefile
+  rules are written once (`configuration_rules`, `layout_rules`,
+  `memory_gate_rules`) and the released DEFs rebuild byte for byte; `make
+  signoff` runs the six configurations one after another with each one's time
+  and peak memory in `build/signoff-times.txt`; the release run took 95.7
+  minutes, peak 7.4 GB (`runs/r16_spare_cells.rst`, section Release run).
+* Design review rows S1 to S5 of the spare cells and ECO 2 are covered
+  (`doc/design_review.rst`, section Spare cells and metal-only ECO 2).
 
 * Release 1.3, the power-recovered layout `cde_lp`
   (`runs/r15_power_recovery.rst`): `eco/cde_lp_rtl.patch` gates each
@@ -182,21 +222,25 @@ Closed:
 
 Open, or resting on estimates:
 
-* Release 1.4 is not made. Done: the per-configuration Makefile rules are
-  written once (the four released DEFs rebuilt byte for byte from commit
-  `cf55063`), the spare plan (`doc/floorplan.rst`, section Spare cells), the
-  spare flow, `cde_spare` signed off, its floorplan reach rule and spare
-  report with their planted fault, ECO 2's specification, RTL and bench
-  patches, wrong copies and survivors under `tests/faults/`, and the
-  metal-only edit `make eco2` (`runs/r16_spare_cells.rst`). Open: the whole
-  sign-off of `cde_eco2` and its own checks, its `[[fault]]` rows, the
-  release run of the six configurations with `--release`, the byte-for-byte
-  rebuild of releases 1.0 to 1.3 at the current commit (the flow's stamp and
-  `flow/scan_stitch.tcl` changed after `cf55063`, with no effect at
-  `SPARE_GROUPS = 0`), the design review rows S1 to S5 in
-  `doc/design_review.rst`, and the integration notes of release 1.4.
 * `cde_spare` has 756 hold buffers against `cde_lp`'s 626; the rise is in
   the functional class and was not traced.
+* The project's clock report and ECO path report cannot time the two spare
+  flops that ECO 2 uses: their timer takes the gate whose enable the ECO ties
+  high for a constant. Sign-off times them (hold at FF +4.7 ps worst over
+  the layout; `ENDED` clocked 2.8 ps after the `reg_clk` mean at FF).
+* The flow's extraction of the ECO layout gives `clk` arrivals about 6 ps
+  earlier at SS than its extraction of the base, with no clock net changed;
+  sign-off's extraction gives the same arrival on both. Not traced.
+* The spare gates are enabled by the reset of their clock, as every gate of
+  the block is, not tied off as the plan first said: with the tie, sign-off's
+  `equiv` left 18 spare flops undecided.
+* The three survivors are caught only by the enable probes, which the
+  flattened mutant runs cannot bind, so sign-off's mutant count stays 28 of
+  30; the probes are not armed in the two-lane and four-state runs.
+* Sign-off's equivalence check of ECO 2 compares the layout with the base's
+  synthesized netlist carrying the same logic, and the equivalence checker
+  proves the routed netlist against the patched RTL only with the two spare
+  flops named as their registers (`runs/r16_spare_cells.rst`).
 
 * `cde_lp` routes without overflow only with a site of padding on each side
   of every cell in global placement: without it one edge of the accumulator
@@ -253,9 +297,11 @@ Open, or resting on estimates:
 * The ABORT scan across the last result runs without input clipping, so the
   wrong RTL copy that keeps a clip event over ABORT passes the top bench at
   both periods and is caught by the FFT unit bench only.
-* Three mutants survive without proof in all releases: the IFFT top-row gate
-  enable, the accumulator's `fft_running` stuck at 1 and its
-  `read_pending_q` stuck at 1 (`runs/r07_mutants.rst`).
+* Three mutants survive without proof in sign-off's mutant runs of all
+  releases: the IFFT top-row gate enable, the accumulator's `fft_running`
+  stuck at 1 and its `read_pending_q` stuck at 1 (`runs/r07_mutants.rst`).
+  From release 1.4 the specification states their enabled cycles and ECO 2's
+  enable probes catch all three; the benches of releases 1.0 to 1.3 do not.
 * No hand-off view is committed, so the sign-off check `rebuilt` has nothing
   to compare; the views are rebuilt from the repository.
 
@@ -289,12 +335,14 @@ and calls it. It runs, and prints one line per check:
 | `lp_flow`, `lp_placed`, `lp_early`, `lp_floorplan` | `cde_lp`'s synthesis, flow through global placement and equivalence proof, and the placed, early and floorplan checks on it |
 | `spare_flow`, `spare_placed`, `spare_early`, `spare_floorplan` | the same for the spare-cell base `cde_spare` |
 | `eco2_bench` | `signoff run signoff/cde_eco2.toml --only lock,design,bench` on ECO 2's patched copy |
+| `eco2_enables` | the four runs of ECO 2's bench with the enable probes bound and armed (`make eco2-enable-checks`) |
 
 A check that fails while its name is listed in `signoff/pending` is printed
 as a listed miss with its reason; any other failure fails CI.
 
-`make signoff` builds the four releases and the spare-cell base and signs them
-off. It rebuilds the 1.0 layout to GDS and its hand-off views, runs the whole
+`make signoff` builds the five releases (1.0 to 1.3, and release 1.4's
+spare-cell base and ECO 2) and signs them off, one configuration after
+another. It rebuilds the 1.0 layout to GDS and its hand-off views, runs the whole
 sign-off (`signoff run signoff/cde.toml`) and the project's own checks on the
 routed layout (floorplan and scan targets, slice columns, scan shift of the
 routed netlist, the four-state reset run, the gated share and the clock
@@ -309,7 +357,12 @@ lp-final`, `signoff run signoff/cde_lp.toml`), whose own checks add the
 planted stuck-open memory gate on the RTL and the routed netlist (`make
 lp-gate-open`) and the memory grid report. The spare-cell base follows in the
 same way (`make spare-final`, `signoff run signoff/cde_spare.toml`), with the
-own checks of `cde_lp`. The own checks of every layout end with the parent
+own checks of `cde_lp` and the spare report, the reach and the planted
+missing group (`make spare-group-removed`). Last, `make eco2` makes ECO 2 on
+the routed spare-cell base, and `signoff run signoff/cde_eco2.toml` and the
+own checks (`make eco2-own-checks`: the same as the base's, the enable
+probes, and the equivalence of the routed ECO netlist with the patched RTL)
+judge it. The own checks of every layout end with the parent
 read of its hand-off views, which fails the run when a read fails. Build
 results go to `build/`, which may be a link to a cache folder. Every layout
 repeats exactly at the thread count of the release runs (`THREADS=8`).
@@ -324,10 +377,14 @@ with the added cells marked. The grade's targets are `make grade-TARGET`
 `grade-hold-buffers` and others), those of the power-recovered layout
 `make lp-TARGET` (`lp-final`, `lp-views`, `lp-signoff`, `lp-clock-report`,
 `lp-gate-open`, `lp-picture` and others) and those of the spare-cell base
-`make spare-TARGET` with the same names. ECO 2 has no layout rules yet, and
-its targets are `eco2-sources`, `eco2-synth`, `eco2-bench`, `eco2-ci-bench`,
-`eco2-lanes2` and `eco2-four-state`. The own checks of each layout are listed
-in the Makefile's variable `NAME_CHECKS` (`LP_CHECKS`, `SPARE_CHECKS`), to
+`make spare-TARGET` with the same names. ECO 2's targets are `eco2` (the
+metal-only edit), `eco2-reference`, `eco2-views`, `eco2-parent-read`,
+`eco2-clock-report`, `eco2-routed-equivalence`, `eco2-enable-checks`,
+`eco2-masks`, `eco2-picture` (`runs/r16_eco2.png`), `eco2-signoff`,
+`eco2-own-checks`, and `eco2-sources`, `eco2-synth`, `eco2-bench`,
+`eco2-ci-bench`, `eco2-lanes2` and `eco2-four-state` on its patched copy.
+The own checks of each layout are listed in the Makefile's variable
+`NAME_CHECKS` (`LP_CHECKS`, `SPARE_CHECKS`, `ECO2_CHECKS`), to
 which a configuration can add its own. `make hold-buffers` counts a layout's
 hold buffers by class, `scripts/power_by_unit.py` splits a sign-off power
 report by unit and `make clean` empties `build/`.
@@ -335,10 +392,9 @@ report by unit and `make clean` empties `build/`.
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off, configured
-in `signoff/cde.toml`, `signoff/cde_eco1.toml`, `signoff/cde_1100.toml` and
-`signoff/cde_lp.toml` with the locked limits in `signoff/cde.limits.toml`,
-`signoff/cde_eco1.limits.toml`, `signoff/cde_1100.limits.toml` and
-`signoff/cde_lp.limits.toml`),
+in `signoff/cde.toml`, `signoff/cde_eco1.toml`, `signoff/cde_1100.toml`,
+`signoff/cde_lp.toml`, `signoff/cde_spare.toml` and `signoff/cde_eco2.toml`
+with the locked limits in the `.limits.toml` file of each),
 OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, OpenROAD,
 Verilator, Python 3 with NumPy and pytest, KLayout's Python module for the
 ECO picture, and the team's synthesis,
@@ -351,7 +407,7 @@ describes (`tools/README.rst`).
 |---|---|
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file (frozen at release 1.0) |
-| `eco/` | the RTL and bench changes of ECO 1, the grade's bench change and the power-recovered layout's RTL and bench changes, as patches on `rtl/` and `tb/` |
+| `eco/` | the RTL and bench changes of ECO 1, the grade's bench change, the power-recovered layout's RTL and bench changes and those of ECO 2, as patches on `rtl/` and `tb/` |
 | `tb/` | testbench, unit benches, SRAM and clock-gate models |
 | `model/` | Python reference model and the generators of the expected results |
 | `tests/cases/` | test cases (parameters and generated expected results) |
