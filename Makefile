@@ -374,7 +374,11 @@ ci:
 		spare_early='$(MAKE) --no-print-directory spare-early' \
 		spare_floorplan='$(MAKE) --no-print-directory spare-floorplan-check' \
 		eco2_bench='$(MAKE) --no-print-directory eco2-ci-bench' \
-		eco2_enables='$(MAKE) --no-print-directory eco2-sources eco2-enable-checks'
+		eco2_enables='$(MAKE) --no-print-directory eco2-sources eco2-enable-checks' \
+		compact_flow='$(MAKE) --no-print-directory compact-ci-flow' \
+		compact_placed='$(MAKE) --no-print-directory compact-placed-check' \
+		compact_early='$(MAKE) --no-print-directory compact-early' \
+		compact_floorplan='$(MAKE) --no-print-directory compact-floorplan-check'
 
 ci-flow: synth place equivalence
 
@@ -383,7 +387,7 @@ ci-flow: synth place equivalence
 # and ECO 2 on it, each to the end even if another fails, with the hand-off views of each read as a parent reads them.
 # One runs at a time, since a sign-off run alone keeps about eleven cores busy, and each one's time and peak memory
 # are written to build/signoff-times.txt.
-SIGNOFF_CONFIGURATIONS := base eco1 grade lp spare eco2
+SIGNOFF_CONFIGURATIONS := base eco1 grade lp spare eco2 compact
 signoff:
 	mkdir -p build
 	rm -f build/signoff-times.txt
@@ -739,21 +743,26 @@ SPARE_CHECKS += $(call memory_checks,spare,SPARE) \
 	spares='$(PYTHON) scripts/spare_report.py --def $(SPARE_FINAL_DIR)/$(TOP).def \
 		--groups $(SPARE_REPORTS)/spare_groups.rpt --variant $(SPARE)'
 
-# planted fault of the spare checks: the routed base without group 00, whose south-west corner is then out of reach
-SPARE_FAULT_DIR := $(SPARE_DIR)/group_removed
+# planted fault of the spare checks: the routed layout without group 00, whose south-west corner is then out of
+# reach
 SPARE_FAULT_GROUPS := 0
 
-.PHONY: spare-group-removed
-spare-group-removed:
-	mkdir -p $(SPARE_FAULT_DIR)
-	$(PYTHON) tests/faults/spare_group_removed.py --def $(SPARE_FINAL_DIR)/$(TOP).def --group $(SPARE_FAULT_GROUPS) \
-		--out $(SPARE_FAULT_DIR)/$(TOP).def
-	! $(PYTHON) scripts/check_floorplan.py --def $(SPARE_FAULT_DIR)/$(TOP).def --chains $(SPARE_REPORTS)/scan_chains.rpt \
-		--variant $(SPARE) > $(SPARE_FAULT_DIR)/floorplan.log
-	grep -A1 '^FAIL  spare reach' $(SPARE_FAULT_DIR)/floorplan.log
-	! $(PYTHON) scripts/spare_report.py --def $(SPARE_FAULT_DIR)/$(TOP).def --groups $(SPARE_REPORTS)/spare_groups.rpt \
-		--variant $(SPARE) > $(SPARE_FAULT_DIR)/report.log
-	grep '^FAIL  full group 00 is missing' $(SPARE_FAULT_DIR)/report.log
+define spare_fault_rules
+$(2)_FAULT_DIR := $$($(2)_DIR)/group_removed
+
+.PHONY: $(1)-group-removed
+$(1)-group-removed:
+	mkdir -p $$($(2)_FAULT_DIR)
+	$$(PYTHON) tests/faults/spare_group_removed.py --def $$($(2)_FINAL_DIR)/$$(TOP).def --group $$(SPARE_FAULT_GROUPS) \
+		--out $$($(2)_FAULT_DIR)/$$(TOP).def
+	! $$(PYTHON) scripts/check_floorplan.py --def $$($(2)_FAULT_DIR)/$$(TOP).def --chains $$($(2)_REPORTS)/scan_chains.rpt \
+		--variant $$($(2)) > $$($(2)_FAULT_DIR)/floorplan.log
+	grep -A1 '^FAIL  spare reach' $$($(2)_FAULT_DIR)/floorplan.log
+	! $$(PYTHON) scripts/spare_report.py --def $$($(2)_FAULT_DIR)/$$(TOP).def --groups $$($(2)_REPORTS)/spare_groups.rpt \
+		--variant $$($(2)) > $$($(2)_FAULT_DIR)/report.log
+	grep '^FAIL  full group 00 is missing' $$($(2)_FAULT_DIR)/report.log
+endef
+$(eval $(call spare_fault_rules,spare,SPARE))
 
 SPARE_CHECKS += spare_fault='$(MAKE) --no-print-directory spare-group-removed'
 
@@ -777,6 +786,18 @@ $(addprefix eco2-enable-check-,$(ECO2_PROBE_RUNS)): eco2-enable-check-%:
 	@echo "enable probes, run $*"
 	@$(call simulate,cde_tb,$(SIM_DIR)/$(ECO2)_enable_$*,$(addprefix $(ECO2_SRC)/,$(CELL_MODELS)) $(ECO2_RTL) \
 		$(ECO2_SRC)/tb/cde_tb.sv $(ECO2_SRC)/tb/cde_enable_probes.sv,+test=$* +enable_checks)
+
+# the same probes on the patched copy of another configuration with ECO 2's function
+define enable_probe_rules
+.PHONY: $(1)-enable-checks $$(addprefix $(1)-enable-check-,$$(ECO2_PROBE_RUNS))
+$(1)-enable-checks: $$(addprefix $(1)-enable-check-,$$(ECO2_PROBE_RUNS))
+$$(addprefix $(1)-enable-check-,$$(ECO2_PROBE_RUNS)): $(1)-enable-check-%:
+	@test -f $$($(2)_SRC)/patched && test -f $$($(2)_SRC)/tb/cde_enable_probes.sv \
+		|| { echo "$(1)-enable-checks: no patched copy in $$($(2)_SRC) (make $(1)-sources)"; exit 1; }
+	@echo "enable probes, run $$*"
+	@$$(call simulate,cde_tb,$$(SIM_DIR)/$$($(2))_enable_$$*,$$(addprefix $$($(2)_SRC)/,$$(CELL_MODELS)) $$($(2)_RTL) \
+		$$($(2)_SRC)/tb/cde_tb.sv $$($(2)_SRC)/tb/cde_enable_probes.sv,+test=$$* +enable_checks)
+endef
 
 # The netlist patch finds the nets that the change needs by their function and maps the new logic onto the base's
 # spare cells, chosen by distance. The edit, the route of the changed nets alone, the splice of their wiring and the
@@ -905,6 +926,27 @@ eco2-signoff: eco2-views eco2-reference
 .PHONY: eco2-own-checks
 eco2-own-checks:
 	+$(PYTHON) scripts/run_checks.py --log-dir build/signoff-$(ECO2)-own $(ECO2_CHECKS)
+
+# area-recovered derivative cde_compact
+# The function of cde_eco2, from the same patches, synthesized and laid out anew in a smaller L outline with spare
+# cells.
+COMPACT := cde_compact
+COMPACT_PATCHES := $(ECO2_PATCHES)
+$(eval $(call configuration_rules,compact,COMPACT))
+$(eval $(call layout_rules,compact,COMPACT))
+$(eval $(call memory_gate_rules,compact,COMPACT))
+$(eval $(call spare_fault_rules,compact,COMPACT))
+$(eval $(call enable_probe_rules,compact,COMPACT))
+COMPACT_CHECKS += $(call memory_checks,compact,COMPACT) \
+	spares='$(PYTHON) scripts/spare_report.py --def $(COMPACT_FINAL_DIR)/$(TOP).def \
+		--groups $(COMPACT_REPORTS)/spare_groups.rpt --variant $(COMPACT)' \
+	spare_fault='$(MAKE) --no-print-directory compact-group-removed' \
+	enables='$(MAKE) --no-print-directory compact-enable-checks'
+
+# the layout picture of the README, from the newest release
+.PHONY: compact-readme-picture
+compact-readme-picture: compact-final
+	$(MAKE) --no-print-directory picture FLOW_VARIANT=$(COMPACT) LAYOUT_TARGET=final
 
 # every folder that make writes lies under build/, which may be a link and stays
 clean:

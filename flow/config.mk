@@ -149,3 +149,8 @@ endif
 ifneq ($(filter cde_spare cde_spare_%,$(FLOW_VARIANT)),)
 include $(FLOW_SCRIPTS)/cde_spare.mk
 endif
+
+# area-recovered derivative cde_compact and its trial variants
+ifneq ($(filter cde_compact cde_compact_%,$(FLOW_VARIANT)),)
+include $(FLOW_SCRIPTS)/cde_compact.mk
+endif

@@ -14,6 +14,13 @@ proc place_ram {pattern x y orientation} {
   place_macro -macro_name [[lindex $found 0] getName] -location [list $x $y] -orientation $orientation
 }
 
+if {[info exists compact_places]} {
+  dict for {name place} $compact_places {
+    place_ram *${name}* {*}$place
+  }
+  return
+}
+
 # spectrum banks, pins east
 place_ram *spec_lo_even* $spec_x 0 MY
 place_ram *spec_lo_odd* $spec_x [expr {$ram_height + $stack_gap}] MY

@@ -55,6 +55,18 @@ proc ports_matching {pattern} {
 set stream [concat [ports_matching spec_valid] [ports_matching spec_sob] [ports_matching spec_data*]]
 place_edge_pins $stream west M4 1.0 [expr {$die_height - 1.0}]
 
+# the compact derivative's pins lie in the gaps between its memories, in
+# release 1.1's order along the edge
+if {[info exists compact_pins]} {
+  place_edge_pins [ports_matching reg_*] south M3 {*}[dict get $compact_pins reg]
+  set middle [concat [ports_matching clk] [ports_matching rst_n] [ports_matching scan_*]]
+  lassign [dict get $compact_pins middle] from to
+  set middle_span [expr {min($to - $from, [llength $middle] * 0.9)}]
+  place_edge_pins $middle south M3 [expr {($from + $to - $middle_span) / 2}] [expr {($from + $to + $middle_span) / 2}]
+  place_edge_pins [ports_matching res_*] south M3 {*}[dict get $compact_pins res]
+  return
+}
+
 # register port under the lane region, clear of the strip kept free in front
 # of the low banks' pins
 place_edge_pins [ports_matching reg_*] south M3 [expr {$spec_right + $halo + $::env(PIN_FACE_CLEARANCE)}] \

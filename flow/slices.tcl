@@ -12,6 +12,19 @@ set columns {
   read       channel  5.0 {u_accum.read_data_q}
   sum        channel 11.0 {u_accum.sum_q}
 }
+# the compact derivative's lane region is narrower, so its columns stand closer
+if {[info exists ::env(SLICE_LANE_OFFSETS)]} {
+  set updated {}
+  set lane_offsets $::env(SLICE_LANE_OFFSETS)
+  foreach {column region offset registers} $columns {
+    if {$region eq "lane"} {
+      set offset [lindex $lane_offsets 0]
+      set lane_offsets [lrange $lane_offsets 1 end]
+    }
+    lappend updated $column $region $offset $registers
+  }
+  set columns $updated
+}
 set region_west [dict create \
   lane [expr {$spec_right + $halo}] \
   channel [expr {$left_x + $ram_width + $halo}]]
@@ -75,9 +88,34 @@ foreach {column region offset registers} $columns {
   dict set slot_count $column $base
 }
 
+# The compact derivative's band is too low for the partial column's 128 flops
+# of a lane three abreast, so its low and high halves stand in two columns.
+if {[info exists ::env(SLICE_SPLIT_PARTIAL)] && [llength $::env(SLICE_SPLIT_PARTIAL)] == 2} {
+  lassign $::env(SLICE_SPLIT_PARTIAL) low_offset high_offset
+  set half [expr {[dict get $slot_count partial] / 2}]
+  set split {}
+  foreach slot $slots {
+    lassign $slot column inst lane position
+    if {$column eq "partial"} {
+      set column [expr {$position < $half ? "partial_low" : "partial_high"}]
+      set position [expr {$position % $half}]
+    }
+    lappend split [list $column $inst $lane $position]
+  }
+  set slots $split
+  dict unset slot_count partial
+  foreach {column offset} [list partial_low $low_offset partial_high $high_offset] {
+    dict set slot_count $column $half
+    dict set column_region $column lane
+    dict set column_x $column [um [snap [expr {[dict get $region_west lane] + $offset}] $site_width]]
+  }
+  dict unset column_x partial
+}
+
 # lanes are horizontal bands through every column, centred on the read pins of
 # u_spec_lo_odd, and no column stacks more than two flops abreast
-set band_rows [expr {int(ceil([tcl::mathfunc::max {*}[dict values $slot_count]] / 2.0))}]
+set lane_abreast [expr {[info exists ::env(SLICE_LANE_ABREAST)] ? $::env(SLICE_LANE_ABREAST) : 2}]
+set band_rows [expr {int(ceil([tcl::mathfunc::max {*}[dict values $slot_count]] / double($lane_abreast)))}]
 set pin_low 1e9
 set pin_high -1e9
 foreach mterm [$ram getMTerms] {
@@ -93,6 +131,7 @@ set first_row [expr {int(round(($centre - $lane_count * $band_rows * $row_height
 # bands end below the halo of u_spec_hi, or of any macro over the lane region
 set lane_west [dict get $region_west lane]
 set lane_east [expr {$left_x - $halo}]
+
 set ceiling $die_height
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -105,6 +144,26 @@ foreach inst [$block getInsts] {
   }
 }
 set first_row [expr {min($first_row, int(floor($ceiling / $row_height + 1e-6)) - $lane_count * $band_rows)}]
+
+# and above the halo of a macro under the lane region, as the compact
+# derivative's high bank
+if {[info exists compact_places]} {
+  set floor 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set high [expr {[$box yMax] / double($dbu)}]
+    if {[$box xMax] / double($dbu) > $lane_west && [$box xMin] / double($dbu) < $lane_east && $high < $centre} {
+      set floor [expr {max($floor, $high + $halo)}]
+    }
+  }
+  set first_row [expr {max($first_row, int(ceil($floor / $row_height - 1e-6)))}]
+  if {$first_row + $lane_count * $band_rows > int(floor($ceiling / $row_height + 1e-6))} {
+    error "[expr {$lane_count * $band_rows}] band rows do not fit between $floor and $ceiling um"
+  }
+}
 if {$first_row < 0} {
   error "[expr {$lane_count * $band_rows}] band rows do not fit under $ceiling um"
 }

@@ -9,6 +9,10 @@ set right_box [[$block findInst u_acc_a1.u_ram] getBBox]
 set channel_x1 [expr {[$left_box xMax] / double($dbu) + $halo}]
 set channel_x2 [expr {[$right_box xMin] / double($dbu) - $halo}]
 set channel_y1 [expr {min([[[$block findInst u_acc_b0.u_ram] getBBox] yMin], [[[$block findInst u_acc_b1.u_ram] getBBox] yMin]) / double($dbu)}]
+# the compact derivative's channel is copy A's alone, since copy B stands apart
+if {[info exists ::env(COMPACT_TOPOLOGY)]} {
+  set channel_y1 [expr {min([$left_box yMin], [$right_box yMin]) / double($dbu)}]
+}
 proc in_channel {x y} {
   global channel_x1 channel_x2 channel_y1
   expr {$x > $channel_x1 && $x < $channel_x2 && $y > $channel_y1}
@@ -273,13 +277,23 @@ proc reset_net {clock} {
     if {![string match "${domain}.reset_q*" [$inst getName]]} {
       continue
     }
-    foreach load [[[$inst findITerm QN] getNet] getITerms] {
-      set master [[$load getInst] getMaster]
-      if {[string match INV* [$master getName]] && [$load isInputSignal]} {
+    # the placer's repair may have put buffers between the flop and its inverter
+    set nets [list [[$inst findITerm QN] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {![$load isInputSignal] || ![string match {[IB][NU][VF]*} [$master getName]]} {
+          continue
+        }
         foreach output [[$load getInst] getITerms] {
-          if {[$output isOutputSignal]} {
+          if {![$output isOutputSignal]} {
+            continue
+          }
+          if {[string match INV* [$master getName]]} {
             return [$output getNet]
           }
+          lappend nets [$output getNet]
         }
       }
     }

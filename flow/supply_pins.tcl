@@ -1,4 +1,4 @@
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] plan.tcl]
 
 # only the M8 and M9 straps stay supply pins. The core fills the die, so the
 # grid meets the die edge on every layer and would make pins of all of them.
@@ -7,7 +7,11 @@ foreach net {VDD VSS} {
   set boxes {}
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] in {M8 M9}} {
+      # A strap that ends on the north edge of the compact derivative gets a
+      # pin along the whole edge, the notch included, where the strap itself
+      # is cut. That part is dropped.
+      set in_notch [expr {[$box xMax] > [um $notch_x] && [$box yMax] > [um $notch_y]}]
+      if {[[$box getTechLayer] getName] in {M8 M9} && !([info exists compact_places] && $in_notch)} {
         lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }

@@ -26,20 +26,23 @@ SLVT_LIMIT = 0.28
 SPARE_SETTINGS = ["SPARE_GROUPS", "SPARE_CHANNEL_GROUPS", "SPARE_GROUP_CELLS", "SPARE_CHANNEL_CELLS", "SPARE_REACH",
                   "SPARE_REG_CLK_GROUPS"]
 SPARE_NAME = re.compile(r"spare_g(\d{2})_([a-z0-9]+)_(\d+)")
+# settings of the compact derivative, whose memories stand in another arrangement
+COMPACT_SETTINGS = ["COMPACT_TOPOLOGY", "XBAR_CHANNEL_WIDTH"]
+COPIES = [("acc_a0", "acc_a1"), ("acc_b0", "acc_b1")]
 
 
 def flow_settings(config, variant):
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     command = ["make", "--no-print-directory", "-s", "-f", f"{flow_home}/Makefile", f"DESIGN_CONFIG={config}"]
     command += [f"FLOW_VARIANT={variant}"]
-    command += [f"print-{name}" for name in SETTINGS + SPARE_SETTINGS]
+    command += [f"print-{name}" for name in SETTINGS + SPARE_SETTINGS + COMPACT_SETTINGS]
     result = subprocess.run(command, capture_output=True, text=True, cwd="/tmp")
     if result.returncode != 0:
         raise RuntimeError(f"make could not evaluate {config}: {result.stderr.strip()[-400:]}")
     values = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition(": ")
-        if name in SETTINGS + SPARE_SETTINGS:
+        if name in SETTINGS + SPARE_SETTINGS + COMPACT_SETTINGS:
             values[name] = value.strip()
     missing = [name for name in SETTINGS if not values.get(name)]
     if spare_groups(values):
@@ -280,11 +283,23 @@ def check(layout, settings, sizes, classes, chains, m4_pitch):
             failures.append(f"{name} is not in the east part of the south edge")
         elif name.startswith("reg_") and centre_x > width / 2:
             failures.append(f"{name} is not in the west part of the south edge")
-        elif name.startswith("scan_") and not width / 3 <= centre_x <= 2 * width / 3:
+        elif name.startswith("scan_") and not compact(settings) and not width / 3 <= centre_x <= 2 * width / 3:
             failures.append(f"{name} is not in the middle of the south edge")
         low, high = int(settings["MIN_ROUTING_LAYER"][1:]), int(settings["MAX_ROUTING_LAYER"][1:])
         if not low <= int(layer[1:]) <= high:
             failures.append(f"{name} is on {layer}")
+    # the compact derivative's middle group stands in a gap between its memories, so the rule is release 1.1's
+    # order along the south edge: the register port, then clocks, resets and scan, then the result port
+    if compact(settings):
+        south = {}
+        for name, use, layer, box in layout["pins"]:
+            if box is not None and use not in ("POWER", "GROUND") and not name.startswith("spec_"):
+                group = "reg" if name.startswith("reg_") else "res" if name.startswith("res_") else "middle"
+                south.setdefault(group, []).append((box[0] + box[2]) / 2)
+        for west, east in (("reg", "middle"), ("middle", "res")):
+            if south.get(west) and south.get(east) and max(south[west]) >= min(south[east]):
+                failures.append(f"the {west} pins reach {max(south[west]):.3f} um, east of the first {east} pin "
+                                f"at {min(south[east]):.3f} um")
     verdict("pins", failures[:10], f"{sum(1 for pin in layout['pins'] if pin[1] not in ('POWER', 'GROUND'))} signal pins")
 
     # macros and the blocked strips beside them
@@ -462,6 +477,11 @@ def spare_reach_failures(layout, settings, sizes, groups, row_height):
     halo = float(settings["MACRO_HALO"])
     channel = (max(x + size[0] for x, y, size in memories[:2]) + halo, min(y for x, y, size in memories),
                min(x for x, y, size in memories[2:]) - halo)
+    if compact(settings):
+        copy_a = {name: location for name, (master, location) in layout["components"].items()
+                  if master == MEMORY and location and ("u_acc_a0" in name or "u_acc_a1" in name)}
+        west, east = sorted(copy_a.values())
+        channel = (west[0] + sizes[MEMORY][0] + halo, west[1], east[0] - halo)
 
     worst, worst_channel, beyond, sites = (-1.0, None, None, None), (-1.0, None, None, None), 0, 0
     for origin, y, end, step, count in layout["rows"]:
@@ -535,6 +555,48 @@ def inside_failures(layout, sizes, box, label, supply, cells=True):
     return failures
 
 
+def compact(settings):
+    return bool(settings.get("COMPACT_TOPOLOGY"))
+
+
+def compact_macro_failures(memories, settings, sizes, notch, die, site_width, find):
+    # The compact derivative's arrangement: the low pair stacked on the input strip with its pins east, each copy's
+    # memories level and facing across a channel of the planned width, every memory inside the L, and no memory in
+    # front of another's pin edge.
+    failures = []
+    ram_width, ram_height = sizes[MEMORY]
+    halo = float(settings["MACRO_HALO"])
+    pitch = ram_height + float(settings["MACRO_STACK_GAP"])
+    channel = float(settings["CHANNEL_WIDTH"])
+    spec_x = snap(float(settings["INPUT_STRIP_WIDTH"]), site_width, True)
+    for tag, level in LOW_PAIR:
+        name, (x, y, orient) = find(tag)
+        if not (near(x, spec_x) and near(y, level * pitch) and orient == "FN"):
+            failures.append(f"{name} at ({x}, {y}) {orient}, not ({spec_x}, {level * pitch:.3f}) MY")
+    for west_tag, east_tag in COPIES:
+        west, (wx, wy, worient) = find(west_tag)
+        east, (ex, ey, eorient) = find(east_tag)
+        if (worient, eorient) not in (("FN", "N"), ("S", "FS")):
+            failures.append(f"{west} and {east} do not face each other ({worient}, {eorient}, not MY and R0, or "
+                            f"R180 and MX)")
+        if not near(wy, ey):
+            failures.append(f"{west} at y {wy} and {east} at y {ey} are not level")
+        if abs(ex - (wx + ram_width) - channel) > site_width + 0.001:
+            failures.append(f"the channel between {west} and {east} is {ex - wx - ram_width:.3f} um, not {channel:g}")
+    boxes = {name: (x, y, x + ram_width, y + ram_height) for name, (x, y, orient) in memories.items()}
+    for name, box in boxes.items():
+        if box[0] < die[0] - 0.001 or box[1] < die[1] - 0.001 or box[2] > die[2] + 0.001 or box[3] > die[3] + 0.001:
+            failures.append(f"{name} {box} leaves the die")
+        if overlaps(box, notch):
+            failures.append(f"{name} {box} reaches into the notch")
+        orient = memories[name][2]
+        face = (box[2], box[1], box[2] + 2 * halo, box[3]) if orient in ("FN", "S") else (box[0] - 2 * halo, box[1], box[0], box[3])
+        for other, other_box in boxes.items():
+            if other != name and overlaps(other_box, face):
+                failures.append(f"{other} stands within {2 * halo:g} um of the pin edge of {name}")
+    return failures
+
+
 def macro_failures(layout, settings, sizes, classes, notch, row_height, site_width, m4_pitch, legal):
     failures = []
     memories = {name: location for name, (master, location) in layout["components"].items() if master == MEMORY}
@@ -550,6 +612,11 @@ def macro_failures(layout, settings, sizes, classes, notch, row_height, site_wid
         if len(named) != 1:
             raise RuntimeError(f"memory {tag} matches {named}")
         return named[0], memories[named[0]]
+
+    if compact(settings):
+        failures += compact_macro_failures(memories, settings, sizes, notch, die, site_width, find)
+        return failures + macro_grid_failures(layout, settings, sizes, classes, memories, row_height, site_width,
+                                              m4_pitch, legal, notch)
 
     # spectrum banks
     spec_x = snap(float(settings["INPUT_STRIP_WIDTH"]), site_width, True)
@@ -578,13 +645,27 @@ def macro_failures(layout, settings, sizes, classes, notch, row_height, site_wid
     if abs(round(lower[0] / row_height) * row_height - lower[0]) > 0.001:
         failures.append(f"copy B at y {lower[0]} is not on a row boundary")
 
+    return failures + macro_grid_failures(layout, settings, sizes, classes, memories, row_height, site_width,
+                                          m4_pitch, legal, notch)
+
+
+def macro_grid_failures(layout, settings, sizes, classes, memories, row_height, site_width, m4_pitch, legal, notch):
+    failures = []
+    ram_width, ram_height = sizes[MEMORY]
+    halo = float(settings["MACRO_HALO"])
+    pitch = ram_height + float(settings["MACRO_STACK_GAP"])
+    die = layout["die"]
+    spec_x = snap(float(settings["INPUT_STRIP_WIDTH"]), site_width, True)
+
     # grids, orientation and halos
     for name, (x, y, orient) in memories.items():
         if abs(round(x / site_width) * site_width - x) > 0.001:
             failures.append(f"{name} at x {x} is off the site grid")
         if abs(round(y / m4_pitch) * m4_pitch - y) > 0.001:
             failures.append(f"{name} at y {y} puts its pins off the M4 tracks")
-        if orient not in ("N", "FN"):
+        # the compact derivative may turn copy B upside down, so that its pins face the band between the rows
+        turned = ("N", "FN", "S", "FS") if compact(settings) and "u_acc_b" in name else ("N", "FN")
+        if orient not in turned:
             failures.append(f"{name} is turned {orient}")
         box = (x, y, x + ram_width, y + ram_height)
         grown = (box[0] - halo + 0.001, box[1] - halo + 0.001, box[2] + halo - 0.001, box[3] + halo - 0.001)
@@ -644,6 +725,8 @@ def macro_failures(layout, settings, sizes, classes, notch, row_height, site_wid
 def pin_face_failures(layout, settings, sizes, classes, site_width, legal):
     memories = {name: footprint(sizes, master, location) for name, (master, location) in layout["components"].items()
                 if master == MEMORY and location}
+    orients = {name: location[2] for name, (master, location) in layout["components"].items()
+               if master == MEMORY and location}
     banks = sorted(name for name in memories if "u_acc_" not in name)
     if len(banks) != 3:
         return [], [f"{len(banks)} spectrum banks, not 3: {' '.join(banks)}"]
@@ -657,6 +740,10 @@ def pin_face_failures(layout, settings, sizes, classes, site_width, legal):
         east = round(box[2] + halo, 3)
         low, high = max(die[1], box[1] - halo), min(die[3], box[3] + halo)
         clear = snap(east + clearance, site_width, True)
+        # a bank turned R0 in the compact derivative has its pins on its west edge
+        if orients.get(name) == "N":
+            clear = round(box[0] - halo, 3)
+            east = snap(clear - clearance, site_width, False)
 
         # cut at the halo of a memory in its way
         for other in memories.values():

@@ -15,6 +15,10 @@ CELL = (150, 150, 150)
 SLICE = (40, 90, 200)
 MACRO = (150, 200, 120)
 OVERFLOW = (220, 0, 0)
+# registers of each unit, with --units
+UNITS = [("u_capture", (230, 130, 0)), ("u_xbar", (120, 0, 160)), ("u_lane", (40, 90, 200)),
+         ("u_accum", (0, 160, 160)), ("u_ifft", (200, 40, 120)), ("u_peak", (120, 80, 20)),
+         ("u_result_fifo", (230, 200, 0)), ("u_reg_if", (0, 0, 0)), ("u_sweep", (90, 90, 90))]
 
 
 def read_def(path):
@@ -55,6 +59,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--congestion", required=True, help="the global router's congestion report")
     parser.add_argument("--slices", default="", help="name pattern of slice registers, drawn in blue")
+    parser.add_argument("--units", action="store_true", help="colour the registers of each unit")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -77,6 +82,9 @@ def main():
             fill(x, y, x + macro_width, y + macro_height, MACRO)
         elif not master.startswith(("TAPCELL", "FILLER", "DECAP")):
             colour = SLICE if slice_pattern and slice_pattern.search(name) else CELL
+            if args.units:
+                plain = name.replace("\\", "")
+                colour = next((unit_colour for unit, unit_colour in UNITS if plain.startswith(unit)), CELL)
             fill(x, y, x + 0.2, y + 0.2, colour)
     # each overflowed edge is drawn a gcell larger on every side, so that it shows
     for x1, y1, x2, y2 in boxes:

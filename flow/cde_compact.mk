@@ -1,0 +1,120 @@
+# area-recovered derivative at 1.0 ns
+# The function of cde_eco2 with spare cells as in cde_spare, in an outline of
+# 460 rows by 3,914 sites, 80% of release 1.1's die.
+include $(FLOW_SCRIPTS)/cde_spare.mk
+
+export DIE_AREA = 0 0 211.356 124.200
+export CORE_AREA = $(DIE_AREA)
+
+# The derivative's own utilization of the L-shaped core with the macros,
+# against the 53% at which release 1.0 started.
+export OUTLINE_UTILIZATION = 0.676
+
+# Copy A stands against the notch on the north edge and copy B on the south
+# edge east of the high bank, each pair around its own channel, and the high
+# bank faces the even low bank across the crossbar channel. At release 1.1's
+# 20 um the global route left copy A's channel a track over at four edges
+# where it opens south, and 22 um routes with none.
+export COMPACT_TOPOLOGY = split_copies
+export CHANNEL_WIDTH = 22
+export COPY_B_FLIPPED = 1
+export XBAR_CHANNEL_WIDTH = 16
+
+# The lane columns stand in the region between the low banks and copy A,
+# which is 24.6 um wide, with the lanes as bands from the top of the high bank
+# up past the band between the rows. Three flops abreast, the four lanes take
+# 172 rows. Columns one and three um from the low banks' pin faces crowded
+# their escape, and columns pressed into the band alone (six abreast, or the
+# partial column split in two) left a dozen edges over.
+export SLICE_LANE_ABREAST = 3
+export SLICE_LANE_OFFSETS = 2.0 4.0 9.0 15.0 22.0
+
+# trial topologies and settings
+ifneq ($(filter cde_compact_high%,$(FLOW_VARIANT)),)
+export COMPACT_TOPOLOGY = high_under_notch
+export CHANNEL_WIDTH = 20
+export SLICE_LANE_ABREAST = 2
+export SLICE_LANE_OFFSETS = 1.0 3.0 8.0 14.0 20.0
+endif
+ifneq ($(filter cde_compact_split20 cde_compact_face,$(FLOW_VARIANT)),)
+export CHANNEL_WIDTH = 20
+endif
+ifneq ($(filter cde_compact_face,$(FLOW_VARIANT)),)
+export ACC_PIN_FACE = 1
+endif
+ifneq ($(filter cde_compact_face22,$(FLOW_VARIANT)),)
+export ACC_PIN_FACE = 1
+endif
+ifneq ($(filter cde_compact_flip,$(FLOW_VARIANT)),)
+export COPY_B_FLIPPED = 1
+endif
+ifneq ($(filter cde_compact_w24,$(FLOW_VARIANT)),)
+export CHANNEL_WIDTH = 24
+endif
+ifneq ($(filter cde_compact_flipc2,$(FLOW_VARIANT)),)
+export COPY_B_FLIPPED = 1
+export PIN_FACE_CLEARANCE = 2
+endif
+ifneq ($(filter cde_compact_flipw24,$(FLOW_VARIANT)),)
+export COPY_B_FLIPPED = 1
+export CHANNEL_WIDTH = 24
+endif
+ifneq ($(filter cde_compact_flipface,$(FLOW_VARIANT)),)
+export COPY_B_FLIPPED = 1
+export ACC_PIN_FACE = 1
+endif
+ifneq ($(filter cde_compact_flipo,$(FLOW_VARIANT)),)
+export COPY_B_FLIPPED = 1
+endif
+ifneq ($(filter cde_compact_flipo24,$(FLOW_VARIANT)),)
+export COPY_B_FLIPPED = 1
+export CHANNEL_WIDTH = 24
+endif
+ifneq ($(filter cde_compact_noflip,$(FLOW_VARIANT)),)
+export COPY_B_FLIPPED = 0
+endif
+ifneq ($(filter cde_compact_fa cde_compact_fb cde_compact_fc,$(FLOW_VARIANT)),)
+export COPY_B_FLIPPED = 1
+endif
+ifneq ($(filter cde_compact_fa,$(FLOW_VARIANT)),)
+export SLICE_LANE_ABREAST = 3
+export SLICE_LANE_OFFSETS = 3.0 5.0 10.0 20.0 32.0
+endif
+ifneq ($(filter cde_compact_fb,$(FLOW_VARIANT)),)
+export SLICE_LANE_ABREAST = 4
+export SLICE_LANE_OFFSETS = 6.0 8.0 14.0 22.0 32.0
+endif
+ifneq ($(filter cde_compact_fc,$(FLOW_VARIANT)),)
+export SLICE_LANE_ABREAST = 3
+export SLICE_LANE_OFFSETS = 6.0 8.0 14.0 24.0 34.0
+endif
+ifneq ($(filter cde_compact_v1 cde_compact_v2 cde_compact_v3,$(FLOW_VARIANT)),)
+export SLICE_SPLIT_PARTIAL =
+endif
+ifneq ($(filter cde_compact_v1,$(FLOW_VARIANT)),)
+export SLICE_LANE_OFFSETS = 3.0 5.0 10.0 17.0 24.0
+endif
+ifneq ($(filter cde_compact_v2,$(FLOW_VARIANT)),)
+export SLICE_LANE_OFFSETS = 2.0 4.0 9.0 15.0 22.0
+endif
+ifneq ($(filter cde_compact_v3,$(FLOW_VARIANT)),)
+export SLICE_LANE_OFFSETS = 6.0 8.0 14.0 20.0 26.0
+endif
+ifneq ($(filter cde_compact_aligned%,$(FLOW_VARIANT)),)
+export COMPACT_TOPOLOGY = aligned_copies
+export SLICE_SPLIT_PARTIAL =
+export SLICE_LANE_ABREAST = 2
+endif
+ifneq ($(filter cde_compact_aligned,$(FLOW_VARIANT)),)
+export SLICE_LANE_OFFSETS = 6.0 8.0 14.0 28.0 42.0
+endif
+ifneq ($(filter cde_compact_aligned2,$(FLOW_VARIANT)),)
+export SLICE_LANE_OFFSETS = 3.0 5.0 10.0 17.0 24.0
+endif
+ifneq ($(filter cde_compact_v2face,$(FLOW_VARIANT)),)
+export ACC_PIN_FACE = 1
+endif
+ifneq ($(filter cde_compact_band,$(FLOW_VARIANT)),)
+export SLICE_SPLIT_PARTIAL = 24.0 32.0
+export SLICE_LANE_OFFSETS = 6.0 8.0 14.0 28.0 42.0
+endif
