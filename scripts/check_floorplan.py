@@ -29,6 +29,8 @@ SPARE_NAME = re.compile(r"spare_g(\d{2})_([a-z0-9]+)_(\d+)")
 # settings of the compact derivative, whose memories stand in another arrangement
 COMPACT_SETTINGS = ["COMPACT_TOPOLOGY", "XBAR_CHANNEL_WIDTH"]
 COPIES = [("acc_a0", "acc_a1"), ("acc_b0", "acc_b1")]
+# centre of the lowest pin of the memory above its edge, on M4, in um
+PIN_CENTRE = 0.060
 
 
 def flow_settings(config, variant):
@@ -661,7 +663,11 @@ def macro_grid_failures(layout, settings, sizes, classes, memories, row_height, 
     for name, (x, y, orient) in memories.items():
         if abs(round(x / site_width) * site_width - x) > 0.001:
             failures.append(f"{name} at x {x} is off the site grid")
-        if abs(round(y / m4_pitch) * m4_pitch - y) > 0.001:
+        # a memory turned upside down mirrors its pins about its middle, which moves their grid
+        grid_y = y
+        if orient in ("S", "FS"):
+            grid_y = y - (ram_height - 2 * PIN_CENTRE) % m4_pitch
+        if abs(round(grid_y / m4_pitch) * m4_pitch - grid_y) > 0.001:
             failures.append(f"{name} at y {y} puts its pins off the M4 tracks")
         # the compact derivative may turn copy B upside down, so that its pins face the band between the rows
         turned = ("N", "FN", "S", "FS") if compact(settings) and "u_acc_b" in name else ("N", "FN")
