@@ -29,92 +29,24 @@ export XBAR_CHANNEL_WIDTH = 16
 export SLICE_LANE_ABREAST = 3
 export SLICE_LANE_OFFSETS = 2.0 4.0 9.0 15.0 22.0
 
-# trial topologies and settings
-ifneq ($(filter cde_compact_high%,$(FLOW_VARIANT)),)
+# trial arrangements and settings, each laid out to global route in the run
+# record: the high bank under the notch beside release 1.1's cluster, the
+# copies aligned across a band with the high bank under the notch, and the
+# chosen arrangement with copy B turned the usual way or a 20 um channel
+ifneq ($(filter cde_compact_high,$(FLOW_VARIANT)),)
 export COMPACT_TOPOLOGY = high_under_notch
 export CHANNEL_WIDTH = 20
 export SLICE_LANE_ABREAST = 2
 export SLICE_LANE_OFFSETS = 1.0 3.0 8.0 14.0 20.0
 endif
-ifneq ($(filter cde_compact_split20 cde_compact_face,$(FLOW_VARIANT)),)
-export CHANNEL_WIDTH = 20
+ifneq ($(filter cde_compact_aligned,$(FLOW_VARIANT)),)
+export COMPACT_TOPOLOGY = aligned_copies
+export SLICE_LANE_ABREAST = 2
+export SLICE_LANE_OFFSETS = 3.0 5.0 10.0 17.0 24.0
 endif
-ifneq ($(filter cde_compact_face,$(FLOW_VARIANT)),)
-export ACC_PIN_FACE = 1
-endif
-ifneq ($(filter cde_compact_face22,$(FLOW_VARIANT)),)
-export ACC_PIN_FACE = 1
-endif
-ifneq ($(filter cde_compact_flip,$(FLOW_VARIANT)),)
-export COPY_B_FLIPPED = 1
-endif
-ifneq ($(filter cde_compact_w24,$(FLOW_VARIANT)),)
-export CHANNEL_WIDTH = 24
-endif
-ifneq ($(filter cde_compact_flipc2,$(FLOW_VARIANT)),)
-export COPY_B_FLIPPED = 1
-export PIN_FACE_CLEARANCE = 2
-endif
-ifneq ($(filter cde_compact_flipw24,$(FLOW_VARIANT)),)
-export COPY_B_FLIPPED = 1
-export CHANNEL_WIDTH = 24
-endif
-ifneq ($(filter cde_compact_flipface,$(FLOW_VARIANT)),)
-export COPY_B_FLIPPED = 1
-export ACC_PIN_FACE = 1
-endif
-ifneq ($(filter cde_compact_flipo,$(FLOW_VARIANT)),)
-export COPY_B_FLIPPED = 1
-endif
-ifneq ($(filter cde_compact_flipo24,$(FLOW_VARIANT)),)
-export COPY_B_FLIPPED = 1
-export CHANNEL_WIDTH = 24
-endif
-ifneq ($(filter cde_compact_noflip,$(FLOW_VARIANT)),)
+ifneq ($(filter cde_compact_unturned,$(FLOW_VARIANT)),)
 export COPY_B_FLIPPED = 0
 endif
-ifneq ($(filter cde_compact_fa cde_compact_fb cde_compact_fc,$(FLOW_VARIANT)),)
-export COPY_B_FLIPPED = 1
-endif
-ifneq ($(filter cde_compact_fa,$(FLOW_VARIANT)),)
-export SLICE_LANE_ABREAST = 3
-export SLICE_LANE_OFFSETS = 3.0 5.0 10.0 20.0 32.0
-endif
-ifneq ($(filter cde_compact_fb,$(FLOW_VARIANT)),)
-export SLICE_LANE_ABREAST = 4
-export SLICE_LANE_OFFSETS = 6.0 8.0 14.0 22.0 32.0
-endif
-ifneq ($(filter cde_compact_fc,$(FLOW_VARIANT)),)
-export SLICE_LANE_ABREAST = 3
-export SLICE_LANE_OFFSETS = 6.0 8.0 14.0 24.0 34.0
-endif
-ifneq ($(filter cde_compact_v1 cde_compact_v2 cde_compact_v3,$(FLOW_VARIANT)),)
-export SLICE_SPLIT_PARTIAL =
-endif
-ifneq ($(filter cde_compact_v1,$(FLOW_VARIANT)),)
-export SLICE_LANE_OFFSETS = 3.0 5.0 10.0 17.0 24.0
-endif
-ifneq ($(filter cde_compact_v2,$(FLOW_VARIANT)),)
-export SLICE_LANE_OFFSETS = 2.0 4.0 9.0 15.0 22.0
-endif
-ifneq ($(filter cde_compact_v3,$(FLOW_VARIANT)),)
-export SLICE_LANE_OFFSETS = 6.0 8.0 14.0 20.0 26.0
-endif
-ifneq ($(filter cde_compact_aligned%,$(FLOW_VARIANT)),)
-export COMPACT_TOPOLOGY = aligned_copies
-export SLICE_SPLIT_PARTIAL =
-export SLICE_LANE_ABREAST = 2
-endif
-ifneq ($(filter cde_compact_aligned,$(FLOW_VARIANT)),)
-export SLICE_LANE_OFFSETS = 6.0 8.0 14.0 28.0 42.0
-endif
-ifneq ($(filter cde_compact_aligned2,$(FLOW_VARIANT)),)
-export SLICE_LANE_OFFSETS = 3.0 5.0 10.0 17.0 24.0
-endif
-ifneq ($(filter cde_compact_v2face,$(FLOW_VARIANT)),)
-export ACC_PIN_FACE = 1
-endif
-ifneq ($(filter cde_compact_band,$(FLOW_VARIANT)),)
-export SLICE_SPLIT_PARTIAL = 24.0 32.0
-export SLICE_LANE_OFFSETS = 6.0 8.0 14.0 28.0 42.0
+ifneq ($(filter cde_compact_channel20,$(FLOW_VARIANT)),)
+export CHANNEL_WIDTH = 20
 endif

@@ -88,32 +88,9 @@ foreach {column region offset registers} $columns {
   dict set slot_count $column $base
 }
 
-# The compact derivative's band is too low for the partial column's 128 flops
-# of a lane three abreast, so its low and high halves stand in two columns.
-if {[info exists ::env(SLICE_SPLIT_PARTIAL)] && [llength $::env(SLICE_SPLIT_PARTIAL)] == 2} {
-  lassign $::env(SLICE_SPLIT_PARTIAL) low_offset high_offset
-  set half [expr {[dict get $slot_count partial] / 2}]
-  set split {}
-  foreach slot $slots {
-    lassign $slot column inst lane position
-    if {$column eq "partial"} {
-      set column [expr {$position < $half ? "partial_low" : "partial_high"}]
-      set position [expr {$position % $half}]
-    }
-    lappend split [list $column $inst $lane $position]
-  }
-  set slots $split
-  dict unset slot_count partial
-  foreach {column offset} [list partial_low $low_offset partial_high $high_offset] {
-    dict set slot_count $column $half
-    dict set column_region $column lane
-    dict set column_x $column [um [snap [expr {[dict get $region_west lane] + $offset}] $site_width]]
-  }
-  dict unset column_x partial
-}
-
 # lanes are horizontal bands through every column, centred on the read pins of
-# u_spec_lo_odd, and no column stacks more than two flops abreast
+# u_spec_lo_odd, and no column stacks more than two flops abreast, or the
+# variant's SLICE_LANE_ABREAST
 set lane_abreast [expr {[info exists ::env(SLICE_LANE_ABREAST)] ? $::env(SLICE_LANE_ABREAST) : 2}]
 set band_rows [expr {int(ceil([tcl::mathfunc::max {*}[dict values $slot_count]] / double($lane_abreast)))}]
 set pin_low 1e9
