@@ -943,6 +943,17 @@ COMPACT_CHECKS += $(call memory_checks,compact,COMPACT) \
 	spare_fault='$(MAKE) --no-print-directory compact-group-removed' \
 	enables='$(MAKE) --no-print-directory compact-enable-checks'
 
+# the picture of a trial arrangement after the tree is built, registers coloured by unit and the edges that the
+# global route's full route left over, for the run record
+.PHONY: trial-picture
+TRIAL_CONGESTION = $(firstword $(wildcard $(FLOW_DIR)/reports/$(FLOW_RUN)/congestion_full_route.rpt) /dev/null)
+trial-picture:
+	mkdir -p $(VIEWS)
+	LAYOUT_DB=$(RESULTS)/4_1_cts.odb LAYOUT_DEF=$(VIEWS)/cts.def $(ROUTER_RUN) scripts/export_layout.tcl \
+		> $(VIEWS)/export_cts.log 2>&1 || { tail -20 $(VIEWS)/export_cts.log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py --def $(VIEWS)/cts.def --congestion $(TRIAL_CONGESTION) --units \
+		--out runs/r18_$(FLOW_VARIANT).png
+
 # the layout picture of the README, from the newest release
 .PHONY: compact-readme-picture
 compact-readme-picture: compact-final
