@@ -849,8 +849,11 @@ $(eval $(call memory_gate_rules,eco2,ECO2))
 # netlist names them as the registers of the patched RTL, which changes no cell or connection; under their spare
 # names its search for a relation ran out of its 300 s.
 ECO2_EQUIVALENCE_DIR := build/cde/equivalence_$(ECO2)_routed
+# In a make on the ECO layout's variant the common rule already makes this folder.
+ifneq ($(ECO2_EQUIVALENCE_DIR),$(ROUTED_EQUIVALENCE_DIR))
 $(ECO2_EQUIVALENCE_DIR):
 	mkdir -p $@
+endif
 
 eco2-routed-equivalence: RTL_FILES := $(ECO2_RTL)
 eco2-routed-equivalence: SYNTH_DIR := $(ECO2_SYNTH_DIR)
