@@ -574,6 +574,7 @@ eco1-four-state: $(ECO1_SRC)/patched
 # apply (LP_PATCHES) and, where its core period is not the block's, that period (GRADE_PERIOD_PS). The frozen RTL and
 # testbench are copied to build/NAME/src and patched there, and its targets (lp-TARGET) run the common rules on that
 # copy in a make of their own. LP_CHECKS lists the checks of our own on its layout, to which it may add.
+# LP_PROBES names bench files that bind into the RTL, added with +enable_checks to its two-lane and four-state runs.
 define configuration_rules
 $(2)_DIR := build/$$($(2))
 $(2)_SRC := $$($(2)_DIR)/src
@@ -583,7 +584,7 @@ $(2)_SYNTH_DIR := $$($(2)_DIR)/synth
 $(2)_VARIANT := $$($(2))
 $(2)_MAKE = $$(MAKE) --no-print-directory FLOW_VARIANT=$$($(2)_VARIANT) SYNTH_DIR=$$($(2)_SYNTH_DIR) \
 	RTL_FILES="$$($(2)_RTL)"$$(if $$($(2)_PERIOD_PS), CORE_PERIOD_PS=$$($(2)_PERIOD_PS))
-$(2)_PLUSARGS = $$(if $$($(2)_PERIOD_PS), +period_ns=$$($(2)_PERIOD_PS)e-3)
+$(2)_PLUSARGS = $$(if $$($(2)_PERIOD_PS), +period_ns=$$($(2)_PERIOD_PS)e-3)$$(if $$($(2)_PROBES), +enable_checks)
 
 $$($(2)_SRC)/inputs.sha256: FORCE
 	$$(call stamp,design.json $$(FROZEN_RTL) $$(wildcard tb/*.sv tb/models/*.sv) $$($(2)_PATCHES),$$($(2)_PERIOD_PS))
@@ -621,11 +622,11 @@ $$(SIM_DIR)/$$($(2))_lanes2/cde.sv: $$($(2)_SRC)/patched
 
 $(1)-lanes2: $$(SIM_DIR)/$$($(2))_lanes2/cde.sv
 	$$(call simulate,cde_tb,$$(SIM_DIR)/$$($(2))_lanes2,$$(addprefix $$($(2)_SRC)/,$$(CELL_MODELS)) \
-		$$(filter-out %/cde.sv,$$($(2)_RTL)) $$< $$($(2)_SRC)/tb/cde_tb.sv,+test=workload$$($(2)_PLUSARGS))
+		$$(filter-out %/cde.sv,$$($(2)_RTL)) $$< $$($(2)_SRC)/tb/cde_tb.sv $$($(2)_PROBES),+test=workload$$($(2)_PLUSARGS))
 
 $(1)-four-state: $(1)-sources
 	$$(call simulate,cde_tb,$$(SIM_DIR)/$$($(2))_four_state,$$(addprefix $$($(2)_SRC)/,$$(CELL_MODELS)) $$($(2)_RTL) \
-		$$($(2)_SRC)/tb/cde_tb.sv,+test=core_reset$$($(2)_PLUSARGS))
+		$$($(2)_SRC)/tb/cde_tb.sv $$($(2)_PROBES),+test=core_reset$$($(2)_PLUSARGS))
 endef
 
 # the clock of a configuration at its own period, in its copy of design.json
@@ -762,6 +763,7 @@ SPARE_CHECKS += spare_fault='$(MAKE) --no-print-directory spare-group-removed'
 # ECO, whose layout is an edit of the routed cde_spare database in metal and vias, so it has no flow rules here.
 ECO2 := cde_eco2
 ECO2_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/$(ECO2)_*.patch))
+ECO2_PROBES = $(ECO2_SRC)/tb/cde_enable_probes.sv
 $(eval $(call configuration_rules,eco2,ECO2))
 
 # The enable probes of ECO 2's bench, armed by +enable_checks, in the four runs of the extra bench: the cycles in which
