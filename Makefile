@@ -880,6 +880,18 @@ eco2-picture: eco2
 	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO2_FINAL_DIR)/$(TOP).def --used $(ECO2_LAYOUT)/used.txt --spares \
 		--lef $(KIT_CELL_LEFS) --png runs/r16_eco2.png --width 1200
 
+# worst setup and hold into every register whose D pin the ECO moved, at the slow and fast corners
+.PHONY: eco2-paths
+eco2-paths: eco2
+	for corner in SS FF; do \
+		PATHS_CORNER=$$corner PATHS_DEF=$(ECO2_FINAL_DIR)/$(TOP).def PATHS_SPEF=$(ECO2_RESULTS)/6_final.spef \
+			PATHS_SDC=constraints/$(TOP)_func.sdc \
+			PATHS_INSTANCES="$$(sed -n 's/^ *{{\([^}]*\)} D {.*/\1/p' $(ECO2_LAYOUT)/patch.tcl)" \
+			openroad -exit -no_init -threads $(THREADS) scripts/eco_paths.tcl > $(ECO2_LAYOUT)/paths_$$corner.log 2>&1; \
+			status=$$?; grep -E '^(SS|FF|FAIL)' $(ECO2_LAYOUT)/paths_$$corner.log; \
+		test $$status -eq 0 || exit 1; \
+	done
+
 # the layers and vias of each net that the ECO routed, in the ECO layout and in the base, and the masks they touch
 .PHONY: eco2-masks
 eco2-masks: eco2

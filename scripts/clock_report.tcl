@@ -27,6 +27,25 @@ foreach vt {LVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_def $::env(CLOCK_DEF)
+
+# gates held open or shut by a tie
+# The timer passes no rising edge through a clock gate whose enable is held at 1, so its flops get no arrival. Such an
+# enable is taken off its tie in this session only, and the gate is timed open, as it works. A spare gate held shut is
+# opened the same way, to give the arrival that a change using its flops would see. This is done before the
+# constraints are read, because the timer keeps the gate closed when the pin is taken off later.
+set opened {}
+foreach pin [get_pins -quiet */ENA] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $cell ref_name]]} {
+        continue
+    }
+    set held [sta::pin_sim_logic_value $pin]
+    if {$held eq "1" || ($held eq "0" && [string match spare_* [get_full_name $cell]])} {
+        [[sta::sta_to_db_inst $cell] findITerm ENA] disconnect
+        dict set opened [get_full_name $cell] $held
+    }
+}
+
 read_spef $::env(CLOCK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
@@ -85,17 +104,38 @@ foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
     }
 }
 
-# A spare gate whose enable is held off by a tie cell would give its flops no
-# clock. Such an enable is taken off the tie here, for this report only, to
-# give the arrival that a change using the spares would see. The spare gates
-# of the layouts are enabled by the reset of their clock, so none is held off
-# today. The spare flops are kept out of the means.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-        set enable [$inst findITerm ENA]
-        if {[$enable getNet] ne "NULL" && [string match spare_*_lo [[$enable getNet] getName]]} {
-            $enable disconnect
+if {[dict size $opened]} {
+    dict for {name held} $opened {
+        puts "clock gate $name: enable held at $held, taken off its tie for this report and timed open"
+    }
+} else {
+    puts "clock gates: none held open or shut by a tie"
+}
+
+# flops behind the opened gates
+set behind_opened {}
+dict for {name held} $opened {
+    set gated [[[[ord::get_db_block] findInst $name] findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            dict set behind_opened "[[$iterm getInst] getName]/CLK" $name
         }
+    }
+}
+
+# registers that no clock reaches
+set reached {}
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        dict set reached [get_full_name $pin] 1
+    }
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![dict exists $reached [get_full_name $pin]]} {
+        fail "[get_full_name $pin] is reached by no clock"
     }
 }
 
@@ -111,21 +151,17 @@ foreach clock [all_clocks] {
     set early {}
     set memories {}
     set spares {}
-    set unclocked_spares {}
+    set opened_flops {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set name [get_full_name $pin]
         set max [get_property $pin arrival_max_rise]
         set min [get_property $pin arrival_min_rise]
         if {$max eq "" || $min eq "" || abs($max) > 1e9 || abs($min) > 1e9} {
-            # A spare flop that a metal-only change has taken sits behind a gate whose enable is tied high, and the
-            # timer here takes the tied gate for a constant and gives its flops no arrival, while sign-off's timer
-            # clocks them. Such a flop is named, not counted; any other register without an arrival fails.
-            if {[string match spare_* $name]} {
-                lappend unclocked_spares $name
-            } else {
-                fail "$name has no arrival of $clock_name"
-            }
+            fail "$name has no arrival of $clock_name"
             continue
+        }
+        if {[dict exists $behind_opened $name]} {
+            lappend opened_flops [list $name $max $min [dict get $behind_opened $name]]
         }
         if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
             lappend memories [list $name $max $min]
@@ -201,8 +237,12 @@ foreach clock [all_clocks] {
         puts [format "  spare flops %d, late arrival %.1f to %.1f and early %.1f to %.1f from the means" \
             [llength $spares] $low $high $early_low $early_high]
     }
-    if {[llength $unclocked_spares]} {
-        puts "  spare flops without an arrival here, behind a gate tied open: [lsort $unclocked_spares]"
+
+    # flops behind the opened gates against the register means
+    foreach flop [lsort -index 0 $opened_flops] {
+        lassign $flop name max min gate
+        puts [format "  behind %s: %s late %.1f early %.1f, %+.1f and %+.1f from the means" \
+            $gate $name $max $min [expr {$max - $late_mean}] [expr {$min - $early_mean}]]
     }
 }
 

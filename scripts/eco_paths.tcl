@@ -14,20 +14,21 @@ foreach vt {LVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_def $::env(PATHS_DEF)
+
+# OpenSTA passes no rising edge through a clock gate whose enable is held at 1,
+# so such an enable is taken off its tie for this report only and the gate is
+# timed open. It must come before the constraints, or the gate stays closed.
+foreach pin [get_pins -quiet */ENA] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]] && [sta::pin_sim_logic_value $pin] eq "1"} {
+    [[sta::sta_to_db_inst $cell] findITerm ENA] disconnect
+    puts "$corner clock gate [get_full_name $cell]: enable held at 1, taken off its tie and timed open"
+  }
+}
+
 read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
-
-# OpenSTA passes no edge through a clock gate whose enable is held by a tie
-# cell, so the spare gates' enables are taken off their ties for this report
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-    set enable [$inst findITerm ENA]
-    if {[$enable getNet] ne "NULL" && [string match {spare_*_[hl][io]} [[$enable getNet] getName]]} {
-      $enable disconnect
-    }
-  }
-}
 
 set failures 0
 foreach name $::env(PATHS_INSTANCES) {
