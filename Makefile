@@ -815,7 +815,7 @@ $(ECO2_FINAL_DIR)/$(TOP).def: $(ECO2_STAMP)
 	$(PYTHON) scripts/def_splice.py --into $(ECO2_LAYOUT)/edit.def --from $(ECO2_LAYOUT)/routed.def \
 		--nets $(ECO2_LAYOUT)/nets.txt --out $(ECO2_RESULTS)/6_final.def
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO2_FINAL_DEF=$(ECO2_RESULTS)/6_final.def RESULTS_DIR=$(ECO2_RESULTS) \
-		LAYER_PARASITICS_FILE=flow/layer_rc.tcl RCX_RULES=$(RC_RULES) \
+		ECO2_LIBERTY="$(LIBERTY) $(MACRO_LIBERTY)" LAYER_PARASITICS_FILE=flow/layer_rc.tcl RCX_RULES=$(RC_RULES) \
 		$(ROUTER_RUN) flow/eco2_finish.tcl > $(ECO2_LAYOUT)/finish.log 2>&1 || { tail -20 $(ECO2_LAYOUT)/finish.log; exit 1; }
 	cp $(SPARE_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc
 	$(ECO2_ORFS) do-gds > $(ECO2_LAYOUT)/gds.log 2>&1 || { tail -30 $(ECO2_LAYOUT)/gds.log; exit 1; }
