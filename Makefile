@@ -275,6 +275,16 @@ hold-buffers: $(LAYOUT_TARGET)
 		|| { tail -5 $(FINAL_DIR)/hold/hold_buffers.log; exit 1; }
 	cat $(FINAL_DIR)/hold/hold_classes_final.rpt
 
+# the same buffers by the clock branches of the paths they pad, with the skew between them, at the fast corner
+.PHONY: hold-causes
+hold-causes: $(LAYOUT_TARGET)
+	mkdir -p $(FINAL_DIR)/hold
+	HOLD_LIBERTY="$(call corner_liberty,FF)" HOLD_DB=$(RESULTS)/6_final.odb HOLD_SPEF=$(RESULTS)/6_final.spef \
+		HOLD_SDC=$(SDC) HOLD_REPORT=$(FINAL_DIR)/hold/hold_causes.rpt \
+		$(ROUTER_RUN) scripts/hold_causes.tcl > $(FINAL_DIR)/hold/hold_causes.log 2>&1 \
+		|| { tail -5 $(FINAL_DIR)/hold/hold_causes.log; exit 1; }
+	cat $(FINAL_DIR)/hold/hold_causes.rpt
+
 # clock arrivals of the routed layout at each corner, on the flow's own extraction
 .PHONY: clock-report
 clock-report: $(LAYOUT_TARGET)
@@ -635,10 +645,11 @@ period_edit = clock = design["clocks"][0]; assert clock["port"] == "clk"; clock[
 # layout of a configuration by the flow, its sign-off and the checks of our own on it
 define layout_rules
 .PHONY: $(1)-place $(1)-grt $(1)-final $(1)-views $(1)-equivalence $(1)-routed-equivalence $(1)-placed-check \
-	$(1)-early $(1)-floorplan-check $(1)-ci-flow $(1)-clock-report $(1)-hold-buffers $(1)-picture $(1)-parent-read \
-	$(1)-signoff
+	$(1)-early $(1)-floorplan-check $(1)-ci-flow $(1)-clock-report $(1)-hold-buffers $(1)-hold-causes $(1)-picture \
+	$(1)-parent-read $(1)-signoff
 $(1)-place $(1)-grt $(1)-final $(1)-views $(1)-equivalence $(1)-routed-equivalence $(1)-placed-check \
-		$(1)-floorplan-check $(1)-ci-flow $(1)-clock-report $(1)-hold-buffers $(1)-picture $(1)-parent-read: $(1)-sources
+		$(1)-floorplan-check $(1)-ci-flow $(1)-clock-report $(1)-hold-buffers $(1)-hold-causes $(1)-picture \
+		$(1)-parent-read: $(1)-sources
 	$$($(2)_MAKE) $$(patsubst $(1)-%,%,$$@)
 
 $(1)-early: $(1)-sources
