@@ -275,6 +275,16 @@ hold-buffers: $(LAYOUT_TARGET)
 		|| { tail -5 $(FINAL_DIR)/hold/hold_buffers.log; exit 1; }
 	cat $(FINAL_DIR)/hold/hold_classes_final.rpt
 
+# the same buffers by the clock branches of the paths they pad, with the skew between them, at the fast corner
+.PHONY: hold-causes
+hold-causes: $(LAYOUT_TARGET)
+	mkdir -p $(FINAL_DIR)/hold
+	HOLD_LIBERTY="$(call corner_liberty,FF)" HOLD_DB=$(RESULTS)/6_final.odb HOLD_SPEF=$(RESULTS)/6_final.spef \
+		HOLD_SDC=$(SDC) HOLD_REPORT=$(FINAL_DIR)/hold/hold_causes.rpt \
+		$(ROUTER_RUN) scripts/hold_causes.tcl > $(FINAL_DIR)/hold/hold_causes.log 2>&1 \
+		|| { tail -5 $(FINAL_DIR)/hold/hold_causes.log; exit 1; }
+	cat $(FINAL_DIR)/hold/hold_causes.rpt
+
 # clock arrivals of the routed layout at each corner, on the flow's own extraction
 .PHONY: clock-report
 clock-report: $(LAYOUT_TARGET)
@@ -578,6 +588,7 @@ eco1-four-state: $(ECO1_SRC)/patched
 # apply (LP_PATCHES) and, where its core period is not the block's, that period (GRADE_PERIOD_PS). The frozen RTL and
 # testbench are copied to build/NAME/src and patched there, and its targets (lp-TARGET) run the common rules on that
 # copy in a make of their own. LP_CHECKS lists the checks of our own on its layout, to which it may add.
+# LP_PROBES names bench files that bind into the RTL, added with +enable_checks to its two-lane and four-state runs.
 define configuration_rules
 $(2)_DIR := build/$$($(2))
 $(2)_SRC := $$($(2)_DIR)/src
@@ -587,7 +598,7 @@ $(2)_SYNTH_DIR := $$($(2)_DIR)/synth
 $(2)_VARIANT := $$($(2))
 $(2)_MAKE = $$(MAKE) --no-print-directory FLOW_VARIANT=$$($(2)_VARIANT) SYNTH_DIR=$$($(2)_SYNTH_DIR) \
 	RTL_FILES="$$($(2)_RTL)"$$(if $$($(2)_PERIOD_PS), CORE_PERIOD_PS=$$($(2)_PERIOD_PS))
-$(2)_PLUSARGS = $$(if $$($(2)_PERIOD_PS), +period_ns=$$($(2)_PERIOD_PS)e-3)
+$(2)_PLUSARGS = $$(if $$($(2)_PERIOD_PS), +period_ns=$$($(2)_PERIOD_PS)e-3)$$(if $$($(2)_PROBES), +enable_checks)
 
 $$($(2)_SRC)/inputs.sha256: FORCE
 	$$(call stamp,design.json $$(FROZEN_RTL) $$(wildcard tb/*.sv tb/models/*.sv) $$($(2)_PATCHES),$$($(2)_PERIOD_PS))
@@ -625,11 +636,11 @@ $$(SIM_DIR)/$$($(2))_lanes2/cde.sv: $$($(2)_SRC)/patched
 
 $(1)-lanes2: $$(SIM_DIR)/$$($(2))_lanes2/cde.sv
 	$$(call simulate,cde_tb,$$(SIM_DIR)/$$($(2))_lanes2,$$(addprefix $$($(2)_SRC)/,$$(CELL_MODELS)) \
-		$$(filter-out %/cde.sv,$$($(2)_RTL)) $$< $$($(2)_SRC)/tb/cde_tb.sv,+test=workload$$($(2)_PLUSARGS))
+		$$(filter-out %/cde.sv,$$($(2)_RTL)) $$< $$($(2)_SRC)/tb/cde_tb.sv $$($(2)_PROBES),+test=workload$$($(2)_PLUSARGS))
 
 $(1)-four-state: $(1)-sources
 	$$(call simulate,cde_tb,$$(SIM_DIR)/$$($(2))_four_state,$$(addprefix $$($(2)_SRC)/,$$(CELL_MODELS)) $$($(2)_RTL) \
-		$$($(2)_SRC)/tb/cde_tb.sv,+test=core_reset$$($(2)_PLUSARGS))
+		$$($(2)_SRC)/tb/cde_tb.sv $$($(2)_PROBES),+test=core_reset$$($(2)_PLUSARGS))
 endef
 
 # the clock of a configuration at its own period, in its copy of design.json
@@ -638,10 +649,11 @@ period_edit = clock = design["clocks"][0]; assert clock["port"] == "clk"; clock[
 # layout of a configuration by the flow, its sign-off and the checks of our own on it
 define layout_rules
 .PHONY: $(1)-place $(1)-grt $(1)-final $(1)-views $(1)-equivalence $(1)-routed-equivalence $(1)-placed-check \
-	$(1)-early $(1)-floorplan-check $(1)-ci-flow $(1)-clock-report $(1)-hold-buffers $(1)-picture $(1)-parent-read \
-	$(1)-signoff
+	$(1)-early $(1)-floorplan-check $(1)-ci-flow $(1)-clock-report $(1)-hold-buffers $(1)-hold-causes $(1)-picture \
+	$(1)-parent-read $(1)-signoff
 $(1)-place $(1)-grt $(1)-final $(1)-views $(1)-equivalence $(1)-routed-equivalence $(1)-placed-check \
-		$(1)-floorplan-check $(1)-ci-flow $(1)-clock-report $(1)-hold-buffers $(1)-picture $(1)-parent-read: $(1)-sources
+		$(1)-floorplan-check $(1)-ci-flow $(1)-clock-report $(1)-hold-buffers $(1)-hold-causes $(1)-picture \
+		$(1)-parent-read: $(1)-sources
 	$$($(2)_MAKE) $$(patsubst $(1)-%,%,$$@)
 
 $(1)-early: $(1)-sources
@@ -771,6 +783,7 @@ SPARE_CHECKS += spare_fault='$(MAKE) --no-print-directory spare-group-removed'
 # ECO, whose layout is an edit of the routed cde_spare database in metal and vias, so it has no flow rules here.
 ECO2 := cde_eco2
 ECO2_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/$(ECO2)_*.patch))
+ECO2_PROBES = $(ECO2_SRC)/tb/cde_enable_probes.sv
 $(eval $(call configuration_rules,eco2,ECO2))
 
 # The enable probes of ECO 2's bench, armed by +enable_checks, in the four runs of the extra bench: the cycles in which
@@ -834,7 +847,7 @@ $(ECO2_FINAL_DIR)/$(TOP).def: $(ECO2_STAMP)
 	$(PYTHON) scripts/def_splice.py --into $(ECO2_LAYOUT)/edit.def --from $(ECO2_LAYOUT)/routed.def \
 		--nets $(ECO2_LAYOUT)/nets.txt --out $(ECO2_RESULTS)/6_final.def
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO2_FINAL_DEF=$(ECO2_RESULTS)/6_final.def RESULTS_DIR=$(ECO2_RESULTS) \
-		LAYER_PARASITICS_FILE=flow/layer_rc.tcl RCX_RULES=$(RC_RULES) \
+		ECO2_LIBERTY="$(LIBERTY) $(MACRO_LIBERTY)" LAYER_PARASITICS_FILE=flow/layer_rc.tcl RCX_RULES=$(RC_RULES) \
 		$(ROUTER_RUN) flow/eco2_finish.tcl > $(ECO2_LAYOUT)/finish.log 2>&1 || { tail -20 $(ECO2_LAYOUT)/finish.log; exit 1; }
 	cp $(SPARE_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc
 	$(ECO2_ORFS) do-gds > $(ECO2_LAYOUT)/gds.log 2>&1 || { tail -30 $(ECO2_LAYOUT)/gds.log; exit 1; }
@@ -870,8 +883,11 @@ $(eval $(call memory_gate_rules,eco2,ECO2))
 # netlist names them as the registers of the patched RTL, which changes no cell or connection; under their spare
 # names its search for a relation ran out of its 300 s.
 ECO2_EQUIVALENCE_DIR := build/cde/equivalence_$(ECO2)_routed
+# In a make on the ECO layout's variant the common rule already makes this folder.
+ifneq ($(ECO2_EQUIVALENCE_DIR),$(ROUTED_EQUIVALENCE_DIR))
 $(ECO2_EQUIVALENCE_DIR):
 	mkdir -p $@
+endif
 
 eco2-routed-equivalence: RTL_FILES := $(ECO2_RTL)
 eco2-routed-equivalence: SYNTH_DIR := $(ECO2_SYNTH_DIR)
@@ -895,6 +911,18 @@ KIT_CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p
 eco2-picture: eco2
 	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO2_FINAL_DIR)/$(TOP).def --used $(ECO2_LAYOUT)/used.txt --spares \
 		--lef $(KIT_CELL_LEFS) --png runs/r16_eco2.png --width 1200
+
+# worst setup and hold into every register whose D pin the ECO moved, at the slow and fast corners
+.PHONY: eco2-paths
+eco2-paths: eco2
+	for corner in SS FF; do \
+		PATHS_CORNER=$$corner PATHS_DEF=$(ECO2_FINAL_DIR)/$(TOP).def PATHS_SPEF=$(ECO2_RESULTS)/6_final.spef \
+			PATHS_SDC=constraints/$(TOP)_func.sdc \
+			PATHS_INSTANCES="$$(sed -n 's/^ *{{\([^}]*\)} D {.*/\1/p' $(ECO2_LAYOUT)/patch.tcl)" \
+			openroad -exit -no_init -threads $(THREADS) scripts/eco_paths.tcl > $(ECO2_LAYOUT)/paths_$$corner.log 2>&1; \
+			status=$$?; grep -E '^(SS|FF|FAIL)' $(ECO2_LAYOUT)/paths_$$corner.log; \
+		test $$status -eq 0 || exit 1; \
+	done
 
 # the layers and vias of each net that the ECO routed, in the ECO layout and in the base, and the masks they touch
 .PHONY: eco2-masks
