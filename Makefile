@@ -290,6 +290,7 @@ hold-causes: $(LAYOUT_TARGET)
 clock-report: $(LAYOUT_TARGET)
 	for corner in SS TT FF; do \
 		CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_SPEF=$(RESULTS)/6_final.spef \
+			CLOCK_MEAN_LIMIT="$$(case $$corner in SS) echo '$(CLOCK_MEAN_LIMIT_SS)';; FF) echo '$(CLOCK_MEAN_LIMIT_FF)';; esac)" \
 			CLOCK_SDC=constraints/$(TOP)_func.sdc openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl \
 			> $(FINAL_DIR)/clock_$$corner.log 2>&1; status=$$?; grep -E '^(FAIL|clock|  )' $(FINAL_DIR)/clock_$$corner.log; \
 		test $$status -eq 0 || exit 1; \
@@ -970,6 +971,12 @@ COMPACT_CHECKS += $(call memory_checks,compact,COMPACT) \
 		--groups $(COMPACT_REPORTS)/spare_groups.rpt --variant $(COMPACT)' \
 	spare_fault='$(MAKE) --no-print-directory compact-group-removed' \
 	enables='$(MAKE) --no-print-directory compact-enable-checks'
+
+# The parent balances its tree to release 1.1's mean register latency, which the derivative may undercut but not
+# pass by more than 10 ps: release 1.1's means at SS and FF by the clock report (runs/r15_power_recovery.rst) plus
+# 10 ps.
+COMPACT_CLOCK_BOUNDS := CLOCK_MEAN_LIMIT_SS="clk 270.3 reg_clk 149.8" CLOCK_MEAN_LIMIT_FF="clk 158.3 reg_clk 83.5"
+COMPACT_CHECKS := $(subst compact-clock-report',compact-clock-report $(COMPACT_CLOCK_BOUNDS)',$(COMPACT_CHECKS))
 
 # the picture of a trial arrangement after the tree is built, registers coloured by unit and the edges that the
 # global route's full route left over, for the run record

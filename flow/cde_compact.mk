@@ -50,3 +50,18 @@ endif
 ifneq ($(filter cde_compact_channel20,$(FLOW_VARIANT)),)
 export CHANNEL_WIDTH = 20
 endif
+ifneq ($(filter cde_compact_early,$(FLOW_VARIANT)),)
+export SCAN_ORDER_EARLY = 1
+endif
+ifneq ($(filter cde_compact_d55 cde_compact_d52 cde_compact_pad2,$(FLOW_VARIANT)),)
+export SCAN_ORDER_EARLY = 1
+endif
+ifneq ($(filter cde_compact_d55,$(FLOW_VARIANT)),)
+export PLACE_DENSITY = 0.55
+endif
+ifneq ($(filter cde_compact_d52,$(FLOW_VARIANT)),)
+export PLACE_DENSITY = 0.52
+endif
+ifneq ($(filter cde_compact_pad2,$(FLOW_VARIANT)),)
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+endif

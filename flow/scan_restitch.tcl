@@ -42,6 +42,15 @@ proc scan_successor {net} {
   return ""
 }
 
+# The leaves are ranked by their late arrival, the slow corner's. Gated leaves
+# with many flops on the gate's own net fall behind buffered leaves from the
+# slow to the fast corner, where hold binds, so the compact derivative ranks
+# them by the early arrival, the fast corner's.
+set arrival_property arrival_max_rise
+if {[info exists ::env(SCAN_ORDER_EARLY)] && $::env(SCAN_ORDER_EARLY)} {
+  set arrival_property arrival_min_rise
+}
+
 set relinked 0
 set removed_buffers 0
 set chain 0
@@ -79,7 +88,7 @@ while {[set input_buffer [$block findInst scan_in_buffer_$chain]] ne "NULL"} {
     set flop [lindex $unit 0]
     set leaf [[[$flop findITerm CLK] getNet] getName]
     dict lappend leaves $leaf $unit
-    dict lappend arrivals $leaf [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+    dict lappend arrivals $leaf [get_property [get_pins [$flop getName]/CLK] $arrival_property]
   }
   set ranked {}
   dict for {leaf values} $arrivals {

@@ -192,6 +192,16 @@ foreach clock [all_clocks] {
     puts [format "  %-22s %8.1f %8.1f %8.1f" "latency (midway)" $latency_min $latency_max $latency_mean]
     puts [format "  skew %.1f, latest less earliest latency" [expr {$latency_max - $latency_min}]]
 
+    # a bound on the mean latency, where the configuration sets one for this corner
+    if {[info exists ::env(CLOCK_MEAN_LIMIT)] && [dict exists $::env(CLOCK_MEAN_LIMIT) $clock_name]} {
+        set limit [dict get $::env(CLOCK_MEAN_LIMIT) $clock_name]
+        if {$latency_mean > $limit} {
+            fail [format "mean latency of %s %.1f ps is later than its bound of %.1f ps" $clock_name $latency_mean $limit]
+        } else {
+            puts [format "  mean latency within its bound of %.1f ps, %.1f ps earlier" $limit [expr {$limit - $latency_mean}]]
+        }
+    }
+
     # registers at ports
     set at_ports {}
     dict for {name value} $latency {
