@@ -192,6 +192,7 @@ parent-read:
 	for stage in kit overlap; do \
 		rm -f $(HANDOFF_DIR)/parent_read/$$stage.rpt; \
 		PARENT_VIEWS=$(HANDOFF_DIR) PARENT_DIR=$(HANDOFF_DIR)/parent_read PARENT_STAGE=$$stage \
+			PARENT_OUTLINE="$(PARENT_OUTLINE)" PARENT_NOTCH="$(PARENT_NOTCH)" PARENT_INSERTION="$(PARENT_INSERTION)" \
 			openroad -exit -no_init -threads $(THREADS) scripts/parent_read.tcl \
 			> $(HANDOFF_DIR)/parent_read/$$stage.log 2>&1; status=$$?; \
 		cat $(HANDOFF_DIR)/parent_read/$$stage.rpt; \
@@ -677,6 +678,11 @@ $(2)_CHECKS = floorplan='$$(PYTHON) scripts/check_floorplan.py --def $$($(2)_FIN
 # The checks start make, which make can't see through the variable, so their line is marked.
 $(1)-signoff: $(1)-views
 	signoff run signoff/$$($(2)).toml --out build/signoff-$$($(2))
+	+$$(PYTHON) scripts/run_checks.py --log-dir build/signoff-$$($(2))-own $$($(2)_CHECKS)
+
+# the checks of our own alone, on the layout as built
+.PHONY: $(1)-own-checks
+$(1)-own-checks:
 	+$$(PYTHON) scripts/run_checks.py --log-dir build/signoff-$$($(2))-own $$($(2)_CHECKS)
 endef
 

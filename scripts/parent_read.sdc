@@ -13,9 +13,13 @@ set_propagated_clock [all_clocks]
 # The parent's registers at the ports are clocked at the mean arrival of the block's own registers, from which the
 # block's budgets count. That arrival is the block's mean insertion delay from its clock pin at SS, the mean latency
 # that scripts/clock_report.tcl prints for the final DEF of commit 586ef09 with the views' cde_ss.spef and timing.sdc.
-# It must be taken again whenever the views are rebuilt from another layout.
+# It must be taken again whenever the views are rebuilt from another layout. A layout with its own clock tree, as the
+# compact derivative, gives its own means.
 set insertion(clk) 215.4
 set insertion(reg_clk) 87.9
+if {[info exists ::env(PARENT_INSERTION)] && $::env(PARENT_INSERTION) ne ""} {
+    array set insertion $::env(PARENT_INSERTION)
+}
 
 proc budget {clock delay ports} {
     set arrival $::insertion($clock)

@@ -65,11 +65,19 @@ if {[$master getType] ne "BLOCK"} {
     fail "cde is of class [$master getType], not BLOCK"
 }
 
-# The outline was frozen with the RTL, so the notch is taken from it and not from the abstract.
-if {$width != 236412 || $height != 139050} {
-    fail "cde is [expr {$width / double($dbu)}] x [expr {$height / double($dbu)}] um, not the frozen 236.412 x 139.05 um"
+# The outline was frozen with the RTL, so the notch is taken from it and not from the abstract. The compact
+# derivative gives its own outline and notch corner.
+set outline {236.412 139.05}
+set notch_corner {177.282 83.43}
+if {[info exists ::env(PARENT_OUTLINE)] && $::env(PARENT_OUTLINE) ne ""} {
+    set outline $::env(PARENT_OUTLINE)
+    set notch_corner $::env(PARENT_NOTCH)
 }
-set notch [list 177282 83430 $width $height]
+lassign [lmap value [concat $outline $notch_corner] {expr {round($value * $dbu)}}] frozen_width frozen_height notch_x notch_y
+if {$width != $frozen_width || $height != $frozen_height} {
+    fail "cde is [expr {$width / double($dbu)}] x [expr {$height / double($dbu)}] um, not the frozen [join $outline { x }] um"
+}
+set notch [list $notch_x $notch_y $width $height]
 report [format "notch of cde: x %.3f to %.3f um, y %.3f to %.3f um from its origin" \
     {*}[lmap value [list [lindex $notch 0] $width [lindex $notch 1] $height] {expr {$value / double($dbu)}}]]
 
