@@ -253,6 +253,15 @@ capacity. Area is the die and the standard-cell area after the last stage.
      - not run (ECO route of 34 nets, 0 violations)
      - 0 (sampled deck)
      - 236.412 × 139.050 um, 5,079 um²
+   * - :doc:`r17_release_1_4_findings`, ``cde_eco2`` with the ECO's extraction corrected
+     - e9965d2
+     - ECO in metal, the same DEF; no sign-off run
+     - +36.7 (flow)
+     - 0
+     - +4.6 (FF, flow)
+     - not run (ECO route of 34 nets, 0 violations)
+     - 0 (router)
+     - 236.412 × 139.050 um, 5,079 um²
 
 The releases, by commit, are listed in :doc:`releases`.
 
