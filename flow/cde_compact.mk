@@ -29,10 +29,28 @@ export XBAR_CHANNEL_WIDTH = 16
 export SLICE_LANE_ABREAST = 3
 export SLICE_LANE_OFFSETS = 2.0 4.0 9.0 15.0 22.0
 
-# trial arrangements and settings, each laid out to global route in the run
-# record: the high bank under the notch beside release 1.1's cluster, the
-# copies aligned across a band with the high bank under the notch, and the
-# chosen arrangement with copy B turned the usual way or a 20 um channel
+# A spare group that meets a slice column goes on in the next row.
+export SPARE_WRAP_AT_OBSTACLE = 1
+
+# The register port's pins stand in copy B's channel west of the clock, reset
+# and scan pins, where the placer puts the register interface. With them in the
+# crossbar channel the interface split between the pins and the band, and the
+# tree of reg_clk took a level more and came 43 ps later than release 1.1's at
+# SS.
+export COMPACT_REG_PINS = copy_b
+
+# The tree is built of SLVT buffers, which the derivative's clock bound
+# allows: no later than release 1.1's mean plus 10 ps, and earlier at will.
+# With release 1.1's LVT buffers its mean at SS was 7.8 ps later than 1.1's.
+export CTS_BUF_LIST = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+  BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+
+# trial arrangements and settings, each laid out to global route or further in
+# the run record: the high bank under the notch beside release 1.1's cluster,
+# the copies aligned across a band with the high bank under the notch, and the
+# chosen arrangement with copy B the usual way up, with a 20 um channel, with
+# the register pins in the crossbar channel and release 1.1's LVT tree, and
+# with the scan chains ordered by the fast corner's arrival
 ifneq ($(filter cde_compact_high,$(FLOW_VARIANT)),)
 export COMPACT_TOPOLOGY = high_under_notch
 export CHANNEL_WIDTH = 20
@@ -50,18 +68,11 @@ endif
 ifneq ($(filter cde_compact_channel20,$(FLOW_VARIANT)),)
 export CHANNEL_WIDTH = 20
 endif
+ifneq ($(filter cde_compact_crossbar,$(FLOW_VARIANT)),)
+export COMPACT_REG_PINS = crossbar
+export CTS_BUF_LIST = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+endif
 ifneq ($(filter cde_compact_early,$(FLOW_VARIANT)),)
 export SCAN_ORDER_EARLY = 1
-endif
-ifneq ($(filter cde_compact_d55 cde_compact_d52 cde_compact_pad2,$(FLOW_VARIANT)),)
-export SCAN_ORDER_EARLY = 1
-endif
-ifneq ($(filter cde_compact_d55,$(FLOW_VARIANT)),)
-export PLACE_DENSITY = 0.55
-endif
-ifneq ($(filter cde_compact_d52,$(FLOW_VARIANT)),)
-export PLACE_DENSITY = 0.52
-endif
-ifneq ($(filter cde_compact_pad2,$(FLOW_VARIANT)),)
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 endif

@@ -152,6 +152,15 @@ proc compact_places {topology sizes} {
       set pins [dict create reg [list [expr {$spec_x + $ram_width + $halo + $clearance}] [expr {$hi_x - $halo - $clearance}]] \
         middle [list [expr {$b0_x + $ram_width + $halo}] [expr {$b1_x - $halo}]] \
         res [list [expr {$b1_x + $ram_width + $halo}] [expr {$die_width - 1.0}]]]
+      set reg_pins [expr {[info exists ::env(COMPACT_REG_PINS)] ? $::env(COMPACT_REG_PINS) : "crossbar"}]
+      if {$reg_pins eq "copy_b"} {
+        # in copy B's channel west of the middle group, which keeps 0.15 um a pin
+        set from [expr {$b0_x + $ram_width + $halo}]
+        set to [expr {$b1_x - $halo}]
+        set split [expr {$to - 35 * 0.15}]
+        dict set pins reg [list $from [expr {$split - 0.3}]]
+        dict set pins middle [list $split $to]
+      }
     }
     aligned_copies {
       # release 1.1's cluster opened by the band between the rows, copy A on

@@ -347,8 +347,16 @@ foreach place $places {
         if {$obstacle eq ""} {
           break
         }
-        set cursor [snap [expr {$obstacle / double($dbu)}] $site_width up]
-        continue
+        # In the compact derivative's band the slice columns stand in the way,
+        # and a full group that stepped past them strayed 14 um from its place,
+        # so it goes on in the next row instead, while it has rows to spare.
+        set next_x [snap [expr {$obstacle / double($dbu)}] $site_width up]
+        set wrap [expr {[info exists ::env(SPARE_WRAP_AT_OBSTACLE)] && $::env(SPARE_WRAP_AT_OBSTACLE) && $kind eq "full" \
+          && $rows_used < 3}]
+        if {!$wrap || $next_x - $x < $span} {
+          set cursor $next_x
+          continue
+        }
       }
       # next row: the row above if it holds the place's x, else the one below
       incr rows_used

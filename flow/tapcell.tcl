@@ -55,10 +55,7 @@ foreach gap [lsort -unique $gaps] {
 # and the escape wires. The accumulator memories get none, because the channel
 # between them holds the accumulator path.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
-  }
-  if {[string match *u_acc_* [$inst getName]] && !([info exists ::env(ACC_PIN_FACE)] && $::env(ACC_PIN_FACE))} {
+  if {[[$inst getMaster] getType] ne "BLOCK" || [string match *u_acc_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -66,8 +63,8 @@ foreach inst [$block getInsts] {
   set low [expr {max(0, [$box yMin] / double($dbu) - $halo)}]
   set high [expr {min($die_height, [$box yMax] / double($dbu) + $halo)}]
   set clear [snap [expr {$east + $::env(PIN_FACE_CLEARANCE)}] $site_width up]
-  # a memory turned R0 or MX in the compact derivative has its pins on its west edge
-  if {[$inst getOrient] in {R0 MX}} {
+  # a bank turned R0 in the compact derivative has its pins on its west edge
+  if {[$inst getOrient] eq "R0"} {
     set clear [expr {[$box xMin] / double($dbu) - $halo}]
     set east [snap [expr {$clear - $::env(PIN_FACE_CLEARANCE)}] $site_width]
   }

@@ -283,15 +283,15 @@ def check(layout, settings, sizes, classes, chains, m4_pitch):
             failures.append(f"{name} is not on the south edge")
         elif name.startswith("res_") and centre_x < width / 2:
             failures.append(f"{name} is not in the east part of the south edge")
-        elif name.startswith("reg_") and centre_x > width / 2:
+        elif name.startswith("reg_") and not compact(settings) and centre_x > width / 2:
             failures.append(f"{name} is not in the west part of the south edge")
         elif name.startswith("scan_") and not compact(settings) and not width / 3 <= centre_x <= 2 * width / 3:
             failures.append(f"{name} is not in the middle of the south edge")
         low, high = int(settings["MIN_ROUTING_LAYER"][1:]), int(settings["MAX_ROUTING_LAYER"][1:])
         if not low <= int(layer[1:]) <= high:
             failures.append(f"{name} is on {layer}")
-    # the compact derivative's middle group stands in a gap between its memories, so the rule is release 1.1's
-    # order along the south edge: the register port, then clocks, resets and scan, then the result port
+    # the compact derivative's register port and middle group stand in copy B's channel, so the rule is release
+    # 1.1's order along the south edge: the register port, then clocks, resets and scan, then the result port
     if compact(settings):
         south = {}
         for name, use, layer, box in layout["pins"]:
