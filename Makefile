@@ -982,7 +982,13 @@ COMPACT_CHECKS += $(call memory_checks,compact,COMPACT) \
 # pass by more than 10 ps: release 1.1's means at SS and FF by the clock report (runs/r15_power_recovery.rst) plus
 # 10 ps.
 COMPACT_CLOCK_BOUNDS := CLOCK_MEAN_LIMIT_SS="clk 270.3 reg_clk 149.8" CLOCK_MEAN_LIMIT_FF="clk 158.3 reg_clk 83.5"
-COMPACT_CHECKS := $(subst compact-clock-report',compact-clock-report $(COMPACT_CLOCK_BOUNDS)',$(COMPACT_CHECKS))
+COMPACT_CHECKS := $(subst clocks='$(MAKE) --no-print-directory compact-clock-report',compact_clocks='$(MAKE) \
+	--no-print-directory compact-clock-report $(COMPACT_CLOCK_BOUNDS)',$(COMPACT_CHECKS))
+
+# the parent read of the derivative's own outline, notch corner and mean insertion delays at SS (clock report on the
+# final DEF with the views' SS parasitics and timing.sdc, runs/r18_compact.rst)
+COMPACT_PARENT := PARENT_OUTLINE="211.356 124.2" PARENT_NOTCH="158.49 74.52" PARENT_INSERTION="clk 203.5 reg_clk 80.5"
+COMPACT_CHECKS := $(subst compact-parent-read',compact-parent-read $(COMPACT_PARENT)',$(COMPACT_CHECKS))
 
 # the picture of a trial arrangement after the tree is built, registers coloured by unit and the edges that the
 # global route's full route left over, for the run record

@@ -418,3 +418,167 @@ section's own.
        that fails ``make eco2-enable-checks`` (the four probe runs, also an
        own check of ``make eco2-signoff``); the gate-level runs of
        ``cde_eco2`` in sign-off ``gatesim``
+
+Area-recovered derivative cde_compact
+-------------------------------------
+
+The plan's section for the derivative was reviewed once against the
+requirements and the whole plan, for faults in the floorplan geometry, the
+timing and clock budgets, the pins, the power grid, the spare cells, the
+hold-buffer recovery, the checks and the rebuild of the earlier releases. The
+box and L areas, the utilization, the width west of the notch, the height under
+it and the hold-buffer classes were recomputed without a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Release 1.1's arrangement does not fit: a column holds two memories,
+       the region under the notch one, and the cluster with its channel
+       leaves about 72 um west of it where the input strip, the low banks and
+       the high bank need 74.5 um.
+     - high
+     - The arrangement is chosen by trial at placement and global route
+       among named options, with each channel's tracks counted and the
+       memory-gate enables read at placement.
+     - Three arrangements and two settings laid out to global route, each
+       with its overflow, setup after the tree and enable slack, and a
+       picture (``runs/r18_compact.rst``, ``make trial-picture``); the chosen
+       one at zero overflow before detailed routing
+   * - A2
+     - 124.4 um is 460.7 rows and 211.4 um 3,914.8 sites; at 461 rows the
+       outline is 26,338 um² or more, over the goal of 26,300 um².
+     - medium
+     - 460 rows by 3,914 sites (124.200 × 211.356 um, 26,250 um²), notch 979
+       sites by 184 rows.
+     - Sign-off's die-area goal (26,250 um²) and the floorplan check's
+       outline, notch and L proportions on ``cde_compact``
+   * - A3
+     - The floorplan check holds utilization to the 53% start and the clock
+       report was to hold the mean within 10 ps either side of release
+       1.1's; loosened in place, both would loosen the checks of releases
+       1.0 to 1.4.
+     - medium
+     - Each check takes its target from the configuration: the floorplan
+       check the variant's planned utilization (67.6%), and the clock report
+       a bound on the mean latency (release 1.1's mean plus 10 ps at SS and
+       FF) that only ``cde_compact``'s checks pass to it.
+     - The own checks of ``make signoff`` on all seven layouts, with the
+       earlier releases' targets unchanged; the bound seen to fail when set
+       below the measured mean (``runs/r18_compact.rst``)
+   * - A4
+     - A missed area goal listed in ``signoff/pending`` cannot pass a release
+       run, which allows nothing open.
+     - medium
+     - The derivative is then handed off as not signed off, and releases 1.0
+       to 1.4 still pass ``--release``.
+     - Not needed: the goal is met (26,250 um²), and the release run of all
+       seven configurations records its verdicts (``runs/releases.rst``)
+   * - A5
+     - A grid sized with each memory at 4 mW reaches about 3.0% near the
+       memories, since sign-off adds the budget to the Liberty power (about
+       4.8 mW a gated memory) and the rows are about twice as full.
+     - medium
+     - The strap pitches are derived from 4.8 mW a memory, the rows' density
+       and the bumps over the smaller L, with the margin stated.
+     - Sign-off ``ir`` on ``cde_compact`` (1.20% on VDD, 1.77% on VSS, est.)
+       and the memory grid report (floorplan notes, section Compact
+       derivative)
+
+The chosen floorplan (floorplan notes, section Compact derivative) was then
+reviewed once, by one reviewer given the requirements, the plan and that
+section alone, hunting faults in its geometry, track counts, pins, timing
+budgets, clock plan, power grid, spare reach and the turned copy B. The
+outline and notch arithmetic, the memory places on their grids, the pin
+faces, the band's tracks, the crossbar, capture and accumulator budgets, the
+clock insertion, the IR bound and the spare count were worked through without
+a failing case. The ids below are this section's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A copy channel has 1,415 vertical tracks (1,272 after the reserve),
+       and the notes sent 1,536 bits through it (the copy's 1,024 and 512
+       FFT bits).
+     - high
+     - The count was wrong: the inverse FFT and the accumulator use the same
+       1,048 pin nets, the read pins stand at the mouth on the band, and
+       copy A's read data reaches the inverse FFT over ``u_acc_a1``. The
+       notes say so and take the global route as the measure.
+     - Global route of ``cde_compact`` with no edge over, and no routing
+       violation at sign-off (``runs/r18_compact.rst``)
+   * - C2
+     - If only copy A's channel held spares, a site at (142.9, 0.1) in copy
+       B's channel would lie 46 um or more from a spare cell.
+     - medium
+     - The full groups are spread over every row outside copy A's channel,
+       so copy B's channel and the crossbar channel hold two each; the notes
+       now say so.
+     - The floorplan check's reach on ``cde_compact`` (worst 19.7 um), and
+       its failure with group 00 removed (``make compact-group-removed``)
+   * - C3
+     - Turning copy B moves its enable and clock pins 46 um further from the
+       band, and the plan asks for the memory-gate enables at placement of
+       each trial.
+     - medium
+     - The enables were read: 424.1 and 442.1 ps at placement with copy B
+       turned, 260.8 and 420.3 ps with it the usual way up.
+     - The memory enable report at placement of each trial
+       (``runs/r18_compact.rst``) and sign-off ``slack`` of ``cde_compact``
+   * - C4
+     - The turned copy B breaks the plan's rule of R0 and MY only, and bit 0
+       of its pins is highest.
+     - medium
+     - The orientation is allowed by the variant's settings for copy B only;
+       no register stands between the memory pins and the copy muxes, so the
+       registers' bit order is unchanged.
+     - The floorplan check (fails on a memory turned elsewhere or a copy not
+       facing across its channel) and the slice report, 100% in all columns
+   * - C5
+     - Three flops abreast at 22 um would reach 68.5 um, into copy A's halo.
+     - medium
+     - Not a fault: a column stands only as many flops abreast as its lane
+       needs in 43 rows, and the product column is one flop wide; the notes
+       now give each column's width.
+     - The slice report after routing, 100% of every column within 1 um
+       of its site
+   * - C6
+     - The crossbar channel's count left out ``u_spec_lo_odd``'s read bits.
+     - low
+     - The count names them at the channel's north mouth.
+     - Floorplan notes; the global route
+   * - C7
+     - Pins at exactly 0.48 um from 1.0 um pass the north corner, and pins at
+       0.165 um are off every track.
+     - low
+     - Each pin stands on the track nearest its share of the span; the notes
+       give the spacing as approximate.
+     - The floorplan check's pin rule and ``check_views.py`` on the
+       abstract's pins
+   * - C8
+     - The lane region and the band overlapped in the region table, and the
+       register interface had no region.
+     - low
+     - The band starts at 67.93 um; the register interface stands in copy
+       B's channel with its pins.
+     - Floorplan notes
+   * - C9
+     - The order of ``reg_clk`` and ``reg_rst_n`` against release 1.1 was not
+       shown.
+     - low
+     - Sign-off's ``frozen`` check compares every pin's order along each
+       edge with release 1.1's layout.
+     - Sign-off ``frozen`` of ``cde_compact`` (keep ports, pin_order)

@@ -850,6 +850,272 @@ The floorplan check measures the reach on the layout. A separate report reads
 the routed layout and fails when the count, type, place or clock of a spare
 differs from the plan, or when a spare of the base drives a load.
 
+Compact derivative
+------------------
+
+The area-recovered derivative ``cde_compact`` carries the function of
+``cde_eco2`` and the spare groups of ``cde_spare`` in an outline of 80% of
+release 1.1's die. Its settings are those of ``flow/cde_compact.mk``, which
+adds to the spare-cell base's, and every script keeps release 1.0's
+behaviour where the variant's settings are absent.
+
+Outline
+~~~~~~~
+
+The die is 460 rows by 3,914 sites, 124.200 × 211.356 um (26,250 um², 1.702:1).
+The notch is a quarter of the width rounded up to sites (979 sites, 52.866 um)
+by two-fifths of the height rounded up to rows (184 rows, 49.680 um), so
+276 rows (74.520 um) lie under it and 158.490 um of the width west of it. The
+L-shaped core is 23,624 um². The seven memories take 10,893 um² of it and the
+routed standard cells 5,048 um², so the core is 67.5% full and the rows
+outside the memories and their halos about 46%. This is the derivative's own
+figure: release 1.0 started at 53% with the logic still unplaced, and the
+derivative is laid out knowing that its cells fill about a quarter of the
+rows that release 1.1's outline gave them.
+
+Arrangement
+~~~~~~~~~~~
+
+Release 1.1's arrangement does not fit. A column holds two memories at most
+(three need 140.4 um of the 124.2 um height), and the region under the notch
+holds one (two need 93.6 um of its 74.5 um). The accumulator cluster with its
+channel is 86.5 um wide, so against the notch it leaves 70 um west of it,
+where the input strip, the low-bank column and the high bank need 74.5 um
+before any crossbar or lane. Three arrangements were laid out to global
+route (``runs/r18_compact.rst``):
+
+.. list-table:: Arrangements tried
+   :header-rows: 1
+
+   * - Arrangement
+     - Memories
+     - Global route
+   * - high bank under the notch
+     - release 1.1's cluster against the notch, ``u_spec_hi`` in the corner
+       under the notch facing west
+     - the 26.6 um lane region between the low banks and the cluster
+       overflows on M2
+   * - copies split between the rows
+     - copy A on the north edge against the notch, copy B on the south edge
+       east of ``u_spec_hi``, which faces ``u_spec_lo_even`` across the
+       crossbar channel
+     - no overflow with copy B turned upside down and a 22 um channel
+   * - copies aligned across a band
+     - the cluster of the first opened by a band between copy A and copy B,
+       ``u_spec_hi`` under the notch
+     - the lane region overflows on M2 as in the first
+
+The second is the layout. Its regions are below.
+
+.. list-table:: Regions of the compact derivative (um)
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+     - Contents, and cells in its rows after routing
+   * - input strip
+     - 0 to 8.046
+     - 0 to 124.200
+     - stream pins and input register, 30%
+   * - low banks
+     - 8.046 to 41.296
+     - 0 to 93.696
+     - ``u_spec_lo_even``, ``u_spec_lo_odd``, pins east
+   * - capture strip
+     - 8.046 to 41.296
+     - 95.696 to 124.200
+     - previous-beat register and high-window rotation, 42%
+   * - crossbar channel
+     - 41.296 to 61.344
+     - 0 to 46.800
+     - crossbar, 44%
+   * - high bank
+     - 61.344 to 94.594
+     - 0 to 46.800
+     - ``u_spec_hi``, R0, pins west into the crossbar channel
+   * - lane region
+     - 43.296 to 67.930
+     - 48.8 to 124.200
+     - slice columns of the crossbar and the lanes, 56%
+   * - copy A
+     - 69.930 to 158.476
+     - 77.376 to 124.176
+     - ``u_acc_a0`` (MY) and ``u_acc_a1`` (R0) around a 22 um channel that
+       holds the accumulator columns, 46%
+   * - copy B
+     - 98.604 to 187.150
+     - 0.024 to 46.824
+     - ``u_acc_b0`` (R180) and ``u_acc_b1`` (MX) around a 22 um channel
+       that holds the register interface, with the register, clock, reset
+       and scan pins, 44%
+   * - band
+     - 67.930 to 211.356
+     - 48.8 to 75.4
+     - products, accumulator path, inverse FFT and peak search, 48%
+   * - east strip
+     - 189.150 to 211.356
+     - 0 to 74.520
+     - result FIFO beside the result pins, 40%
+
+Copy B is turned upside down (R180 and MX), so that its read pins, 12.3 um of
+each macro's edge, face the band rather than the south edge. Turned the usual
+way, copy B's data climbed 35 um through its channel and crossed under the
+corner of ``u_acc_a1`` into copy A's channel, and the global route left two to
+four edges a track over at that corner. Release 1.1's floorplan uses R0 and MY
+only; the compact derivative departs from that for copy B alone, and the
+floorplan check allows R180 and MX for copy B of this variant only. A turned
+memory mirrors its pins about its middle, so its lower edge stands 0.024 um
+off the M4 pitch (the M4 tracks start at 0.012 um) and its pins stay on
+tracks. Bit 0 of copy B's pins is then highest. The slice rule concerns the
+registers, whose bit order is unchanged: no register stands between a
+memory's read pins and the copy muxes in front of the read column, and the
+write data leaves the sum column through the same muxes. Turning copy B moved
+its chip-enable, write-enable and clock pins from the band side to the south
+edge. At placement, before the tree, the enables of its memory gates kept
+424.1 and 442.1 ps of slack (``u_acc_b0``, ``u_acc_b1``), against 260.8 and
+420.3 ps with copy B the usual way up.
+
+Copy A's channel is 22 um, 2 um wider than release 1.1's, because at 20 um its
+southern mouth, where copy A's read and write bits turn into the band, was a
+track over at one to four edges from run to run.
+
+.. list-table:: Tracks across each channel and the band
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - Tracks
+     - Bits crossing
+   * - crossbar channel, north-south
+     - 20.048
+     - 556 M3, 417 M5, 313 M7
+     - the 512 data pins of each of ``u_spec_lo_even`` and ``u_spec_hi``,
+       whose write data comes from the capture strip over the low banks or
+       down the channel, the 256 read bits of ``u_spec_lo_odd`` at its north
+       mouth
+   * - copy A's and copy B's channels, north-south
+     - 22.046
+     - 612 M3, 459 M5, 344 M7
+     - the 1,048 nets at the copy's pin faces (256 read, 256 write and 12
+       address and control pins of each memory), which leave at the mouth on
+       the band; the inverse FFT and the accumulator use the same pins
+   * - band, east-west
+     - 30.552
+     - 848 M2, 636 M4, 477 M6
+     - 144 product bits, 512 FFT bits and the copies' muxed 256 read and
+       256 write bits
+
+The counts are of the tracks across the whole width, so they bound a cut
+only where every net crosses it. The read pins of each memory stand at the
+mouth on the band, so only the write, address and control nets run the
+channel's length, and wires also cross the memories on M5 to M7, whose
+obstructions stop at M4: the write data of ``u_spec_hi`` reaches it from the
+capture strip over the low banks, and copy A's read data reaches the inverse
+FFT east of its channel over ``u_acc_a1``. The global route, not the counts,
+is the measure: with the settings above it leaves no edge over
+(``runs/r18_compact.rst``). The band is the block's busiest routing.
+
+The lane columns keep release 1.1's order (select, crossbar, operand,
+partial, product) at 2, 4, 9, 15 and 22 um from the west edge of the lane
+region, and the lanes are bands of 43 rows from the top of the high bank at
+48.9 um up to 95.3 um. A column stands as many flops abreast as its lane's
+bits need in 43 rows: one for the select and product columns, two for the
+crossbar and operand columns and three for the partial column, which ends
+about 19 um from the region's west edge. The accumulator columns stand in
+copy A's channel at release 1.1's offsets. Columns one and three um from the
+low banks' pins crowded their escape, and columns pressed into the band alone
+(six abreast, or the partial column in two halves) left a dozen edges over.
+
+Pins
+~~~~
+
+The pins keep release 1.1's edges and its order along each edge, at new
+places. The stream's 258 pins run up the west edge from 1.0 to 123.2 um, each
+on the M4 track nearest its share of the edge, about 0.48 um apart. On the
+south edge, which the low banks, the high bank and copy B cover for most of
+their width, the groups stand in the gaps between memories, west to east as
+in release 1.1:
+
+.. list-table:: South pins of the compact derivative
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Span (um)
+   * - ``reg_*``
+     - 85
+     - x 133.9 to 146.3, in the west part of copy B's channel, each on the M3
+       track nearest its share, about 0.15 um apart
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 35
+     - x 146.7 to 151.8, in the east part of copy B's channel
+   * - ``res_*``
+     - 66
+     - x 189.150 to 210.356, east of copy B, under the notch
+
+Each group lists its ports in the same order as release 1.1, ``reg_clk`` and
+``reg_rst_n`` among the ``reg_*`` pins as there. The register port stands in
+copy B's channel, east of the middle of the edge, where release 1.1 had it in
+the west half and the clock, reset and scan pins in the middle third. The
+placer puts the register interface in copy B's channel, where the rows are
+least full. With the register pins in the crossbar channel, 18 of its flops
+stood by the pins and the rest 85 um away in the band, and the tree of
+``reg_clk`` took a level more, 43 ps later than release 1.1's at SS (run
+record, section Clock bound). The floorplan check therefore holds the compact
+derivative to the order of the groups along the south edge, and sign-off's
+``frozen`` check compares the order of every pin along each edge with release
+1.1's layout.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.0's (section Power grid), with a grid of its own over
+each memory as in ``cde_lp``. Sign-off counts each memory at its Liberty power
+plus the budget of 4 mW, about 4.8 mW for a memory clocked through its gate,
+and the block at about 44 mW on the workload, the same as ``cde_spare``,
+whose drop on this grid was 1.06% on VDD and 1.04% on VSS. The compact
+derivative draws that power from 80% of the die. The memories and their grids
+are unchanged, so their drop is too. The cells' 10.6 mW stand in rows about
+1.7 times as full, and the drop along a rail between two M5 straps grows with
+that density. The parent's bump array at 50 um leaves 6 bumps on VDD and 5 on
+VSS over the L, against 7 and 7 over release 1.1's, so each bump carries up to
+1.4 times the current. Scaling the whole of ``cde_spare``'s drop by the worse
+of the two factors gives about 1.8%, inside 2.5%, so the strap pitches are
+kept. Sign-off's analysis of the compact derivative gives 1.20% on VDD and
+1.77% on VSS (est.), 0.7 points under the limit.
+
+An M8 strap that ends on the north edge gets a supply pin along the whole
+edge from the grid builder, across the notch, where the strap itself is cut.
+That part of the pin is dropped with the lower layers' edge shapes.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups are those of ``cde_spare``: 24 groups of 17 cells and two
+groups of 7 in copy A's channel, 422 cells, placed by the same script. The full
+groups are spread over every row outside copy A's channel, so the crossbar
+channel and copy B's channel hold some too (groups 07 and 11 at x 50.1 um,
+groups 03 and 15 at x 143.6 and 140.5 um, on ``reg_clk`` beside the register
+interface). A full group that meets a slice column in the band goes on in the
+next row rather than past the column, where one had strayed 14 um from its
+place. In the compact outline the worst row site lies 20.0 um from a spare
+cell, and the worst in copy A's channel 18.0 um, against the reach of 30 um.
+The floorplan check measures every row site.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as release 1.0's, with the memory branches and the input
+lead of ``cde_lp``, but of SLVT buffers: the derivative's bound on the mean
+register latency is release 1.1's plus 10 ps at SS and FF, and an earlier
+arrival is allowed. The clock report of the final layout gives ``clk`` 256.6
+ps at SS and 160.4 ps at FF against release 1.1's 260.3 and 148.3 ps, and
+``reg_clk`` 127.9 and 72.7 ps against 139.8 and 73.5 ps. ``clk`` is 2.1 ps
+over the bound at FF: the tree holds most flops a level deeper than release
+1.1's, and its wire's delay, which does not scale with the corner, weighs
+more at FF.
+
 Checks
 ------
 
@@ -858,15 +1124,19 @@ reads the placed DEF, the flow settings and the chain report, and fails when
 any of these does not hold:
 
 * the die is the outline of the settings, at 1.7:1,
-* the cells and macros fill no more than 3 points over the planned 53% of the
-  L-shaped core,
+* the cells and macros fill no more than 3 points over the planned
+  utilization of the L-shaped core (53%, and 67.6% for the compact
+  derivative),
 * the notch has a blockage on M1 to M9 and for placement, and holds no row,
   cell, pin or wire,
 * no row lies in a hard placement blockage, and no cell either once the cells
   are legalized,
 * every signal pin lies on its edge and part of it, on M2 to M7,
 * every macro lies at its position and orientation, on the site grid and the
-  M4 pitch, with no row (and, once legalized, no cell) in its halo,
+  M4 pitch, with no row (and, once legalized, no cell) in its halo (in the
+  compact derivative: the low pair on the input strip, each copy's memories
+  level and facing across the channel width, every memory inside the L, and
+  no memory within two halos of another's pin edge),
 * every gap under 5 um holds no row, and a gap wide enough for a row carries a
   placement blockage,
 * the strip in front of the pins of each spectrum bank carries a placement

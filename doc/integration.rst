@@ -779,3 +779,88 @@ bit 12 before START and waits for ``ENDED`` = 1 (interface specification,
 section Registers, STATUS). ``cde_eco2`` is therefore a drop-in for release
 1.3 and for ``cde_spare``, and the only change that a parent sees is the
 register map's revision 2.
+
+Area-recovered derivative
+-------------------------
+
+``cde_compact`` carries the function of ``cde_eco2`` (``ID`` revision 2,
+``STATUS.ENDED``) with the spare groups of ``cde_spare`` in an outline of 80%
+of release 1.1's die. It is not a drop-in: the parent must place it anew and
+change its wiring to the new pin places, while the ports, the order of the
+pins along each edge, the port budgets, the clocks and the supplies stay as in
+release 1.1. ``make compact-views`` writes its views to
+``build/cde/views_cde_compact/``, in the same set and form as those of
+release 1.0, and ``make compact-parent-read`` reads them as a parent does
+with the derivative's outline and insertion delays.
+
+.. list-table:: Outline and pins of cde_compact against release 1.1 (views and sign-off of commit 3ceaffd)
+   :header-rows: 1
+
+   * - Figure
+     - cde_compact
+     - Release 1.1
+   * - bounding box
+     - 211.356 × 124.200 um, 3,914 sites by 460 rows
+     - 236.412 × 139.050 um
+   * - notch, from the block's origin
+     - x ≥ 158.490 um, y ≥ 74.520 um (52.866 × 49.680 um)
+     - x ≥ 177.282 um, y ≥ 83.430 um
+   * - stream pins, west edge, M4
+     - y 1.260 to 122.940 um
+     - y 1.260 to 137.772 um
+   * - ``reg_*``, south edge, M3
+     - x 133.929 to 146.277 um
+     - x 44.541 to 88.461 um
+   * - ``clk``, ``rst_n``, scan, south edge, M3
+     - x 146.709 to 151.821 um
+     - x 102.897 to 133.497 um
+   * - ``res_*``, south edge, M3
+     - x 189.297 to 210.213 um
+     - x 177.705 to 234.981 um
+   * - supply straps
+     - M8 and M9, 1.6 um every 5.4 um, 1 um short of the notch
+     - the same
+
+Every group keeps release 1.1's order of ports, and sign-off's ``frozen``
+check holds the order of every pin along each edge to release 1.1's layout.
+The register port now stands east of the middle of the south edge. The
+origin should stand on the same grid as release 1.0's (section Placement and
+orientation), and the notch rules of that section apply to the new corner.
+
+.. list-table:: Timing and power of cde_compact (sign-off and clock report of commit 3ceaffd; est. where the SRAMs count)
+   :header-rows: 1
+
+   * - Figure
+     - cde_compact
+     - Release 1.1
+   * - mean register latency of ``clk``, SS and FF (clock report)
+     - 256.6 and 160.4 ps
+     - 260.3 and 148.3 ps
+   * - mean register latency of ``reg_clk``, SS and FF (clock report)
+     - 127.9 and 72.7 ps
+     - 139.8 and 73.5 ps
+   * - mean insertion delay at SS on the views (clock report, views' SS
+       parasitics and ``timing.sdc``)
+     - ``clk`` 203.5 ps, ``reg_clk`` 80.5 ps
+     - ``clk`` 215.4 ps, ``reg_clk`` 87.9 ps
+   * - port registers, farthest from the mean
+     - 44.8 ps (limit 50 ps)
+     - 11.1 ps
+   * - power on the workload at TT
+     - 43.99 mW (est.), leakage 0.96 mW
+     - 58.66 mW, leakage 0.953 mW
+   * - static IR drop, VDD and VSS
+     - 1.20% and 1.77% (est.)
+     - 0.99% and 1.09%
+
+The clocks arrive earlier than release 1.1's at SS on both clocks and at FF
+on ``reg_clk``, which a parent tree balanced to release 1.1 may take as it
+is. ``clk`` arrives 12.1 ps later than release 1.1's at FF, 2.1 ps more than
+the 10 ps that the derivative was to keep, so a parent balanced to release
+1.1 must allow that much more hold margin at its ports on ``clk``, or
+balance its tree to the derivative's own insertion delay, which the views
+give. The port budgets count from the derivative's own mean, as before, and
+the parent read passes with every port group inside its budget. The static
+drop leaves the parent 0.73% of the supply on VSS. The parent's bump array
+of section Power and IR drop gives the derivative 6 bumps on VDD and 5 on VSS
+over the L, from which ``signoff/cde_compact.toml`` takes its feed points.

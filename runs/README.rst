@@ -262,6 +262,61 @@ capacity. Area is the die and the standard-cell area after the last stage.
      - not run (ECO route of 34 nets, 0 violations)
      - 0 (router)
      - 236.412 × 139.050 um, 5,079 um²
+   * - :doc:`r18_compact`, trial ``cde_compact_high``
+     - 40bec7b
+     - global route (flow variant)
+     - −47.0 (tree built)
+     - not recorded
+     - not recorded
+     - 10
+     - not run
+     - 211.356 × 124.200 um
+   * - :doc:`r18_compact`, trial ``cde_compact_aligned``
+     - 40bec7b
+     - global route (flow variant)
+     - −58.2 (tree built)
+     - not recorded
+     - not recorded
+     - 13
+     - not run
+     - 211.356 × 124.200 um
+   * - :doc:`r18_compact`, trial ``cde_compact_unturned``
+     - 40bec7b
+     - global route (flow variant)
+     - −214.4 (tree built)
+     - not recorded
+     - not recorded
+     - 3
+     - not run
+     - 211.356 × 124.200 um
+   * - :doc:`r18_compact`, trial ``cde_compact_channel20``
+     - 40bec7b
+     - global route (flow variant)
+     - −197.8 (tree built)
+     - not recorded
+     - not recorded
+     - 5
+     - not run
+     - 211.356 × 124.200 um
+   * - :doc:`r18_compact`, ``cde_compact`` with the register pins in the
+       crossbar channel
+     - 04660ef
+     - ``signoff run``, all checks but the record passed
+     - +34.7
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 211.356 × 124.200 um, 5,048 um²
+   * - :doc:`r18_compact`, ``cde_compact``
+     - 3ceaffd
+     - ``signoff run --record``, SIGNOFF PASS
+     - +29.7
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 211.356 × 124.200 um, 5,025 um²
 
 The releases, by commit, are listed in :doc:`releases`.
 

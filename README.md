@@ -10,7 +10,8 @@ seven 64 × 256 SRAMs, closed at 1.0 GHz, as the speed grade `cde_1100` at
 1.1 GHz, as the power-recovered layout `cde_lp` at 1.0 GHz, whose
 memories are clocked only in the cycles in which they are accessed, and as
 that layout with spare cells, `cde_spare`, on which ECO 2 is made in metal
-only as `cde_eco2`.
+only as `cde_eco2`. The area-recovered derivative `cde_compact` lays out
+`cde_eco2`'s function anew in an outline of 80% of that die.
 
 ![layout](doc/layout.png)
 
@@ -43,6 +44,19 @@ repository carries no tags.
   `signoff run --release` gave SIGNOFF PASS for each
   (`runs/r16_spare_cells.rst`, `runs/releases.rst`).
 
+**Release 1.5 is in work.** `cde_compact` (`runs/r18_compact.rst`) carries
+`cde_eco2`'s function with `cde_spare`'s spare groups in a 211.356 × 124.200
+um outline (26,250 um² against the goal of 26,300 um²), with copy A of the
+accumulator on the north edge, copy B on the south edge turned upside down
+and the high bank facing the even low bank across the crossbar channel. `signoff
+run signoff/cde_compact.toml --record` on the layout of commit `3ceaffd` gave
+SIGNOFF PASS (43.99 mW est., setup +29.7 ps, hold +9.6 ps), and every own
+check passes but one, which is listed in `signoff/pending`: `clk`'s mean
+register latency at FF is 2.1 ps later than release 1.1's plus 10 ps. It is
+not a drop-in; the integration notes (section Area-recovered derivative) give
+its outline, pins, clocks and power. The release run of the seven
+configurations has not been made.
+
 See [what is closed and what is open](#status).
 
 ## Targets
@@ -73,39 +87,56 @@ power figure is therefore that of a 1.099 GHz clock, and its
 activity-dependent part would be about 0.1% (under 0.05 mW) higher at 909 ps.
 Timing analysis and the constraints use 909 ps.
 
-| Target | Limit | Release 1.4 `cde_eco2` (ECO 2 in metal) | Release 1.4 base `cde_spare` | Release 1.3 (power) | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
-|---|---| --- | --- | --- |---|---|---|---|
-| Core clock 1.0 GHz (1.1 GHz for release 1.2), setup at SS with 5% OCV and 30 ps uncertainty | slack ≥ 0 | +42.1 ps (est.) | +42.1 ps (est.) | +53.6 ps (est.) | +25.0 ps at 909 ps (est.) | +29.8 ps (est.) | +41.8 ps (est.) | sign-off |
-| Register clock 250 MHz, 100 ps uncertainty | slack ≥ 0 | met, within the figure above | met, within the figure above | met, within the figure above | met, within the figure above | met, within the figure above | met | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | slack ≥ 0 | +10.3 ps SS, +4.7 ps FF (est.) | +9.4 ps SS, +4.2 ps FF (est.) | +28.5 ps SS, +9.0 ps FF (est.) | +28.0 ps SS, +7.9 ps FF (est.) | +15.6 ps SS, +0.9 ps FF (est.) | +18.3 ps SS, +6.5 ps FF (est.) | sign-off |
-| Scan shift mode at 100 MHz | slack ≥ 0 | setup +698 ps, hold +4.7 ps | setup +702 ps, hold +4.2 ps | setup +694 ps, hold +9.0 ps | setup +538 ps, hold +7.9 ps | setup +703 ps, hold +0.9 ps | setup +620 ps, hold +6.5 ps | sign-off |
-| Full scan, chains of at most 500 flops | ≤ 500 | 16 chains, longest 403, all shift, the two used spare flops included | 16 chains, longest 403, all shift | 16 chains, longest 400, all shift | 16 chains, longest 400, all shift | 16 chains, longest 415, all shift | 16 chains, longest 399, all shift | `make scan-check` on the routed netlist |
-| Clock gating throughout | | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate, each memory clocked through its own gate | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% | `scripts/gated_share.tcl` |
-| Port budgets (stream 400 ps, result 550 ps, register 1.8 ns) | from the mean clock arrival | all met, port registers 34.5 ps from the mean (limit 50) | all met, port registers 34.5 ps from the mean (limit 50) | all met, input registers 30.1 ps ahead of the mean (limit 50) | all met, input registers 40.9 ps ahead of the mean (limit 45.5) | all met, port-register skew 11 ps | all met, 11 ps | sign-off |
-| L outline in a 1.7:1 box, notch ¼ of the width by ⅖ of the height | die area ≤ 32,874 um² | `cde_spare`'s outline and base layers, kept | release 1.1's outline, kept | release 1.1's outline, kept | release 1.1's outline, kept | 236.412 × 139.050 um = 32,873 um², notch 59.130 × 55.620 um, empty | the same outline | floorplan check, sign-off goal |
-| Utilization to start | 53% | outline kept, 54.0% routed | outline kept, 54.0% routed | outline kept, 53.8% routed | outline kept, 53.8% routed | outline of 1.0 kept, 54.2% routed | 52.9% at synthesis, 53.8% routed | floorplan check |
-| Pin edges | stream west, result and register south | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.0, pins unchanged | none north, east or in the notch | floorplan check, sign-off `frozen` |
-| Layers | signals M1 to M7, M8 and M9 power | ECO wiring on M1 (via landings) to M7; M8 and M9 unchanged | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | the same | sign-off |
-| SLVT share | ≤ 28% of cells | 5.3% of 31,700 cells | 5.3% of 31,700 cells | 5.3% of 31,125 cells | 15.8% of 31,038 cells | 4.8% of 32,523 cells | 4.8% of 31,623 cells | floorplan check |
-| Static IR drop per rail, each SRAM at 4 mW (4.4 mW at 1.1 GHz) | ≤ 2.5% | VDD 1.06%, VSS 1.04% (est.) | VDD 1.06%, VSS 1.04% (est.) | VDD 0.91%, VSS 1.00% (est.), every rail of every memory supply pin joined | VDD 1.10%, VSS 1.37% (est.) | VDD 0.99%, VSS 1.09% (est.) | VDD 0.99%, VSS 1.09% (est.) | sign-off |
-| Spectrum read to lane operand register | ≤ 4 cycles | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles | RTL assertion in every bench run |
-| Rotation crossbar | one registered stage | one | one | one | one | one | one | RTL |
-| Slice registers within 1 um of their sites after routing | ≥ 95% per column | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns (1,856 registers) | 100% | `scripts/check_slices.py` |
-| Capture at block counts of six or more | one block in two | capture interval 2 | capture interval 2 | capture interval 2 | capture interval 2 | capture interval 2 | interval 2 at both lane counts | bench (`make lanes2` for 1.0) |
-| Inverse FFT and peak search per offset | ≤ 1,400 cycles | 1,109 | 1,109 | 1,109 | 1,109 | 1,109 from the offset's last beat to its result at the port | 1,109 | bench |
-| Results bit-exact against the reference model | | 12 runs of the ECO 2 bench and 4 runs with the enable probes pass | 12 runs of `cde_lp`'s bench pass | 12 runs of the bench with the clock-edge check pass | 12 runs of the grade's bench at 0.909 ns pass | 12 bench runs and the IFFT unit bench pass | 12 runs and both unit benches pass | bench |
-| DRC and LVS | clean | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | the same | sign-off |
-| Size | about 28,000 cells (planned, corrected from 48,000) | 27,509 cells in the reference netlist (base and ECO logic) | 27,493 cells in the synthesized netlist, 422 spares added in layout | 27,493 cells in the synthesized netlist | 27,799 cells in the grade's synthesized netlist | 28,519 cells in the patched reference netlist | 27,648 cells | sign-off `size` |
-| Power on the workload | | 44.2 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 44.2 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 44.0 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 64.4 mW at TT (est.), leakage 0.98 mW | 58.7 mW at TT (est.) | 58.6 mW at TT (est.) | sign-off |
-| ECO: layout kept (ports, pins, pin order, outline, placement) | no change | no change; base layers, M8 and M9 also unchanged |  | |  | no change; 77 removed cells listed | | sign-off `frozen` |
-| ECO: cells added, cells resized, nets rerouted | ≤ 1,050, 0, ≤ 1,700 (ECO 1); 0, 0, ≤ 40 (ECO 2) | 0, 0, 34; 17 spare cells used |  | |  | 977, 0, 1,565 | | sign-off goals |
-| Grade, power-recovered and spare layouts: outline, ports, pins and pin order of release 1.1 | no change | no change | no change | no change | no change | | | sign-off `frozen` |
-| Grade, power-recovered and spare layouts: mean register arrival against release 1.1 at SS and FF | within 10 ps | `clk` +1.8 and −5.0 ps, `reg_clk` +3.0 and +1.8 ps | `clk` +7.2 and +0.8 ps, `reg_clk` +2.7 and +2.4 ps | `clk` +7.0 and +6.1 ps, `reg_clk` +1.6 and +0.9 ps | `clk` +2.1 and −1.0 ps, `reg_clk` +3.5 and +3.9 ps | | | `scripts/clock_report.tcl` on both layouts |
-| Spare cells: every row site within reach of a spare cell | ≤ 30 um | 26.9 um; 17 of the 422 spares used, 405 free | 26.9 um worst (in the accumulator channel), 24.9 um outside it; 26 groups, 422 cells | | | | | floorplan check, spare report |
+| Target | Limit | `cde_compact` (release 1.5, in work) | Release 1.4 `cde_eco2` (ECO 2 in metal) | Release 1.4 base `cde_spare` | Release 1.3 (power) | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
+|---|---| --- | --- | --- | --- |---|---|---|---|
+| Core clock 1.0 GHz (1.1 GHz for release 1.2), setup at SS with 5% OCV and 30 ps uncertainty | slack ≥ 0 | +29.7 ps (est.) | +42.1 ps (est.) | +42.1 ps (est.) | +53.6 ps (est.) | +25.0 ps at 909 ps (est.) | +29.8 ps (est.) | +41.8 ps (est.) | sign-off |
+| Register clock 250 MHz, 100 ps uncertainty | slack ≥ 0 | met, within the figure above | met, within the figure above | met, within the figure above | met, within the figure above | met, within the figure above | met, within the figure above | met | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | slack ≥ 0 | +24.8 ps SS, +9.6 ps FF (est.) | +10.3 ps SS, +4.7 ps FF (est.) | +9.4 ps SS, +4.2 ps FF (est.) | +28.5 ps SS, +9.0 ps FF (est.) | +28.0 ps SS, +7.9 ps FF (est.) | +15.6 ps SS, +0.9 ps FF (est.) | +18.3 ps SS, +6.5 ps FF (est.) | sign-off |
+| Scan shift mode at 100 MHz | slack ≥ 0 | setup +705 ps, hold +9.6 ps | setup +698 ps, hold +4.7 ps | setup +702 ps, hold +4.2 ps | setup +694 ps, hold +9.0 ps | setup +538 ps, hold +7.9 ps | setup +703 ps, hold +0.9 ps | setup +620 ps, hold +6.5 ps | sign-off |
+| Full scan, chains of at most 500 flops | ≤ 500 | 16 chains, longest 403, all shift | 16 chains, longest 403, all shift, the two used spare flops included | 16 chains, longest 403, all shift | 16 chains, longest 400, all shift | 16 chains, longest 400, all shift | 16 chains, longest 415, all shift | 16 chains, longest 399, all shift | `make scan-check` on the routed netlist |
+| Clock gating throughout | | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate, each memory clocked through its own gate | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% | `scripts/gated_share.tcl` |
+| Port budgets (stream 400 ps, result 550 ps, register 1.8 ns) | from the mean clock arrival | all met, port registers 44.8 ps from the mean (limit 50) | all met, port registers 34.5 ps from the mean (limit 50) | all met, port registers 34.5 ps from the mean (limit 50) | all met, input registers 30.1 ps ahead of the mean (limit 50) | all met, input registers 40.9 ps ahead of the mean (limit 45.5) | all met, port-register skew 11 ps | all met, 11 ps | sign-off |
+| L outline in a 1.7:1 box, notch ¼ of the width by ⅖ of the height | die area ≤ 32,874 um² | 211.356 × 124.200 um = 26,250 um² (goal ≤ 26,300), notch 52.866 × 49.680 um, empty | `cde_spare`'s outline and base layers, kept | release 1.1's outline, kept | release 1.1's outline, kept | release 1.1's outline, kept | 236.412 × 139.050 um = 32,873 um², notch 59.130 × 55.620 um, empty | the same outline | floorplan check, sign-off goal |
+| Utilization to start | 53% | 67.4% routed, the derivative's own figure | outline kept, 54.0% routed | outline kept, 54.0% routed | outline kept, 53.8% routed | outline kept, 53.8% routed | outline of 1.0 kept, 54.2% routed | 52.9% at synthesis, 53.8% routed | floorplan check |
+| Pin edges | stream west, result and register south | release 1.1's edges and order, new places | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.0, pins unchanged | none north, east or in the notch | floorplan check, sign-off `frozen` |
+| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M8 and M9 | ECO wiring on M1 (via landings) to M7; M8 and M9 unchanged | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | the same | sign-off |
+| SLVT share | ≤ 28% of cells | 5.7% of 31,140 cells | 5.3% of 31,700 cells | 5.3% of 31,700 cells | 5.3% of 31,125 cells | 15.8% of 31,038 cells | 4.8% of 32,523 cells | 4.8% of 31,623 cells | floorplan check |
+| Static IR drop per rail, each SRAM at 4 mW (4.4 mW at 1.1 GHz) | ≤ 2.5% | VDD 1.20%, VSS 1.77% (est.) | VDD 1.06%, VSS 1.04% (est.) | VDD 1.06%, VSS 1.04% (est.) | VDD 0.91%, VSS 1.00% (est.), every rail of every memory supply pin joined | VDD 1.10%, VSS 1.37% (est.) | VDD 0.99%, VSS 1.09% (est.) | VDD 0.99%, VSS 1.09% (est.) | sign-off |
+| Spectrum read to lane operand register | ≤ 4 cycles | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles | RTL assertion in every bench run |
+| Rotation crossbar | one registered stage | one | one | one | one | one | one | one | RTL |
+| Slice registers within 1 um of their sites after routing | ≥ 95% per column | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns (1,856 registers) | 100% | `scripts/check_slices.py` |
+| Capture at block counts of six or more | one block in two | capture interval 2 | capture interval 2 | capture interval 2 | capture interval 2 | capture interval 2 | capture interval 2 | interval 2 at both lane counts | bench (`make lanes2` for 1.0) |
+| Inverse FFT and peak search per offset | ≤ 1,400 cycles | 1,109 | 1,109 | 1,109 | 1,109 | 1,109 | 1,109 from the offset's last beat to its result at the port | 1,109 | bench |
+| Results bit-exact against the reference model | | 12 runs of the ECO 2 bench and 4 runs with the enable probes pass | 12 runs of the ECO 2 bench and 4 runs with the enable probes pass | 12 runs of `cde_lp`'s bench pass | 12 runs of the bench with the clock-edge check pass | 12 runs of the grade's bench at 0.909 ns pass | 12 bench runs and the IFFT unit bench pass | 12 runs and both unit benches pass | bench |
+| DRC and LVS | clean | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | the same | sign-off |
+| Size | about 28,000 cells (planned, corrected from 48,000) | 27,469 cells in the synthesized netlist, 422 spares added in layout | 27,509 cells in the reference netlist (base and ECO logic) | 27,493 cells in the synthesized netlist, 422 spares added in layout | 27,493 cells in the synthesized netlist | 27,799 cells in the grade's synthesized netlist | 28,519 cells in the patched reference netlist | 27,648 cells | sign-off `size` |
+| Power on the workload | | 44.0 mW at TT (est.), leakage 0.96 mW; goal ≤ 48.0 mW | 44.2 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 44.2 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 44.0 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 64.4 mW at TT (est.), leakage 0.98 mW | 58.7 mW at TT (est.) | 58.6 mW at TT (est.) | sign-off |
+| ECO: layout kept (ports, pins, pin order, outline, placement) | no change | | no change; base layers, M8 and M9 also unchanged |  | |  | no change; 77 removed cells listed | | sign-off `frozen` |
+| ECO: cells added, cells resized, nets rerouted | ≤ 1,050, 0, ≤ 1,700 (ECO 1); 0, 0, ≤ 40 (ECO 2) | | 0, 0, 34; 17 spare cells used |  | |  | 977, 0, 1,565 | | sign-off goals |
+| Grade, power-recovered and spare layouts: outline, ports, pins and pin order of release 1.1 | no change | ports and pin order of release 1.1 kept; outline and pin places new | no change | no change | no change | no change | | | sign-off `frozen` |
+| Grade, power-recovered and spare layouts: mean register arrival against release 1.1 at SS and FF | within 10 ps | `clk` −3.7 and +12.1 ps, `reg_clk` −11.9 and −0.8 ps (bound: no later than +10 ps) | `clk` +7.2 and +0.8 ps, `reg_clk` +4.1 and +3.1 ps (flow's extraction corrected, `runs/r17_release_1_4_findings.rst`) | `clk` +7.2 and +0.8 ps, `reg_clk` +2.7 and +2.4 ps | `clk` +7.0 and +6.1 ps, `reg_clk` +1.6 and +0.9 ps | `clk` +2.1 and −1.0 ps, `reg_clk` +3.5 and +3.9 ps | | | `scripts/clock_report.tcl` on both layouts |
+| Spare cells: every row site within reach of a spare cell | ≤ 30 um | 20.0 um worst; 26 groups, 422 cells | 26.9 um; 17 of the 422 spares used, 405 free | 26.9 um worst (in the accumulator channel), 24.9 um outside it; 26 groups, 422 cells | | | | | floorplan check, spare report |
 
 ## Status
 
 Closed:
+
+* Release 1.5 in work (`runs/r18_compact.rst`): the derivative `cde_compact`
+  as a flow variant (`flow/cde_compact.mk`), its floorplan from three
+  arrangements tried at global route (floorplan notes, section Compact
+  derivative), signed off at commit `3ceaffd` by `signoff run --record` with
+  its die-area and power goals met. Own checks pass but `compact_clocks`
+  (listed). Its hold buffers fell from `cde_spare`'s 756 to 355 (stream input
+  240 to 29, functional 425 to 110), the scan class rose from 88 to 208.
+* Design review rows A1 to A5 and the review of the chosen floorplan, C1 to
+  C9, each with its covering run (`doc/design_review.rst`).
+* Findings of the review of release 1.4 (`runs/r17_release_1_4_findings.rst`):
+  the project's clock and ECO path reports time the flops behind a gate tied
+  open; ECO 2's finish step reads the libraries before the layer resistances,
+  so its extraction (and the README's drop-in figures above) are corrected;
+  `cde_spare`'s hold buffers are traced class by class (`make hold-causes`);
+  ECO 2's enable probes are armed at two lanes and in four states; the
+  duplicate recipe is gone.
 
 * Release 1.4 (`runs/r16_spare_cells.rst`). The spare-cell base
   `cde_spare`: 24 groups of 17 cells and two groups of 7 in the accumulator
@@ -222,21 +253,26 @@ Closed:
 
 Open, or resting on estimates:
 
-* `cde_spare` has 756 hold buffers against `cde_lp`'s 626; the rise is in
-  the functional class and was not traced.
-* The project's clock report and ECO path report cannot time the two spare
-  flops that ECO 2 uses: their timer takes the gate whose enable the ECO ties
-  high for a constant. Sign-off times them (hold at FF +4.7 ps worst over
-  the layout; `ENDED` clocked 2.8 ps after the `reg_clk` mean at FF).
-* The flow's extraction of the ECO layout gives `clk` arrivals about 6 ps
-  earlier at SS than its extraction of the base, with no clock net changed;
-  sign-off's extraction gives the same arrival on both. Not traced.
+* `cde_compact`'s mean `clk` latency at FF is 160.4 ps by the clock report,
+  12.1 ps later than release 1.1's against a bound of 10 ps
+  (`signoff/pending`, `compact_clocks`). A parent balanced to release 1.1
+  must allow it or balance to the derivative's own views.
+* Release 1.5 is not made: `make signoff` of the seven configurations from a
+  clean checkout, `--release` of each and the releases table are still to
+  run. The hand-off views of release 1.4's `cde_eco2` were written from a
+  database without via resistance in the flow's extraction; a rebuild now
+  writes them correctly, and the released DEF is unchanged.
+* `cde_compact`'s global route has little margin: layouts that moved a few
+  cells left one to five edges a track over at copy A's channel or the lane
+  columns. Its scan class of hold buffers (208) comes from chain links between
+  gated branches that part near the root.
+
 * The spare gates are enabled by the reset of their clock, as every gate of
   the block is, not tied off as the plan first said: with the tie, sign-off's
   `equiv` left 18 spare flops undecided.
 * The three survivors are caught only by the enable probes, which the
   flattened mutant runs cannot bind, so sign-off's mutant count stays 28 of
-  30; the probes are not armed in the two-lane and four-state runs.
+  30.
 * Sign-off's equivalence check of ECO 2 compares the layout with the base's
   synthesized netlist carrying the same logic, and the equivalence checker
   proves the routed netlist against the patched RTL only with the two spare
@@ -336,12 +372,13 @@ and calls it. It runs, and prints one line per check:
 | `spare_flow`, `spare_placed`, `spare_early`, `spare_floorplan` | the same for the spare-cell base `cde_spare` |
 | `eco2_bench` | `signoff run signoff/cde_eco2.toml --only lock,design,bench` on ECO 2's patched copy |
 | `eco2_enables` | the four runs of ECO 2's bench with the enable probes bound and armed (`make eco2-enable-checks`) |
+| `compact_flow`, `compact_placed`, `compact_early`, `compact_floorplan` | the area-recovered derivative's synthesis, flow through global placement and equivalence proof, and the placed, early and floorplan checks on it |
 
 A check that fails while its name is listed in `signoff/pending` is printed
 as a listed miss with its reason; any other failure fails CI.
 
-`make signoff` builds the five releases (1.0 to 1.3, and release 1.4's
-spare-cell base and ECO 2) and signs them off, one configuration after
+`make signoff` builds the releases (1.0 to 1.3, release 1.4's
+spare-cell base and ECO 2, and the area-recovered derivative) and signs them off, one configuration after
 another. It rebuilds the 1.0 layout to GDS and its hand-off views, runs the whole
 sign-off (`signoff run signoff/cde.toml`) and the project's own checks on the
 routed layout (floorplan and scan targets, slice columns, scan shift of the
@@ -362,7 +399,11 @@ missing group (`make spare-group-removed`). Last, `make eco2` makes ECO 2 on
 the routed spare-cell base, and `signoff run signoff/cde_eco2.toml` and the
 own checks (`make eco2-own-checks`: the same as the base's, the enable
 probes, and the equivalence of the routed ECO netlist with the patched RTL)
-judge it. The own checks of every layout end with the parent
+judge it. Then `make compact-final` lays out the area-recovered derivative,
+and `signoff run signoff/cde_compact.toml` and its own checks (`make
+compact-own-checks`: those of the spare-cell base, the enable probes, and the
+clock report against its bound of release 1.1's mean plus 10 ps) judge it.
+The own checks of every layout end with the parent
 read of its hand-off views, which fails the run when a read fails. Build
 results go to `build/`, which may be a link to a cache folder. Every layout
 repeats exactly at the thread count of the release runs (`THREADS=8`).
@@ -377,7 +418,9 @@ with the added cells marked. The grade's targets are `make grade-TARGET`
 `grade-hold-buffers` and others), those of the power-recovered layout
 `make lp-TARGET` (`lp-final`, `lp-views`, `lp-signoff`, `lp-clock-report`,
 `lp-gate-open`, `lp-picture` and others) and those of the spare-cell base
-`make spare-TARGET` with the same names. ECO 2's targets are `eco2` (the
+`make spare-TARGET` with the same names, as are the derivative's
+`make compact-TARGET` (and `make trial-picture FLOW_VARIANT=NAME` for the
+picture of a trial arrangement). ECO 2's targets are `eco2` (the
 metal-only edit), `eco2-reference`, `eco2-views`, `eco2-parent-read`,
 `eco2-clock-report`, `eco2-routed-equivalence`, `eco2-enable-checks`,
 `eco2-masks`, `eco2-picture` (`runs/r16_eco2.png`), `eco2-signoff`,
@@ -393,7 +436,7 @@ report by unit and `make clean` empties `build/`.
 
 The project needs the `signoff` command (the project's sign-off, configured
 in `signoff/cde.toml`, `signoff/cde_eco1.toml`, `signoff/cde_1100.toml`,
-`signoff/cde_lp.toml`, `signoff/cde_spare.toml` and `signoff/cde_eco2.toml`
+`signoff/cde_lp.toml`, `signoff/cde_spare.toml`, `signoff/cde_eco2.toml` and `signoff/cde_compact.toml`
 with the locked limits in the `.limits.toml` file of each),
 OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, OpenROAD,
 Verilator, Python 3 with NumPy and pytest, KLayout's Python module for the
