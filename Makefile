@@ -252,6 +252,7 @@ bench:
 placed-check: $(VIEWS)/placed.def
 	for mode in func shift; do \
 		PLACED_DEF=$< PLACED_SDC=constraints/cde_$$mode.sdc PLACED_ENDPOINTS=$$([ $$mode = func ] && echo 1 || echo 0) \
+			PLACED_ORIENTS="$(if $(filter cde_compact%,$(FLOW_VARIANT)),R0 MY R180 MX)" \
 			openroad -exit -no_init scripts/check_placed.tcl \
 			> $(VIEWS)/check_placed_$$mode.log 2>&1; status=$$?; grep -E '^(FAIL|placed design)' $(VIEWS)/check_placed_$$mode.log; \
 		test $$status -eq 0 || exit 1; \

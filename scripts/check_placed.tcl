@@ -80,7 +80,12 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
         fail "macro [$inst getName] lies outside the die"
     }
-    if {[$inst getOrient] ni {R0 MY}} {
+    # the compact derivative turns copy B upside down, which the floorplan check holds to copy B alone
+    set orients {R0 MY}
+    if {[info exists ::env(PLACED_ORIENTS)] && $::env(PLACED_ORIENTS) ne ""} {
+        set orients $::env(PLACED_ORIENTS)
+    }
+    if {[$inst getOrient] ni $orients} {
         fail "macro [$inst getName] has orientation [$inst getOrient]"
     }
     foreach other [$block getInsts] {
