@@ -306,6 +306,12 @@ What failed or went unchecked
   edges a track over at copy A's channel, the corner of ``u_acc_a1`` or the
   lane columns. The chosen settings route clean at four and eight threads.
 * The scan class of hold buffers rose from 88 to 208 (section Hold buffers).
+* The CI rehearsal of commit ``335585f`` (clean clone, empty HOME, ``bash
+  .ci/run``) failed ``compact_placed``: the placed check allowed R0 and MY
+  only and found copy B in R180 and MX. The check now takes the
+  configuration's orientations (commit ``31f128d``), and the derivative's
+  placed check passes in the same clone. The other 37 checks passed, in 21.6
+  minutes of checks.
 * The release run of all seven configurations (``make signoff`` from a
   clean checkout and ``--release``) was not made for this record.
 * The arrangement trials ran at the settings of commit ``40bec7b``. The clock
