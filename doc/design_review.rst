@@ -582,3 +582,73 @@ a failing case. The ids below are this section's own.
      - Sign-off's ``frozen`` check compares every pin's order along each
        edge with release 1.1's layout.
      - Sign-off ``frozen`` of ``cde_compact`` (keep ports, pin_order)
+
+The register pins then moved to copy B's channel and the tree to SLVT
+buffers, and the changed section was reviewed once more by one reviewer given
+the requirements, the plan and that section alone. The outline, the memory
+places, copy B's mirrored pins, the copy channels' and the band's tracks, the
+pins' spacing and order, the crossbar, register-port and enable budgets, the
+``reg_clk`` arrival, the SLVT share, the power and the spare reach were
+worked through without a failing case. The ids below are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``clk``'s mean latency at FF is 160.4 ps against the bound of 158.3 ps;
+       the register port's pins push the clock pin east to x 146.7 um, while
+       the logic's centre lies near x 103 um.
+     - high
+     - Listed in ``signoff/pending`` (``compact_clocks``) and in the
+       integration notes. The fix proposed, the register pins back in the
+       crossbar channel with the register interface held beside them and the
+       clock, reset and scan pins in the gap at x 95 to 99 um, was not tried.
+     - The clock report of ``make compact-own-checks``; open
+   * - D2
+     - The drop holds for one alignment of the parent's 50 um bump array;
+       others leave 3 bumps on a rail, which scales VSS's 1.77% to about
+       2.95%.
+     - medium
+     - The floorplan and integration notes state the alignment analysed and
+       ask a parent whose bumps fall otherwise to analyse the drop again.
+       The worst alignment was not analysed.
+     - Sign-off ``ir`` of ``cde_compact`` at the stated alignment; open for
+       the others
+   * - D3
+     - The crossbar channel's bits (1,280) exceed its tracks after the 10%
+       reserve (1,156).
+     - medium
+     - The notes say that part of the write data crosses over the low banks;
+       the global route is the measure.
+     - Global route of ``cde_compact`` with no edge over
+   * - D4
+     - The plan's Ports table groups ``reg_clk`` and ``reg_rst_n`` with the
+       clocks, so moving them with the register pins could break release
+       1.1's order.
+     - medium
+     - Not a fault: release 1.1's layout places them among the ``reg_*``
+       pins, and the compact keeps that order.
+     - Sign-off ``frozen`` (pin_order) against release 1.1's DEF
+   * - D5
+     - The plan's statements of the register port in the west part, the scan
+       pins in the middle and R0 and MY only no longer hold for the compact.
+     - low
+     - The floorplan notes, which the plan makes the authority for the
+       regions, give the compact's pin places and orientations with their
+       reasons; the checks take them from the variant's settings.
+     - The floorplan check and the placed check on ``cde_compact``
+   * - D6
+     - The band overlapped the east strip and the notch in the region table,
+       and the register interface was said to sit where the rows are least
+       full.
+     - low
+     - The band ends at 189.15 um and under the notch at 74.52 um; the
+       sentence is corrected.
+     - Floorplan notes
+

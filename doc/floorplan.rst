@@ -950,8 +950,8 @@ The second is the layout. Its regions are below.
        that holds the register interface, with the register, clock, reset
        and scan pins, 44%
    * - band
-     - 67.930 to 211.356
-     - 48.8 to 75.4
+     - 67.930 to 189.150
+     - 48.8 to 75.4 (to 74.520 under the notch)
      - products, accumulator path, inverse FFT and peak search, 48%
    * - east strip
      - 189.150 to 211.356
@@ -1007,7 +1007,9 @@ track over at one to four edges from run to run.
        256 write bits
 
 The counts are of the tracks across the whole width, so they bound a cut
-only where every net crosses it. The read pins of each memory stand at the
+only where every net crosses it. Across the crossbar channel the bits named
+(1,280) exceed the tracks left after the 10% reserve (1,156), so the channel
+holds them only because part of the write data crosses over the low banks. The read pins of each memory stand at the
 mouth on the band, so only the write, address and control nets run the
 channel's length, and wires also cross the memories on M5 to M7, whose
 obstructions stop at M4: the write data of ``u_spec_hi`` reaches it from the
@@ -1058,8 +1060,7 @@ Each group lists its ports in the same order as release 1.1, ``reg_clk`` and
 ``reg_rst_n`` among the ``reg_*`` pins as there. The register port stands in
 copy B's channel, east of the middle of the edge, where release 1.1 had it in
 the west half and the clock, reset and scan pins in the middle third. The
-placer puts the register interface in copy B's channel, where the rows are
-least full. With the register pins in the crossbar channel, 18 of its flops
+placer puts the register interface in copy B's channel, beside its pins. With the register pins in the crossbar channel, 18 of its flops
 stood by the pins and the rest 85 um away in the band, and the tree of
 ``reg_clk`` took a level more, 43 ps later than release 1.1's at SS (run
 record, section Clock bound). The floorplan check therefore holds the compact
@@ -1083,7 +1084,11 @@ VSS over the L, against 7 and 7 over release 1.1's, so each bump carries up to
 1.4 times the current. Scaling the whole of ``cde_spare``'s drop by the worse
 of the two factors gives about 1.8%, inside 2.5%, so the strap pitches are
 kept. Sign-off's analysis of the compact derivative gives 1.20% on VDD and
-1.77% on VSS (est.), 0.7 points under the limit.
+1.77% on VSS (est.), 0.7 points under the limit. It holds for the bump array
+aligned as in ``signoff/cde_compact.toml``, the array's VDD bump nearest the
+origin at (30.7, 12.1) um, which leaves 6 bumps on VDD and 5 on VSS over the
+L. Other alignments of a 50 um array over the smaller die leave as few as 3
+bumps on one rail, and were not analysed.
 
 An M8 strap that ends on the north edge gets a supply pin along the whole
 edge from the grid builder, across the notch, where the strap itself is cut.

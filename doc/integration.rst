@@ -863,4 +863,8 @@ give. The port budgets count from the derivative's own mean, as before, and
 the parent read passes with every port group inside its budget. The static
 drop leaves the parent 0.73% of the supply on VSS. The parent's bump array
 of section Power and IR drop gives the derivative 6 bumps on VDD and 5 on VSS
-over the L, from which ``signoff/cde_compact.toml`` takes its feed points.
+over the L, with the VDD bump nearest the origin at (30.7, 12.1) um from it,
+from which ``signoff/cde_compact.toml`` takes its feed points. The drop was
+analysed for that alignment only: over the smaller die another alignment of
+the array can leave 3 bumps on one rail, and a parent whose bumps fall
+otherwise must analyse the drop again with its own feed points.
