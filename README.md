@@ -262,6 +262,10 @@ Open, or resting on estimates:
   run. The hand-off views of release 1.4's `cde_eco2` were written from a
   database without via resistance in the flow's extraction; a rebuild now
   writes them correctly, and the released DEF is unchanged.
+* `cde_compact`'s static drop (1.77% on VSS, est.) was analysed for one
+  alignment of the parent's 50 um bump array; other alignments over the
+  smaller die leave as few as 3 bumps on a rail and were not analysed
+  (`doc/design_review.rst`, D2).
 * `cde_compact`'s global route has little margin: layouts that moved a few
   cells left one to five edges a track over at copy A's channel or the lane
   columns. Its scan class of hold buffers (208) comes from chain links between
