@@ -312,11 +312,40 @@ What failed or went unchecked
   configuration's orientations (commit ``31f128d``), and the derivative's
   placed check passes in the same clone. The other 37 checks passed, in 21.6
   minutes of checks.
-* The release run of all seven configurations (``make signoff`` from a
-  clean checkout and ``--release``) was not made for this record.
+* The release run was made at commit ``31f128d`` (section Rebuild of the
+  seven configurations), without ``make ci`` in the same clone; CI was
+  rehearsed apart. Release 1.5 is not declared, since ``cde_compact`` keeps
+  a listed miss.
 * The arrangement trials ran at the settings of commit ``40bec7b``. The clock
   trials (register pins in the gap or in copy B's channel, SLVT buffers and
   gates, a small root buffer, larger sink clusters, clock wires estimated and
   routed on M5 or M6, the trunk sized for the fast corner) ran as variants
   between commits ``542bdf2`` and ``3ceaffd``; those not kept as variants
   are described here only. Only the chosen layout was signed off.
+
+Rebuild of the seven configurations
+-----------------------------------
+
+A clean clone of commit ``31f128d`` (empty HOME, a copy of the lock beside it
+for the later runs) ran ``make signoff THREADS=8``, which exited 0 in 153
+minutes of configurations, slowed by the ``--release`` runs made beside it
+(``build/signoff-times.txt``: base 885 s, eco1 791 s, grade 894 s, lp
+892 s, spare 1,544 s, eco2 2,139 s, compact 2,033 s; peak 7.1 GB). Every
+configuration gave SIGNOFF PASS: ``cde`` (28 checks), ``cde_eco1`` (29),
+``cde_1100`` (29), ``cde_lp`` (29), ``cde_spare`` (30), ``cde_eco2`` (31)
+and ``cde_compact`` (31, its record judged against the figures of commit
+``3ceaffd``). The own checks passed on the six released layouts (56
+checks) and on ``cde_compact`` (12), with ``compact_clocks`` a listed miss.
+
+The rebuilt DEFs of releases 1.0 to 1.4 equal the reference builds byte for
+byte (SHA-256 ``ccc393e3…``, ``222c3009…``, ``c1a81a3e…``, ``7a0ffd5d…``,
+``619a11cb…`` and ``450db7f5…``), and ``cde_compact``'s equals the layout
+that ``--record`` judged (MD5 ``01929236…``).
+
+``signoff run --release`` on that build gave SIGNOFF PASS for ``cde``,
+``cde_eco1``, ``cde_1100``, ``cde_lp``, ``cde_spare`` and ``cde_eco2``.
+``signoff run signoff/cde_compact.toml --release`` on the same build gave
+SIGNOFF PASS, 31 checks passed. The sign-off command does not judge the
+clock bound, which the project's clock report holds, so the derivative's
+listed miss stands beside that verdict.
+

@@ -54,8 +54,13 @@ SIGNOFF PASS (43.99 mW est., setup +29.7 ps, hold +9.6 ps), and every own
 check passes but one, which is listed in `signoff/pending`: `clk`'s mean
 register latency at FF is 2.1 ps later than release 1.1's plus 10 ps. It is
 not a drop-in; the integration notes (section Area-recovered derivative) give
-its outline, pins, clocks and power. The release run of the seven
-configurations has not been made.
+its outline, pins, clocks and power. A clean `make signoff THREADS=8` of
+commit `31f128d` gave SIGNOFF PASS for all seven configurations, with every
+own check passing but `compact_clocks` (listed), the DEFs of releases 1.0 to
+1.4 equal to their reference builds byte for byte, and `signoff run
+--release` gave SIGNOFF PASS for all seven
+(`runs/r18_compact.rst`, section Rebuild of the seven configurations).
+Release 1.5 is not declared while `cde_compact` keeps its listed miss.
 
 See [what is closed and what is open](#status).
 
@@ -257,9 +262,8 @@ Open, or resting on estimates:
   12.1 ps later than release 1.1's against a bound of 10 ps
   (`signoff/pending`, `compact_clocks`). A parent balanced to release 1.1
   must allow it or balance to the derivative's own views.
-* Release 1.5 is not made: `make signoff` of the seven configurations from a
-  clean checkout, `--release` of each and the releases table are still to
-  run. The hand-off views of release 1.4's `cde_eco2` were written from a
+* Release 1.5 is not declared: `cde_compact`'s clock bound stays listed,
+  and the releases table has no row for it. The hand-off views of release 1.4's `cde_eco2` were written from a
   database without via resistance in the flow's extraction; a rebuild now
   writes them correctly, and the released DEF is unchanged.
 * `cde_compact`'s static drop (1.77% on VSS, est.) was analysed for one
