@@ -988,7 +988,7 @@ COMPACT_CHECKS := $(subst clocks='$(MAKE) --no-print-directory compact-clock-rep
 
 # the parent read of the derivative's own outline, notch corner and mean insertion delays at SS (clock report on the
 # final DEF with the views' SS parasitics and timing.sdc, runs/r18_compact.rst)
-COMPACT_PARENT := PARENT_OUTLINE="211.356 124.2" PARENT_NOTCH="158.49 74.52" PARENT_INSERTION="clk 203.5 reg_clk 80.5"
+COMPACT_PARENT := PARENT_OUTLINE="211.356 124.2" PARENT_NOTCH="158.49 74.52" PARENT_INSERTION="clk 198.0 reg_clk 80.6"
 COMPACT_CHECKS := $(subst compact-parent-read',compact-parent-read $(COMPACT_PARENT)',$(COMPACT_CHECKS))
 
 # the picture of a trial arrangement after the tree is built, registers coloured by unit and the edges that the

@@ -45,6 +45,21 @@ export COMPACT_REG_PINS = copy_b
 export CTS_BUF_LIST = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
   BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
+# The port stands some 80 um from the tree's first branch, and the memory and
+# input branch heads at the far end of the root's wire made every register
+# about 8 ps later at FF, 2.1 ps past the clock bound. The accumulator and
+# high-bank heads take a driver of their own beside the root, sized again for
+# their lead on the register mean; the input gates' heads stay at the far end,
+# so that the input registers follow the register mean as the port budgets do,
+# and the odd low bank's head, which the new load on the port's net makes
+# later, takes the SLVT cell of its size.
+export CLOCK_HEAD_DRIVER = BUFx6f_ASAP7_75t_SL
+export CLOCK_HEAD_DRIVER_HEADS = u_acc_* u_spec_hi_*
+export CLOCK_HEAD_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL
+export CLOCK_HEAD_FAST_VT = u_spec_lo_odd_*
+
 # trial arrangements and settings, each laid out to global route or further in
 # the run record: the high bank under the notch beside release 1.1's cluster,
 # the copies aligned across a band with the high bank under the notch, and the

@@ -113,6 +113,13 @@ export INPUT_CLOCK_GATES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
 # further lead of the spectrum banks, which take their write data from the
 # input registers; by default the input registers' own
 export SPECTRUM_CLOCK_LEAD = $(INPUT_CLOCK_LEAD)
+# a driver beside the root for the branch heads named, the sizes tried for
+# those heads, and the heads left on the port's net that take the faster Vt;
+# none at release 1.0 (flow/post_cts.tcl)
+export CLOCK_HEAD_DRIVER =
+export CLOCK_HEAD_DRIVER_HEADS =
+export CLOCK_HEAD_SIZES =
+export CLOCK_HEAD_FAST_VT =
 # Vt of clock gates whose enable misses its check from an input port; none at
 # release 1.0
 export PORT_GATE_VT =

@@ -229,6 +229,155 @@ if {$::env(MEMORY_CLOCK_GATED)} {
   estimate_parasitics -placement
 }
 
+# branch heads at the far end of the root's first wire
+# In the compact derivative the port lies some 80 um from the tree's first
+# branch, and the root's net runs that far before it reaches the tree's own
+# buffer. The memory and input branch heads that the steps above hang on that
+# net sit at its far end too, the pins nearest their gates, where they load
+# the wire about four times over the tree's buffer: the wire's resistance into
+# that load made every register some 8 ps later at the fast corner. With
+# CLOCK_HEAD_DRIVER, a buffer beside the root, on the port's net, drives the
+# heads named in CLOCK_HEAD_DRIVER_HEADS instead, and each of these is sized
+# again from CLOCK_HEAD_SIZES to keep its lead on the register mean as tuned
+# above. The heads left on the port's net and named in CLOCK_HEAD_FAST_VT take
+# the faster Vt at their size, against the port's net's own delay from the new
+# load there. The trials and their hold buffers are in the run record of the
+# derivative (section Clock bound).
+proc branch_sinks {inst} {
+  set sinks {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$load getMaster] getName]
+      if {![$iterm isClocked] && ([is_buffer $load] || [string match ICG* $master])} {
+        foreach out [$load getITerms] {
+          if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } else {
+        lappend sinks [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+if {$::env(CLOCK_HEAD_DRIVER) ne ""} {
+  set port_net [$block findNet clk]
+  set registers [all_registers -clock clk -edge_triggered -clock_pins]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set root [$iterm getInst]
+    if {![is_buffer $root] || [string match *_clock_tap* [$root getName]]} {
+      continue
+    }
+    set root_net [[$root findITerm Y] getNet]
+
+    # the named heads on the port's net and on the root's
+    set heads {}
+    set port_heads {}
+    foreach net [list $port_net $root_net] {
+      foreach load [$net getITerms] {
+        set name [[$load getInst] getName]
+        if {[$load getIoType] ne "INPUT" || ![string match *_clock_tap* $name]} {
+          continue
+        }
+        if {[matches_any $name $::env(CLOCK_HEAD_DRIVER_HEADS)]} {
+          lappend heads [$load getInst]
+          if {$net eq $port_net} {
+            lappend port_heads $load
+          }
+        }
+      }
+    }
+    if {![llength $heads]} {
+      continue
+    }
+    set kept {}
+    set root_heads {}
+    foreach head $heads {
+      set sinks [branch_sinks $head]
+      lappend kept [list $head $sinks [sink_mean $sinks]]
+      if {[[$head findITerm A] getNet] eq $root_net} {
+        lappend root_heads [get_pins [$head getName]/A]
+      }
+    }
+
+    # the driver beside the root, on the port's net
+    set mean_before [sink_mean $registers]
+    lassign [[$root findITerm Y] getAvgXY] found x y
+    set driver [insert_buffer -buffer_cell $::env(CLOCK_HEAD_DRIVER) -load_pins $root_heads \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_head_driver \
+      -net_name clock_head_driver]
+    set driver_inst [$block findInst [get_full_name $driver]]
+    set driver_input [$driver_inst findITerm A]
+    $driver_input disconnect
+    $driver_input connect $port_net
+    set driver_net [[$driver_inst findITerm Y] getNet]
+    foreach load $port_heads {
+      $load disconnect
+      $load connect $driver_net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set shift [expr {[sink_mean $registers] - $mean_before}]
+    puts [format "branch heads: %d heads driven from %s by %s, register mean %.1f (%.1f before)" [llength $heads] \
+      [$port_net getName] [get_full_name $driver] [sink_mean $registers] $mean_before]
+
+    # each head sized to keep its lead on the register mean
+    foreach entry $kept {
+      lassign $entry head sinks was
+      set wanted [expr {$was + $shift}]
+      set best ""
+      foreach cell $::env(CLOCK_HEAD_SIZES) {
+        replace_cell $head $cell
+        estimate_parasitics -placement
+        set error [expr {abs([sink_mean $sinks] - $wanted)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+          set best [list $error $cell]
+        }
+      }
+      replace_cell $head [lindex $best 1]
+      estimate_parasitics -placement
+      puts [format "branch heads: %s now %s, its sinks at %.1f (wanted %.1f, %.1f before)" [$head getName] \
+        [lindex $best 1] [sink_mean $sinks] $wanted $was]
+    }
+
+    # heads left on the port's net: the faster Vt at their size
+    foreach load [$port_net getITerms] {
+      set head [$load getInst]
+      if {[$load getIoType] ne "INPUT" || ![string match *_clock_tap* [$head getName]]} {
+        continue
+      }
+      if {[matches_any [$head getName] $::env(CLOCK_HEAD_FAST_VT)]} {
+        set master [[$head getMaster] getName]
+        set fast [string map {_75t_L _75t_SL} $master]
+        replace_cell $head $fast
+        puts "branch heads: [$head getName] $master now $fast"
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "branch heads: register mean %.1f" [sink_mean $registers]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # port budgets count from the built tree, so the constraints are read again
 # with the tree in place before timing is repaired
 set ::clock_tree_built 1
