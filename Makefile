@@ -1004,8 +1004,8 @@ trial-picture:
 
 # the layout picture of the README, from the newest release
 .PHONY: compact-readme-picture
-compact-readme-picture: compact-final
-	$(MAKE) --no-print-directory picture FLOW_VARIANT=$(COMPACT) LAYOUT_TARGET=final
+compact-readme-picture:
+	$(MAKE) --no-print-directory compact-picture
 
 # every folder that make writes lies under build/, which may be a link and stays
 clean:
