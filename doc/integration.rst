@@ -834,14 +834,14 @@ orientation), and the notch rules of that section apply to the new corner.
      - cde_compact
      - Release 1.1
    * - mean register latency of ``clk``, SS and FF (clock report)
-     - 256.6 and 160.4 ps
+     - 254.6 and 156.9 ps
      - 260.3 and 148.3 ps
    * - mean register latency of ``reg_clk``, SS and FF (clock report)
-     - 127.9 and 72.7 ps
+     - 128.0 and 72.9 ps
      - 139.8 and 73.5 ps
    * - mean insertion delay at SS on the views (clock report, views' SS
        parasitics and ``timing.sdc``)
-     - ``clk`` 203.5 ps, ``reg_clk`` 80.5 ps
+     - ``clk`` 198.0 ps, ``reg_clk`` 80.6 ps
      - ``clk`` 215.4 ps, ``reg_clk`` 87.9 ps
    * - port registers, farthest from the mean
      - 44.8 ps (limit 50 ps)
@@ -855,10 +855,10 @@ orientation), and the notch rules of that section apply to the new corner.
 
 The clocks arrive earlier than release 1.1's at SS on both clocks and at FF
 on ``reg_clk``, which a parent tree balanced to release 1.1 may take as it
-is. ``clk`` arrives 12.1 ps later than release 1.1's at FF, 2.1 ps more than
-the 10 ps that the derivative was to keep, so a parent balanced to release
-1.1 must allow that much more hold margin at its ports on ``clk``, or
-balance its tree to the derivative's own insertion delay, which the views
+is. ``clk`` arrives 8.6 ps later than release 1.1's at FF, within the 10 ps
+that the derivative was to keep, with 1.4 ps to spare; a parent balanced to
+release 1.1 keeps its hold margin at the ports less those 8.6 ps, or
+balances its tree to the derivative's own insertion delay, which the views
 give. The port budgets count from the derivative's own mean, as before, and
 the parent read passes with every port group inside its budget. The static
 drop leaves the parent 0.73% of the supply on VSS. The parent's bump array

@@ -132,95 +132,278 @@ holds most flops a level deeper than release 1.1's (3,667 at eight cells
 from the pin, against 1,033). Larger sink clusters (30 and 40), SLVT clock
 gates, a small root buffer and clock wires estimated and routed on M5 or M6
 left the fast corner's mean at 160 to 167 ps in the placed estimate, and a
-trunk sized for the fast corner's mean chose the same cells. ``clk`` stays
-2.1 ps over its bound at FF, listed in ``signoff/pending``.
+trunk sized for the fast corner's mean chose the same cells. At commit
+``3ceaffd`` ``clk`` stayed 2.1 ps over its bound at FF, listed in
+``signoff/pending``.
+
+The branch heads at the far end of the root's wire
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later reading of the tree at FF on the layout of commit ``3ceaffd`` (the
+flow's extraction) found where the time goes. The port stands at x = 146.7 um
+in copy B's channel and the tree's first branch at (124, 57), some 80 um of
+M6 and M7 away over ``u_acc_b0``. The root's buffer takes 22.7 ps to see the
+edge (the port's driver into 10 fF and three loads), 14.4 ps to pass it, and
+its wire 18.9 ps more, with a 59 ps edge at the far end. That net ends in the
+tree's own buffer (2.3 to 2.8 fF) and seven branch heads that the memory and
+input steps of ``flow/post_cts.tcl`` hung on the tree pins nearest their
+gates, the far end: 9.2 to 11.5 fF more. Every register waits for the wire's
+resistance (1.63 kOhm) into that load. In release 1.1 the first branch lies
+24 um from the port, and its first branch is reached at 32.8 ps, against
+56.0 ps here; below the first branch the derivative's tree is 11 ps faster.
+
+Trials from the chosen placement (commit ``83bc90f``), the tree step onwards,
+in a trial worktree whose code is not kept; each that reached the route was
+timed on the flow's extraction. "Hold at route" counts the buffers that the
+repair at global route added (177 for the layout of ``3ceaffd``):
+
+.. list-table:: Clock trials at FF, mean register latency of ``clk`` (bound 158.3 ps)
+   :header-rows: 1
+
+   * - Trial
+     - ``clk`` at FF
+     - Hold at route
+     - Route gate
+   * - layout of ``3ceaffd``
+     - 160.4
+     - 177
+     - clean
+   * - port at x = 133 um (placement estimate, 162.6 for ``3ceaffd``)
+     - 159.6 est.
+     - 
+     - not routed; the register pins would have to leave copy B's channel
+   * - the accumulator branch taken from the first branch's buffer
+     - 164.1 est.
+     - 
+     - not routed: the load moved onto the long wire
+   * - root's wire two and three times as wide
+     - 160.6, 160.8
+     - 246, 271
+     - clean; the extraction's resistance did not change (1.63 against
+       1.67 kOhm)
+   * - every head on the root's net moved beside the root, sized again
+     - 154.1
+     - 1,227
+     - clean
+   * - the same where a head keeps its arrival within 3 ps, else left
+     - 155.1
+     - 1,259
+     - clean
+   * - the root's net offers the memory and input steps one tap, beside the
+       root
+     - 
+     - 294
+     - 3 edges over
+   * - the same for the memory step alone
+     - 
+     - 783
+     - 2 edges over
+   * - all nine heads on a driver on the port's net
+     - 
+     - 
+     - 2 edges over
+   * - the seven heads of the root's net on a BUFx12f driver on the port's
+       net
+     - 153.3
+     - 1,843
+     - clean
+   * - the five memory heads on such a driver, BUFx6f
+     - 156.8
+     - 270
+     - clean
+   * - the same with a BUFx8 driver
+     - 
+     - 281
+     - 1 edge over
+   * - the same, the input heads sized to keep their arrival
+     - 153.9
+     - 1,536
+     - clean
+   * - the five memory heads on a driver on the root's net
+     - 155.3
+     - 1,257
+     - clean (BUFx16f), 1 edge over (BUFx12f)
+   * - SLVT cells for every memory head
+     - 159.0
+     - 864
+     - clean
+   * - the BUFx6f driver with SLVT cells for every memory head
+     - 157.9
+     - 236
+     - clean
+   * - BUFx6f driver, the odd low bank's head in SLVT (chosen)
+     - 156.9
+     - 210
+     - clean
+   * - the same, both low banks' heads in SLVT
+     - 156.6
+     - 1,589
+     - clean
+
+The hold count follows one relation. The spectrum banks' heads hang on the
+port's net itself, the earliest point of the tree, since the banks lead the
+register mean by 90 ps; the input registers' gate hangs on the root's far
+end and leads it by 30 ps; the odd low bank takes its write data straight
+from the input registers. In the layout of ``3ceaffd`` that bank's gate led
+the input gate by 32.0 ps (nominal skew at FF) and its 256 write-data pins
+had 15.2 ps of hold slack at least, the input registers' D pins 9.8 ps. A
+trial that makes the registers earlier moves the input gate with them, while
+the bank's head, already the fastest cell of its list on the earliest net,
+cannot follow, and any load added to the port's net makes it later still:
+with 24 to 25 ps of skew left, the repair put 130 to 1,040 buffers on those
+bits (``make hold-causes`` on the finished trials). Moving the input heads as well broke the port budgets' relation
+instead (the input class rose to 214 to 474).
+
+The chosen settings (``flow/cde_compact.mk``, code in ``flow/post_cts.tcl``):
+a BUFx6f SLVT driver beside the root, on the port's net, takes the heads of
+the four accumulator memories and the high bank off the root's wire; each is
+sized again, from LVT and SLVT cells, for the arrival that keeps its lead on
+the register mean; the input gates' heads stay at the far end, so that the
+input registers move with the mean as the port budgets do; and the odd low
+bank's head takes the SLVT cell of its size, against the driver's load on
+the port's net. The relation above is then 24.7 ps and the memory class 61
+buffers (section Hold buffers).
+
+.. list-table:: Mean register latency (midway), clock report on the chosen layout, ps
+   :header-rows: 1
+
+   * - Clock, corner
+     - Bound
+     - Layout of ``3ceaffd``
+     - Chosen layout (commit ``1fbf217``)
+   * - ``clk``, SS
+     - 270.3
+     - 256.6
+     - 254.6
+   * - ``clk``, FF
+     - 158.3
+     - 160.4
+     - 156.9
+   * - ``reg_clk``, SS
+     - 149.8
+     - 127.9
+     - 128.0
+   * - ``reg_clk``, FF
+     - 83.5
+     - 72.7
+     - 72.9
+
+``clk`` meets its bound at FF by 1.4 ps, which is little: a layout that
+moves the tree again should be read against it before anything else. The
+wider trials that passed the bound by more all paid for it in hold buffers.
 
 Chosen layout
 -------------
 
 ``signoff run signoff/cde_compact.toml --record`` on the layout of commit
-``3ceaffd`` gave SIGNOFF PASS, 30 checks passed (antenna, rebuilt and levels
-not applicable). The layout rebuilds the same to the byte at eight threads:
-the DEF of ``make compact-final`` under the trial name ``cde_compact_slcb``
-and under its own name have the same hash.
+``1fbf217`` (the branch-head driver of section Clock bound) gave SIGNOFF
+PASS, 30 checks passed (antenna, rebuilt, levels and record not applicable).
+The layout of commit ``3ceaffd`` had passed the same way before it; its
+figures stand in the second column where they differ. The layout rebuilds
+the same to the byte: the flow's DEF of the trial at seven threads and of
+``make compact-final`` at eight, made twice, have the same hash
+(``53b185ae…``; the exported ``build/cde/final_cde_compact/cde.def``,
+``0ff28397…``).
 
 .. list-table:: Sign-off of cde_compact against cde_spare (est. where the SRAMs count)
    :header-rows: 1
 
    * - Figure
      - cde_spare (release 1.4)
-     - cde_compact
+     - cde_compact, commit ``3ceaffd``
+     - cde_compact, commit ``1fbf217`` (chosen)
    * - die (bounding box), goal ≤ 26,300 um²
      - 32,873 um²
+     - 26,250 um²
      - 26,250 um²
    * - L-shaped core
      - 29,584 um²
      - 23,624 um²
+     - 23,624 um²
    * - standard-cell area (sign-off)
      - 5,078.5 um²
      - 5,024.6 um²
+     - 5,049.6 um²
    * - utilization of the L (floorplan check)
      - 54.0%
      - 67.4%
+     - 67.5%
    * - setup at SS, functional
      - +42.1 ps (est.)
      - +29.7 ps (est.)
+     - +54.1 ps (est.)
    * - hold, FF and SS
      - +4.2 and +9.4 ps (est.)
      - +9.6 and +24.8 ps (est.)
+     - +9.5 and +25.9 ps (est.)
    * - scan shift, setup at SS and hold at FF
      - +702 and +4.2 ps
      - +705 and +9.6 ps
+     - +704 and +9.5 ps
    * - port registers, farthest from the mean (limit 50 ps)
      - 34.5 ps
      - 44.8 ps
+     - 45.0 ps
    * - clock slew at registers (limit 60 ps)
      - not recorded
      - 46.6 ps
+     - 45.3 ps
    * - power on the workload at TT, goal ≤ 48.0 mW
      - 44.18 mW (est.)
      - 43.99 mW (est.)
+     - 44.06 mW (est.)
    * - leakage
      - 0.95 mW
      - 0.96 mW
+     - 0.97 mW
    * - static IR drop, VDD and VSS (limit 2.5%)
      - 1.06% and 1.04% (est.)
      - 1.20% and 1.77% (est.)
+     - 1.21% and 1.66% (est.)
    * - SLVT share of the cells (limit 28%)
      - 5.3%
      - 5.7%
+     - 8.3%
    * - DRC, LVS
      - 0 judged markers, passes
+     - 0 judged markers on 58 sampled windows, passes
      - 0 judged markers on 58 sampled windows, passes
    * - wire length
      - 356,447 um
      - 380,190 um
+     - 380,712 um
 
 The own checks of ``make compact-signoff`` (``make compact-own-checks``) on
-the same layout: the floorplan check passes (the L, notch, pins in release
-1.1's order, the arrangement, 16 chains of at most 403 flops, SLVT 5.7%,
-every spare group complete, worst reach 20.0 um), as do the slice report
+the layout of commit ``1fbf217``, 13 of 13 passed: the floorplan check
+passes (the L, notch, pins in release 1.1's order, the arrangement, 16
+chains of at most 403 flops, SLVT 8.3%, every spare group complete, worst
+reach 20.0 um), as do the slice report
 (100% of every column within 1 um), the scan shift of the routed netlist
 through all 16 chains, the four-state reset run, the gated share (97.4%),
 the equivalence of the routed netlist with the patched RTL, the parent read
-with the derivative's outline and insertion delays (``clk`` 203.5 ps and
-``reg_clk`` 80.5 ps at SS on the views, every port group within its budget),
+with the derivative's outline and insertion delays (``clk`` 198.0 ps and
+``reg_clk`` 80.6 ps at SS on the views, every port group within its budget),
 the planted stuck-open memory gate on the RTL and the routed netlist, the
-memory grid report, the spare report, its planted missing group, and ECO 2's
-enable probes. The clock report fails on ``clk`` at FF (160.4 ps against the
-bound of 158.3 ps), listed in ``signoff/pending``. The same report failed
-``reg_clk`` by 33.0 ps at SS and 19.1 ps at FF on the first layout, so the
-bound is seen to fail on a layout that misses it.
+memory grid report, the spare report, its planted missing group, ECO 2's
+enable probes, and the clock report with its bound (``clk`` 254.6 ps at SS
+and 156.9 ps at FF). On the layout of commit ``3ceaffd`` the clock report
+failed ``clk`` at FF (160.4 ps against 158.3 ps), and on the first layout
+``reg_clk`` by 33.0 ps at SS and 19.1 ps at FF, so the bound is seen to fail
+on a layout that misses it.
 
-The sign-off's own clock arrivals agree with the clock report to within a
-picosecond: ``clk`` 255.6 ps at SS and 160.3 ps at FF, ``reg_clk`` 126.5 and
-72.1 ps.
+On the layout of commit ``3ceaffd`` the sign-off's own clock arrivals agreed
+with the clock report to within a picosecond (``clk`` 255.6 ps at SS and
+160.3 ps at FF). On the chosen layout the sign-off's port-skew check counts
+from a mean arrival of 254.2 ps at SS and 157.1 ps at FF, against the
+report's register means of 254.6 and 156.9 ps; the arrivals were not
+compared register by register again.
 
 Hold buffers and repair against cde_spare
 -----------------------------------------
 
 ``make hold-buffers`` and ``scripts/hold_causes.tcl`` (``make hold-causes``)
-on the chosen layout, against ``cde_spare`` traced the same way
+on the layout of commit ``3ceaffd`` and on the chosen layout (commit
+``1fbf217``), against ``cde_spare`` traced the same way
 (``runs/r17_release_1_4_findings.rst``):
 
 .. list-table:: Hold buffers by class
@@ -228,33 +411,44 @@ on the chosen layout, against ``cde_spare`` traced the same way
 
    * - Class
      - cde_spare
-     - cde_compact
+     - ``3ceaffd``
+     - chosen
      - Cause in cde_compact
    * - stream input
      - 240
      - 29
+     - 89
      - the input registers sit on the input strip and lead the mean as in
-       ``cde_lp``; 27 buffers on port paths into the input gate's branch
+       ``cde_lp``; 27 buffers (87 in the chosen layout) on port paths into
+       the input gate's branch, whose registers moved with the earlier mean
+       by less than the port budgets did
    * - functional
      - 425
      - 110
+     - 88
      - branch pairs with 3 to 11 ps of nominal skew that the 5% derates make
        22 to 38 ps at FF: the accumulator's product and sum gates (17), the
        FFT's pipeline gates (25), the crossbar's select and data gates (12),
-       the lanes' gates against the ungated tree (20)
+       the lanes' gates against the ungated tree (20); in the chosen layout
+       the largest chains are the same pairs (19, 5, 12 and 19)
    * - scan
      - 88
      - 208
-     - chain links between flops of different gated branches, 3.7 ps of
-       nominal skew and 30.1 ps checked, over 131 pairs of branches
+     - 206
+     - chain links between flops of different gated branches, 3.6 to 3.7 ps
+       of nominal skew and 29 to 30 ps checked, over 131 to 135 pairs of
+       branches
    * - memory
      - 3
      - 8
+     - 61
      - write data of ``u_spec_lo_odd`` from the input registers, which lead
-       its gate's branch by 32 ps
+       its gate's branch by 32.0 ps, 24.7 ps in the chosen layout (section
+       Clock bound)
    * - all
      - 756
      - 355
+     - 444
      -
 
 The stream-input class fell at its cause: the input registers stand beside
@@ -275,47 +469,76 @@ is left for a later layout.
 
    * - Figure
      - cde_spare
-     - cde_compact
+     - ``3ceaffd``
+     - chosen
    * - cells
      - 31,700
      - 31,140
+     - 31,545
    * - from synthesis
      - 27,512
      - 27,412
+     - not recounted
    * - repair buffers (``rebuffer``, ``load_slew``)
      - 1,977
      - 2,064
+     - 2,383
    * - clock buffers
      - 640
      - 494
+     - 495
    * - hold buffers
      - 756
      - 355
+     - 444
    * - cells of synthesis upsized, and swapped in Vt
      - 1,017 and 1,350
      - 1,230 and 974
+     - not recounted, and 1,387
+
+The chosen layout's counts come from its DEF by instance name (commit
+``1fbf217``); its cells from synthesis and upsized cells were not counted
+the way the earlier two columns were. Against the layout of ``3ceaffd`` it
+has 405 cells more, 89 of them hold buffers and 319 repair buffers, and 413
+more cells of synthesis swapped in Vt. The setup repair at global route, which
+found no violation on the layout of ``3ceaffd``, inserted 56 buffers on the
+chosen one; the rest of the difference was not traced.
 
 What failed or went unchecked
 -----------------------------
 
-* ``clk``'s mean latency at FF is 2.1 ps over release 1.1's plus 10 ps
-  (section Clock bound). A parent that balances its tree to release 1.1's
-  insertion delay at FF must allow 12.1 ps more on ``clk``.
+* ``clk``'s mean latency at FF was 2.1 ps over release 1.1's plus 10 ps on
+  the layout of commit ``3ceaffd``; the branch-head driver of commit
+  ``1fbf217`` brings it 1.4 ps inside the bound (section Clock bound). The
+  margin is small, and the fix cost 89 hold buffers (memory class 8 to 61,
+  stream input 29 to 87) and 319 repair buffers against that layout.
+* Of the clock trials run to the end, twelve reached a detailed route and
+  five stopped at the route gate with one to three edges over; the code of the trials is not
+  kept (section Clock bound). Giving the gate's full route 100 rounds against
+  overflow, in place of the flow's 30, left the same edges over on two of
+  them, and was not kept.
 * The global route has no margin to speak of: runs that moved a few cells
   (other pin places, other spare rows, another chain order) left one to five
   edges a track over at copy A's channel, the corner of ``u_acc_a1`` or the
-  lane columns. The chosen settings route clean at four and eight threads.
-* The scan class of hold buffers rose from 88 to 208 (section Hold buffers).
+  lane columns. The settings of commit ``3ceaffd`` routed clean at four and
+  eight threads, and those of commit ``1fbf217`` at seven and eight, to the
+  same DEF; the clock trials show the same lack of margin.
+* The scan class of hold buffers rose from 88 to 208, 206 in the chosen
+  layout (section Hold buffers).
 * The CI rehearsal of commit ``335585f`` (clean clone, empty HOME, ``bash
   .ci/run``) failed ``compact_placed``: the placed check allowed R0 and MY
   only and found copy B in R180 and MX. The check now takes the
   configuration's orientations (commit ``31f128d``), and the derivative's
   placed check passes in the same clone. The other 37 checks passed, in 21.6
   minutes of checks.
-* The release run was made at commit ``31f128d`` (section Rebuild of the
-  seven configurations), without ``make ci`` in the same clone; CI was
-  rehearsed apart. Release 1.5 is not declared, since ``cde_compact`` keeps
-  a listed miss.
+* The first release run was made at commit ``31f128d`` (section Rebuild of
+  the seven configurations), without ``make ci`` in the same clone, while
+  ``cde_compact`` kept the clock bound as a listed miss.
+* The CI rehearsal of commit ``1fbf217`` (clean clone, empty HOME, ``bash
+  .ci/run``) passed 38 of 38 checks in 25.0 minutes of wall time, the
+  package installation included, with the sign-off of ``cde_compact`` and
+  its own checks running beside it on the same machine; the aim is 25
+  minutes.
 * The arrangement trials ran at the settings of commit ``40bec7b``. The clock
   trials (register pins in the gap or in copy B's channel, SLVT buffers and
   gates, a small root buffer, larger sink clusters, clock wires estimated and

@@ -34,19 +34,19 @@ cde_1100,wire_length_um,362219
 cde_compact,bench_capture_interval_max,2
 cde_compact,bench_cycles,26378
 cde_compact,bench_ifft_cycles_max,1109
-cde_compact,cell_area_um2,5024.63
+cde_compact,cell_area_um2,5049.58
 cde_compact,core_area_um2,26250.4
 cde_compact,die_area_um2,26250.4
 cde_compact,excepted_endpoints,392
 cde_compact,exceptions,7
-cde_compact,hold_slack_ns,0.00957
+cde_compact,hold_slack_ns,0.009499
 cde_compact,max_delays_ns,1
 cde_compact,period_ns,1
-cde_compact,power_mw,43.9929
-cde_compact,setup_slack_ns,0.02967
+cde_compact,power_mw,44.0575
+cde_compact,setup_slack_ns,0.054074
 cde_compact,synth_cells,27469
 cde_compact,timed_endpoints,29046
-cde_compact,wire_length_um,380190
+cde_compact,wire_length_um,380712
 cde_eco1,bench_capture_interval_max,2
 cde_eco1,bench_cycles,26378
 cde_eco1,bench_ifft_cycles_max,1109
