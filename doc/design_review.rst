@@ -487,7 +487,8 @@ it and the hold-buffer classes were recomputed without a failing case.
      - medium
      - The strap pitches are derived from 4.8 mW a memory, the rows' density
        and the bumps over the smaller L, with the margin stated.
-     - Sign-off ``ir`` on ``cde_compact`` (1.20% on VDD, 1.77% on VSS, est.)
+     - Sign-off ``ir`` on ``cde_compact`` (1.20% on VDD, 1.77% on VSS, est.;
+       1.21% and 1.66% on the layout of commit ``1fbf217``)
        and the memory grid report (floorplan notes, section Compact
        derivative)
 
@@ -605,15 +606,21 @@ worked through without a failing case. The ids below are this review's own.
        the register port's pins push the clock pin east to x 146.7 um, while
        the logic's centre lies near x 103 um.
      - high
-     - Listed in ``signoff/pending`` (``compact_clocks``) and in the
-       integration notes. The fix proposed, the register pins back in the
-       crossbar channel with the register interface held beside them and the
-       clock, reset and scan pins in the gap at x 95 to 99 um, was not tried.
-     - The clock report of ``make compact-own-checks``; open
+     - Listed in ``signoff/pending`` (``compact_clocks``) until commit
+       ``1fbf217``, which closed it another way: the memory branch heads,
+       which loaded the far end of the root's 80 um wire, take a driver of
+       their own beside the root, and ``clk`` comes to 156.9 ps at FF (run
+       record of the derivative, section Clock bound). The fix proposed
+       here, the register pins back in the crossbar channel with the
+       register interface held beside them and the clock, reset and scan pins
+       in the gap at x 95 to 99 um, was not tried; moving the clock pin to
+       x 133 um alone gave 3 ps at placement.
+     - The clock report of ``make compact-own-checks`` on the layout of
+       commit ``1fbf217``, passing
    * - D2
      - The drop holds for one alignment of the parent's 50 um bump array;
        others leave 3 bumps on a rail, which scales VSS's 1.77% to about
-       2.95%.
+       2.95% (1.66% and about 2.8% on the layout of commit ``1fbf217``).
      - medium
      - The floorplan and integration notes state the alignment analysed and
        ask a parent whose bumps fall otherwise to analyse the drop again.

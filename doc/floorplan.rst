@@ -1084,7 +1084,8 @@ VSS over the L, against 7 and 7 over release 1.1's, so each bump carries up to
 1.4 times the current. Scaling the whole of ``cde_spare``'s drop by the worse
 of the two factors gives about 1.8%, inside 2.5%, so the strap pitches are
 kept. Sign-off's analysis of the compact derivative gives 1.20% on VDD and
-1.77% on VSS (est.), 0.7 points under the limit. It holds for the bump array
+1.77% on VSS (est.) on the layout of commit ``3ceaffd``, 0.7 points under
+the limit, and 1.21% and 1.66% on that of commit ``1fbf217``. It holds for the bump array
 aligned as in ``signoff/cde_compact.toml``, the array's VDD bump nearest the
 origin at (30.7, 12.1) um, which leaves 6 bumps on VDD and 5 on VSS over the
 L. Other alignments of a 50 um array over the smaller die leave as few as 3
@@ -1114,12 +1115,20 @@ Clock tree
 The tree is built as release 1.0's, with the memory branches and the input
 lead of ``cde_lp``, but of SLVT buffers: the derivative's bound on the mean
 register latency is release 1.1's plus 10 ps at SS and FF, and an earlier
-arrival is allowed. The clock report of the final layout gives ``clk`` 256.6
-ps at SS and 160.4 ps at FF against release 1.1's 260.3 and 148.3 ps, and
-``reg_clk`` 127.9 and 72.7 ps against 139.8 and 73.5 ps. ``clk`` is 2.1 ps
-over the bound at FF: the tree holds most flops a level deeper than release
-1.1's, and its wire's delay, which does not scale with the corner, weighs
-more at FF.
+arrival is allowed. On the layout of commit ``3ceaffd`` the clock report
+gave ``clk`` 256.6 ps at SS and 160.4 ps at FF against release 1.1's 260.3
+and 148.3 ps, 2.1 ps over the bound at FF. The port stands some 80 um from
+the tree's first branch, and the memory and input branch heads that hung at
+the far end of the root's wire loaded it about four times over the tree's
+buffer there. With ``CLOCK_HEAD_DRIVER`` the accumulator and high-bank heads
+take a buffer of their own beside the root, on the port's net, and are sized
+again for their lead on the register mean; the input gates' heads stay, so
+that the input registers keep to the port budgets, and the odd low bank's
+head takes the SLVT cell of its size. The layout of commit ``1fbf217`` gives
+``clk`` 254.6 ps at SS and 156.9 ps at FF, 1.4 ps inside the bound, and
+``reg_clk`` 128.0 and 72.9 ps against 139.8 and 73.5 ps. The trials and the
+hold buffers that the earlier registers cost are in the run record of the
+derivative.
 
 Checks
 ------

@@ -793,7 +793,7 @@ release 1.1. ``make compact-views`` writes its views to
 release 1.0, and ``make compact-parent-read`` reads them as a parent does
 with the derivative's outline and insertion delays.
 
-.. list-table:: Outline and pins of cde_compact against release 1.1 (views and sign-off of commit 3ceaffd)
+.. list-table:: Outline and pins of cde_compact against release 1.1 (views and sign-off of commit 1fbf217; the outline and pins are those of commit 3ceaffd)
    :header-rows: 1
 
    * - Figure
@@ -827,7 +827,7 @@ The register port now stands east of the middle of the south edge. The
 origin should stand on the same grid as release 1.0's (section Placement and
 orientation), and the notch rules of that section apply to the new corner.
 
-.. list-table:: Timing and power of cde_compact (sign-off and clock report of commit 3ceaffd; est. where the SRAMs count)
+.. list-table:: Timing and power of cde_compact (sign-off and clock report of the layout of commit 1fbf217; est. where the SRAMs count)
    :header-rows: 1
 
    * - Figure
@@ -844,13 +844,13 @@ orientation), and the notch rules of that section apply to the new corner.
      - ``clk`` 198.0 ps, ``reg_clk`` 80.6 ps
      - ``clk`` 215.4 ps, ``reg_clk`` 87.9 ps
    * - port registers, farthest from the mean
-     - 44.8 ps (limit 50 ps)
+     - 45.0 ps (limit 50 ps)
      - 11.1 ps
    * - power on the workload at TT
-     - 43.99 mW (est.), leakage 0.96 mW
+     - 44.06 mW (est.), leakage 0.97 mW
      - 58.66 mW, leakage 0.953 mW
    * - static IR drop, VDD and VSS
-     - 1.20% and 1.77% (est.)
+     - 1.21% and 1.66% (est.)
      - 0.99% and 1.09%
 
 The clocks arrive earlier than release 1.1's at SS on both clocks and at FF
@@ -861,7 +861,7 @@ release 1.1 keeps its hold margin at the ports less those 8.6 ps, or
 balances its tree to the derivative's own insertion delay, which the views
 give. The port budgets count from the derivative's own mean, as before, and
 the parent read passes with every port group inside its budget. The static
-drop leaves the parent 0.73% of the supply on VSS. The parent's bump array
+drop leaves the parent 0.84% of the supply on VSS. The parent's bump array
 of section Power and IR drop gives the derivative 6 bumps on VDD and 5 on VSS
 over the L, with the VDD bump nearest the origin at (30.7, 12.1) um from it,
 from which ``signoff/cde_compact.toml`` takes its feed points. The drop was

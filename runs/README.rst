@@ -317,6 +317,15 @@ capacity. Area is the die and the standard-cell area after the last stage.
      - 0
      - 0 (sampled deck)
      - 211.356 × 124.200 um, 5,025 um²
+   * - :doc:`r18_compact`, ``cde_compact`` with the branch-head driver
+     - 1fbf217
+     - ``signoff run --record``, SIGNOFF PASS
+     - +54.1
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (sampled deck)
+     - 211.356 × 124.200 um, 5,050 um²
 
 The releases, by commit, are listed in :doc:`releases`.
 
