@@ -549,26 +549,43 @@ What failed or went unchecked
 Rebuild of the seven configurations
 -----------------------------------
 
-A clean clone of commit ``31f128d`` (empty HOME, a copy of the lock beside it
-for the later runs) ran ``make signoff THREADS=8``, which exited 0 in 153
-minutes of configurations, slowed by the ``--release`` runs made beside it
-(``build/signoff-times.txt``: base 885 s, eco1 791 s, grade 894 s, lp
-892 s, spare 1,544 s, eco2 2,139 s, compact 2,033 s; peak 7.1 GB). Every
-configuration gave SIGNOFF PASS: ``cde`` (28 checks), ``cde_eco1`` (29),
-``cde_1100`` (29), ``cde_lp`` (29), ``cde_spare`` (30), ``cde_eco2`` (31)
-and ``cde_compact`` (31, its record judged against the figures of commit
-``3ceaffd``). The own checks passed on the six released layouts (56
-checks) and on ``cde_compact`` (12), with ``compact_clocks`` a listed miss.
+Release 1.5 is the rebuild of commit ``d4b9113`` (the branch-head driver of
+commit ``1fbf217``, the record of its layout and the picture rule mended).
+A clean clone of it (empty HOME, a copy of the lock beside it for the later
+runs) ran ``make signoff THREADS=8``, which exited 0 in 149 minutes of
+configurations (``build/signoff-times.txt``: base 861 s, eco1 775 s, grade
+831 s, lp 880 s, spare 1,089 s, eco2 2,032 s, compact 2,469 s; peak
+7.5 GB), with the ``--release`` runs of the finished configurations made
+beside it from the second hour. Every configuration gave SIGNOFF PASS:
+``cde`` (29 checks), ``cde_eco1`` (30), ``cde_1100`` (30), ``cde_lp``
+(30), ``cde_spare`` (30), ``cde_eco2`` (31) and ``cde_compact`` (31, its
+record judged against the figures of commit ``1fbf217``). The own checks passed on all seven layouts (56 checks on the six released layouts, 13 on ``cde_compact``, its clock
+bound among them),
+with no listed miss.
 
 The rebuilt DEFs of releases 1.0 to 1.4 equal the reference builds byte for
 byte (SHA-256 ``ccc393e3…``, ``222c3009…``, ``c1a81a3e…``, ``7a0ffd5d…``,
 ``619a11cb…`` and ``450db7f5…``), and ``cde_compact``'s equals the layout
-that ``--record`` judged (MD5 ``01929236…``).
+that ``--record`` judged (the flow's DEF, MD5 ``53b185ae…``).
 
-``signoff run --release`` on that build gave SIGNOFF PASS for ``cde``,
-``cde_eco1``, ``cde_1100``, ``cde_lp``, ``cde_spare`` and ``cde_eco2``.
-``signoff run signoff/cde_compact.toml --release`` on the same build gave
-SIGNOFF PASS, 31 checks passed. The sign-off command does not judge the
-clock bound, which the project's clock report holds, so the derivative's
-listed miss stands beside that verdict.
+A second clean clone of the same commit ran ``bash .ci/run`` with an empty
+HOME beside the release run: 38 of 38 checks passed in 25.3 minutes of
+checks and of wall time, the package installation included, over the aim of
+25 minutes while ``make signoff`` ran at eight threads beside it. CI was not
+timed alone on this commit; the last run alone, of commit ``335585f``, took
+21.6 minutes of checks, and no check was added since.
 
+``signoff run --release`` on the release build gave SIGNOFF PASS for
+``cde``, ``cde_eco1``, ``cde_1100``, ``cde_lp``, ``cde_spare`` and
+``cde_eco2``. The first ``--release`` run of ``cde_compact`` started while
+``make signoff`` was still laying the derivative out (the wait for the end of
+the make read its log wrongly) and failed every check that reads the final
+DEF, which did not yet exist; it is run again on the finished build.
+
+The first rebuild, of commit ``31f128d`` while ``cde_compact`` still kept the
+clock bound as a listed miss, ran ``make signoff THREADS=8`` in 153 minutes
+of configurations, slowed by the ``--release`` runs made beside it (base
+885 s, eco1 791 s, grade 894 s, lp 892 s, spare 1,544 s, eco2 2,139 s,
+compact 2,033 s). Every configuration gave SIGNOFF PASS, the six released
+DEFs were the same, and ``--release`` passed for all seven; the own checks
+passed but ``compact_clocks``.

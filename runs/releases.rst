@@ -92,3 +92,21 @@ these layouts, and ``scripts/macro_grid_report.tcl`` fails on them. Release
        database in metal and vias only, ``cde_eco2``: ``STATUS.ENDED`` and
        ``ID`` revision 2 from 17 spares, 34 nets routed, no cell added,
        removed, moved or resized.
+   * - 1.5
+     - ``d4b9113``
+     - ``bash .ci/run`` from a clean clone of ``d4b9113`` (38 passed), and
+       ``make signoff THREADS=8`` from another clean clone of it (SIGNOFF
+       PASS for ``cde``, ``cde_eco1``, ``cde_1100``, ``cde_lp``,
+       ``cde_spare``, ``cde_eco2`` and ``cde_compact``, own checks on the
+       seven layouts, parent reads of the seven sets of views, 149
+       minutes), ``signoff run signoff/cde_compact.toml --record`` on the
+       same layout before it (commit 1fbf217), and ``--release`` of the
+       six released configurations on that build, each SIGNOFF PASS;
+       ``cde_compact``'s ``--release`` run is made again on the finished
+       build (:doc:`r18_compact`). The rebuilt 1.0 to 1.4 DEFs equal those of
+       release 1.4's build byte for byte.
+     - The area-recovered derivative ``cde_compact``: ``cde_eco2``'s
+       function with ``cde_spare``'s spare groups, synthesized and laid out
+       anew at 1.0 GHz in a 211.356 × 124.200 um L (26,250 um², 80% of the
+       earlier die), 44.06 mW (est.) on the workload. Not a drop-in: new
+       outline and pin places, release 1.1's pin order.

@@ -15,17 +15,16 @@ only as `cde_eco2`. The area-recovered derivative `cde_compact` lays out
 
 ![layout](doc/layout.png)
 
-**Status: release 1.4, the spare-cell base `cde_spare` with ECO 2 made in
-metal and vias only as `cde_eco2`, signed off.** `cde_spare` is release
-1.3's function (`cde_lp`) laid out anew with 422 spare cells in 26 groups,
-every row site within 30 um of one, at 44.18 mW (est.) on the workload.
-`cde_eco2` is ECO 2 (`STATUS.ENDED`, `ID` revision 2) wired on the routed
-`cde_spare` database from 17 of those spares: no cell added, removed, moved
-or resized, 34 nets routed on M1 to M7, every base layer and M8 and M9
-unchanged. Both keep release 1.1's outline, pins and pin order and replace
-the 1.3 macro in the parent. Releases 1.0 to 1.3 stay buildable and signed
-off. The releases are named by commit in `runs/releases.rst`; the
-repository carries no tags.
+**Status: release 1.5, the area-recovered derivative `cde_compact`, signed
+off.** `cde_compact` (`runs/r18_compact.rst`) carries `cde_eco2`'s function
+with `cde_spare`'s spare groups in a 211.356 × 124.200 um outline (26,250 um²
+against the goal of 26,300 um²), with copy A of the accumulator on the north
+edge, copy B on the south edge turned upside down and the high bank facing
+the even low bank across the crossbar channel, at 44.06 mW (est.) on the
+workload. It is not a drop-in: the integration notes (section Area-recovered
+derivative) give its outline, pins, clocks and power. Releases 1.0 to 1.4
+stay buildable and signed off. The releases are named by commit in
+`runs/releases.rst`; the repository carries no tags.
 
 * Release 1.0: the layout of commit `bd37e08` (RTL frozen at `dcb4ea5`),
   signed off with `make signoff` and `signoff run --release`
@@ -43,30 +42,26 @@ repository carries no tags.
   `cde_eco2` with the project's own checks passing on the six layouts, and
   `signoff run --release` gave SIGNOFF PASS for each
   (`runs/r16_spare_cells.rst`, `runs/releases.rst`).
-
-**Release 1.5 is in work.** `cde_compact` (`runs/r18_compact.rst`) carries
-`cde_eco2`'s function with `cde_spare`'s spare groups in a 211.356 × 124.200
-um outline (26,250 um² against the goal of 26,300 um²), with copy A of the
-accumulator on the north edge, copy B on the south edge turned upside down
-and the high bank facing the even low bank across the crossbar channel. `signoff
-run signoff/cde_compact.toml --record` on the layout of commit `3ceaffd` gave
-SIGNOFF PASS (43.99 mW est., setup +29.7 ps, hold +9.6 ps), and every own
-check passes but one, which is listed in `signoff/pending`: `clk`'s mean
-register latency at FF is 2.1 ps later than release 1.1's plus 10 ps. It is
-not a drop-in; the integration notes (section Area-recovered derivative) give
-its outline, pins, clocks and power. A clean `make signoff THREADS=8` of
-commit `31f128d` gave SIGNOFF PASS for all seven configurations, with every
-own check passing but `compact_clocks` (listed), the DEFs of releases 1.0 to
-1.4 equal to their reference builds byte for byte, and `signoff run
---release` gave SIGNOFF PASS for all seven
-(`runs/r18_compact.rst`, section Rebuild of the seven configurations).
-Release 1.5 is not declared while `cde_compact` keeps its listed miss.
+* Release 1.5: commit `d4b9113`, the area-recovered derivative. `bash
+  .ci/run` in a clean clone of that commit passed its 38 checks in 25.3
+  minutes, and `make signoff THREADS=8` in another clean clone of it (149
+  minutes) gave SIGNOFF PASS for the seven configurations `cde`,
+  `cde_eco1`, `cde_1100`, `cde_lp`, `cde_spare`, `cde_eco2` and
+  `cde_compact` with the project's own checks passing on the seven layouts,
+  the DEFs of releases 1.0 to 1.4 equal to their reference builds byte for
+  byte, and `signoff run --release` gave SIGNOFF PASS for the six released
+  configurations; `cde_compact`'s `--release` run is made again on the
+  finished build (`runs/r18_compact.rst`, `runs/releases.rst`).
 
 See [what is closed and what is open](#status).
 
 ## Targets
 
-Figures of release 1.4 come from `signoff run signoff/cde_spare.toml
+Figures of release 1.5 come from `signoff run signoff/cde_compact.toml
+--record` on the layout of commit `1fbf217` and from the project's own checks
+on that layout (`runs/r18_compact.rst`); the clean `make signoff` of the
+release commit rebuilt the same layout (`runs/releases.rst`). Figures of
+release 1.4 come from `signoff run signoff/cde_spare.toml
 --record` on the layout of commit `14d8422` and `signoff run
 signoff/cde_eco2.toml --record` on the layout of commit `8211f4a`, and from
 the project's own checks on those layouts (`runs/r16_spare_cells.rst`); the
@@ -92,21 +87,21 @@ power figure is therefore that of a 1.099 GHz clock, and its
 activity-dependent part would be about 0.1% (under 0.05 mW) higher at 909 ps.
 Timing analysis and the constraints use 909 ps.
 
-| Target | Limit | `cde_compact` (release 1.5, in work) | Release 1.4 `cde_eco2` (ECO 2 in metal) | Release 1.4 base `cde_spare` | Release 1.3 (power) | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
+| Target | Limit | Release 1.5 `cde_compact` (area recovered) | Release 1.4 `cde_eco2` (ECO 2 in metal) | Release 1.4 base `cde_spare` | Release 1.3 (power) | Release 1.2 (1.1 GHz) | Release 1.1 | Release 1.0 | Run |
 |---|---| --- | --- | --- | --- |---|---|---|---|
-| Core clock 1.0 GHz (1.1 GHz for release 1.2), setup at SS with 5% OCV and 30 ps uncertainty | slack ≥ 0 | +29.7 ps (est.) | +42.1 ps (est.) | +42.1 ps (est.) | +53.6 ps (est.) | +25.0 ps at 909 ps (est.) | +29.8 ps (est.) | +41.8 ps (est.) | sign-off |
+| Core clock 1.0 GHz (1.1 GHz for release 1.2), setup at SS with 5% OCV and 30 ps uncertainty | slack ≥ 0 | +54.1 ps (est.) | +42.1 ps (est.) | +42.1 ps (est.) | +53.6 ps (est.) | +25.0 ps at 909 ps (est.) | +29.8 ps (est.) | +41.8 ps (est.) | sign-off |
 | Register clock 250 MHz, 100 ps uncertainty | slack ≥ 0 | met, within the figure above | met, within the figure above | met, within the figure above | met, within the figure above | met, within the figure above | met, within the figure above | met | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | slack ≥ 0 | +24.8 ps SS, +9.6 ps FF (est.) | +10.3 ps SS, +4.7 ps FF (est.) | +9.4 ps SS, +4.2 ps FF (est.) | +28.5 ps SS, +9.0 ps FF (est.) | +28.0 ps SS, +7.9 ps FF (est.) | +15.6 ps SS, +0.9 ps FF (est.) | +18.3 ps SS, +6.5 ps FF (est.) | sign-off |
-| Scan shift mode at 100 MHz | slack ≥ 0 | setup +705 ps, hold +9.6 ps | setup +698 ps, hold +4.7 ps | setup +702 ps, hold +4.2 ps | setup +694 ps, hold +9.0 ps | setup +538 ps, hold +7.9 ps | setup +703 ps, hold +0.9 ps | setup +620 ps, hold +6.5 ps | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | slack ≥ 0 | +25.9 ps SS, +9.5 ps FF (est.) | +10.3 ps SS, +4.7 ps FF (est.) | +9.4 ps SS, +4.2 ps FF (est.) | +28.5 ps SS, +9.0 ps FF (est.) | +28.0 ps SS, +7.9 ps FF (est.) | +15.6 ps SS, +0.9 ps FF (est.) | +18.3 ps SS, +6.5 ps FF (est.) | sign-off |
+| Scan shift mode at 100 MHz | slack ≥ 0 | setup +704 ps, hold +9.5 ps | setup +698 ps, hold +4.7 ps | setup +702 ps, hold +4.2 ps | setup +694 ps, hold +9.0 ps | setup +538 ps, hold +7.9 ps | setup +703 ps, hold +0.9 ps | setup +620 ps, hold +6.5 ps | sign-off |
 | Full scan, chains of at most 500 flops | ≤ 500 | 16 chains, longest 403, all shift | 16 chains, longest 403, all shift, the two used spare flops included | 16 chains, longest 403, all shift | 16 chains, longest 400, all shift | 16 chains, longest 400, all shift | 16 chains, longest 415, all shift | 16 chains, longest 399, all shift | `make scan-check` on the routed netlist |
 | Clock gating throughout | | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate, each memory clocked through its own gate | 97.4% of flops behind a clock gate | 97.4% of flops behind a clock gate | 97.4% | `scripts/gated_share.tcl` |
-| Port budgets (stream 400 ps, result 550 ps, register 1.8 ns) | from the mean clock arrival | all met, port registers 44.8 ps from the mean (limit 50) | all met, port registers 34.5 ps from the mean (limit 50) | all met, port registers 34.5 ps from the mean (limit 50) | all met, input registers 30.1 ps ahead of the mean (limit 50) | all met, input registers 40.9 ps ahead of the mean (limit 45.5) | all met, port-register skew 11 ps | all met, 11 ps | sign-off |
+| Port budgets (stream 400 ps, result 550 ps, register 1.8 ns) | from the mean clock arrival | all met, port registers 45.0 ps from the mean (limit 50) | all met, port registers 34.5 ps from the mean (limit 50) | all met, port registers 34.5 ps from the mean (limit 50) | all met, input registers 30.1 ps ahead of the mean (limit 50) | all met, input registers 40.9 ps ahead of the mean (limit 45.5) | all met, port-register skew 11 ps | all met, 11 ps | sign-off |
 | L outline in a 1.7:1 box, notch ¼ of the width by ⅖ of the height | die area ≤ 32,874 um² | 211.356 × 124.200 um = 26,250 um² (goal ≤ 26,300), notch 52.866 × 49.680 um, empty | `cde_spare`'s outline and base layers, kept | release 1.1's outline, kept | release 1.1's outline, kept | release 1.1's outline, kept | 236.412 × 139.050 um = 32,873 um², notch 59.130 × 55.620 um, empty | the same outline | floorplan check, sign-off goal |
-| Utilization to start | 53% | 67.4% routed, the derivative's own figure | outline kept, 54.0% routed | outline kept, 54.0% routed | outline kept, 53.8% routed | outline kept, 53.8% routed | outline of 1.0 kept, 54.2% routed | 52.9% at synthesis, 53.8% routed | floorplan check |
+| Utilization to start | 53% | 67.5% routed, the derivative's own figure | outline kept, 54.0% routed | outline kept, 54.0% routed | outline kept, 53.8% routed | outline kept, 53.8% routed | outline of 1.0 kept, 54.2% routed | 52.9% at synthesis, 53.8% routed | floorplan check |
 | Pin edges | stream west, result and register south | release 1.1's edges and order, new places | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.1, pins and pin order unchanged | as in 1.0, pins unchanged | none north, east or in the notch | floorplan check, sign-off `frozen` |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M8 and M9 | ECO wiring on M1 (via landings) to M7; M8 and M9 unchanged | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | the same | sign-off |
-| SLVT share | ≤ 28% of cells | 5.7% of 31,140 cells | 5.3% of 31,700 cells | 5.3% of 31,700 cells | 5.3% of 31,125 cells | 15.8% of 31,038 cells | 4.8% of 32,523 cells | 4.8% of 31,623 cells | floorplan check |
-| Static IR drop per rail, each SRAM at 4 mW (4.4 mW at 1.1 GHz) | ≤ 2.5% | VDD 1.20%, VSS 1.77% (est.) | VDD 1.06%, VSS 1.04% (est.) | VDD 1.06%, VSS 1.04% (est.) | VDD 0.91%, VSS 1.00% (est.), every rail of every memory supply pin joined | VDD 1.10%, VSS 1.37% (est.) | VDD 0.99%, VSS 1.09% (est.) | VDD 0.99%, VSS 1.09% (est.) | sign-off |
+| SLVT share | ≤ 28% of cells | 8.3% of 31,545 cells | 5.3% of 31,700 cells | 5.3% of 31,700 cells | 5.3% of 31,125 cells | 15.8% of 31,038 cells | 4.8% of 32,523 cells | 4.8% of 31,623 cells | floorplan check |
+| Static IR drop per rail, each SRAM at 4 mW (4.4 mW at 1.1 GHz) | ≤ 2.5% | VDD 1.21%, VSS 1.66% (est.) | VDD 1.06%, VSS 1.04% (est.) | VDD 1.06%, VSS 1.04% (est.) | VDD 0.91%, VSS 1.00% (est.), every rail of every memory supply pin joined | VDD 1.10%, VSS 1.37% (est.) | VDD 0.99%, VSS 1.09% (est.) | VDD 0.99%, VSS 1.09% (est.) | sign-off |
 | Spectrum read to lane operand register | ≤ 4 cycles | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles, both operands | 2 cycles | RTL assertion in every bench run |
 | Rotation crossbar | one registered stage | one | one | one | one | one | one | one | RTL |
 | Slice registers within 1 um of their sites after routing | ≥ 95% per column | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns | 100% in all 8 columns (1,856 registers) | 100% | `scripts/check_slices.py` |
@@ -115,24 +110,28 @@ Timing analysis and the constraints use 909 ps.
 | Results bit-exact against the reference model | | 12 runs of the ECO 2 bench and 4 runs with the enable probes pass | 12 runs of the ECO 2 bench and 4 runs with the enable probes pass | 12 runs of `cde_lp`'s bench pass | 12 runs of the bench with the clock-edge check pass | 12 runs of the grade's bench at 0.909 ns pass | 12 bench runs and the IFFT unit bench pass | 12 runs and both unit benches pass | bench |
 | DRC and LVS | clean | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | 0 judged DRC markers on the sampled windows, LVS passes | the same | sign-off |
 | Size | about 28,000 cells (planned, corrected from 48,000) | 27,469 cells in the synthesized netlist, 422 spares added in layout | 27,509 cells in the reference netlist (base and ECO logic) | 27,493 cells in the synthesized netlist, 422 spares added in layout | 27,493 cells in the synthesized netlist | 27,799 cells in the grade's synthesized netlist | 28,519 cells in the patched reference netlist | 27,648 cells | sign-off `size` |
-| Power on the workload | | 44.0 mW at TT (est.), leakage 0.96 mW; goal ≤ 48.0 mW | 44.2 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 44.2 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 44.0 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 64.4 mW at TT (est.), leakage 0.98 mW | 58.7 mW at TT (est.) | 58.6 mW at TT (est.) | sign-off |
+| Power on the workload | | 44.1 mW at TT (est.), leakage 0.97 mW; goal ≤ 48.0 mW | 44.2 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 44.2 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 44.0 mW at TT (est.), leakage 0.95 mW; goal ≤ 48.0 mW | 64.4 mW at TT (est.), leakage 0.98 mW | 58.7 mW at TT (est.) | 58.6 mW at TT (est.) | sign-off |
 | ECO: layout kept (ports, pins, pin order, outline, placement) | no change | | no change; base layers, M8 and M9 also unchanged |  | |  | no change; 77 removed cells listed | | sign-off `frozen` |
 | ECO: cells added, cells resized, nets rerouted | ≤ 1,050, 0, ≤ 1,700 (ECO 1); 0, 0, ≤ 40 (ECO 2) | | 0, 0, 34; 17 spare cells used |  | |  | 977, 0, 1,565 | | sign-off goals |
 | Grade, power-recovered and spare layouts: outline, ports, pins and pin order of release 1.1 | no change | ports and pin order of release 1.1 kept; outline and pin places new | no change | no change | no change | no change | | | sign-off `frozen` |
-| Grade, power-recovered and spare layouts: mean register arrival against release 1.1 at SS and FF | within 10 ps | `clk` −3.7 and +12.1 ps, `reg_clk` −11.9 and −0.8 ps (bound: no later than +10 ps) | `clk` +7.2 and +0.8 ps, `reg_clk` +4.1 and +3.1 ps (flow's extraction corrected, `runs/r17_release_1_4_findings.rst`) | `clk` +7.2 and +0.8 ps, `reg_clk` +2.7 and +2.4 ps | `clk` +7.0 and +6.1 ps, `reg_clk` +1.6 and +0.9 ps | `clk` +2.1 and −1.0 ps, `reg_clk` +3.5 and +3.9 ps | | | `scripts/clock_report.tcl` on both layouts |
+| Grade, power-recovered and spare layouts: mean register arrival against release 1.1 at SS and FF | within 10 ps | `clk` −5.7 and +8.6 ps, `reg_clk` −11.8 and −0.6 ps (bound: no later than +10 ps) | `clk` +7.2 and +0.8 ps, `reg_clk` +4.1 and +3.1 ps (flow's extraction corrected, `runs/r17_release_1_4_findings.rst`) | `clk` +7.2 and +0.8 ps, `reg_clk` +2.7 and +2.4 ps | `clk` +7.0 and +6.1 ps, `reg_clk` +1.6 and +0.9 ps | `clk` +2.1 and −1.0 ps, `reg_clk` +3.5 and +3.9 ps | | | `scripts/clock_report.tcl` on both layouts |
 | Spare cells: every row site within reach of a spare cell | ≤ 30 um | 20.0 um worst; 26 groups, 422 cells | 26.9 um; 17 of the 422 spares used, 405 free | 26.9 um worst (in the accumulator channel), 24.9 um outside it; 26 groups, 422 cells | | | | | floorplan check, spare report |
 
 ## Status
 
 Closed:
 
-* Release 1.5 in work (`runs/r18_compact.rst`): the derivative `cde_compact`
-  as a flow variant (`flow/cde_compact.mk`), its floorplan from three
-  arrangements tried at global route (floorplan notes, section Compact
-  derivative), signed off at commit `3ceaffd` by `signoff run --record` with
-  its die-area and power goals met. Own checks pass but `compact_clocks`
-  (listed). Its hold buffers fell from `cde_spare`'s 756 to 355 (stream input
-  240 to 29, functional 425 to 110), the scan class rose from 88 to 208.
+* Release 1.5 (`runs/r18_compact.rst`): the derivative `cde_compact` as a
+  flow variant (`flow/cde_compact.mk`), its floorplan from three arrangements
+  tried at global route (floorplan notes, section Compact derivative),
+  signed off on the layout of commit `1fbf217` by `signoff run --record`
+  with its die-area and power goals met, and every own check passing.
+  `clk`'s mean register latency at FF, 2.1 ps over its bound on the earlier
+  layout of commit `3ceaffd`, is 156.9 ps against 158.3 ps: the memory
+  branch heads that loaded the far end of the clock root's 80 um wire take a
+  driver of their own beside the root. Its hold buffers fell from
+  `cde_spare`'s 756 to 444 (stream input 240 to 89, functional 425 to 88,
+  memory 3 to 61), the scan class rose from 88 to 206.
 * Design review rows A1 to A5 and the review of the chosen floorplan, C1 to
   C9, each with its covering run (`doc/design_review.rst`).
 * Findings of the review of release 1.4 (`runs/r17_release_1_4_findings.rst`):
@@ -258,22 +257,28 @@ Closed:
 
 Open, or resting on estimates:
 
-* `cde_compact`'s mean `clk` latency at FF is 160.4 ps by the clock report,
-  12.1 ps later than release 1.1's against a bound of 10 ps
-  (`signoff/pending`, `compact_clocks`). A parent balanced to release 1.1
-  must allow it or balance to the derivative's own views.
-* Release 1.5 is not declared: `cde_compact`'s clock bound stays listed,
-  and the releases table has no row for it. The hand-off views of release 1.4's `cde_eco2` were written from a
+* `cde_compact`'s mean `clk` latency at FF meets its bound by 1.4 ps only,
+  and the fix that brought it there cost 89 hold buffers and 319 repair
+  buffers against the earlier layout; the trials that passed the bound by
+  more made the repair add 860 to 1,840 hold buffers at global route, since
+  the odd low bank's clock, on the port's net, cannot follow the earlier
+  input registers (`runs/r18_compact.rst`, section Clock bound). Its port
+  registers stand 45.0 ps from the mean at SS against the limit of 50 ps.
+* CI took 25.3 minutes on commit `d4b9113`, against the aim of 25, while
+  `make signoff` ran at eight threads beside it; it was not timed alone on
+  that commit (21.6 minutes of checks alone on commit `335585f`).
+* The hand-off views of release 1.4's `cde_eco2` were written from a
   database without via resistance in the flow's extraction; a rebuild now
   writes them correctly, and the released DEF is unchanged.
-* `cde_compact`'s static drop (1.77% on VSS, est.) was analysed for one
+* `cde_compact`'s static drop (1.66% on VSS, est.) was analysed for one
   alignment of the parent's 50 um bump array; other alignments over the
   smaller die leave as few as 3 bumps on a rail and were not analysed
   (`doc/design_review.rst`, D2).
 * `cde_compact`'s global route has little margin: layouts that moved a few
   cells left one to five edges a track over at copy A's channel or the lane
-  columns. Its scan class of hold buffers (208) comes from chain links between
-  gated branches that part near the root.
+  columns, and five of the clock trials stopped at the route gate with one
+  to three edges over. Its scan class of hold buffers (206) comes from chain
+  links between gated branches that part near the root.
 
 * The spare gates are enabled by the reset of their clock, as every gate of
   the block is, not tied off as the plan first said: with the tie, sign-off's
@@ -414,7 +419,9 @@ clock report against its bound of release 1.1's mean plus 10 ps) judge it.
 The own checks of every layout end with the parent
 read of its hand-off views, which fails the run when a read fails. Build
 results go to `build/`, which may be a link to a cache folder. Every layout
-repeats exactly at the thread count of the release runs (`THREADS=8`).
+repeats exactly at the thread count of the release runs (`THREADS=8`). The
+clean run of release 1.5 took 149 minutes for the seven configurations, the
+peak memory 7.5 GB (`build/signoff-times.txt`).
 
 Other targets: `make eco` redoes the ECO stage alone on the routed database,
 `make views` and `make eco1-views` build and check the hand-off views of each
