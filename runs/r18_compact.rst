@@ -580,7 +580,10 @@ timed alone on this commit; the last run alone, of commit ``335585f``, took
 ``cde_eco2``. The first ``--release`` run of ``cde_compact`` started while
 ``make signoff`` was still laying the derivative out (the wait for the end of
 the make read its log wrongly) and failed every check that reads the final
-DEF, which did not yet exist; it is run again on the finished build.
+DEF, which did not yet exist. Run again on the finished build, it gave
+SIGNOFF PASS, 31 checks passed (antenna, rebuilt and levels not
+applicable), so all seven configurations pass ``--release`` on the build of
+commit ``d4b9113``.
 
 The first rebuild, of commit ``31f128d`` while ``cde_compact`` still kept the
 clock bound as a listed miss, ran ``make signoff THREADS=8`` in 153 minutes

@@ -101,9 +101,9 @@ these layouts, and ``scripts/macro_grid_report.tcl`` fails on them. Release
        seven layouts, parent reads of the seven sets of views, 149
        minutes), ``signoff run signoff/cde_compact.toml --record`` on the
        same layout before it (commit 1fbf217), and ``--release`` of the
-       six released configurations on that build, each SIGNOFF PASS;
-       ``cde_compact``'s ``--release`` run is made again on the finished
-       build (:doc:`r18_compact`). The rebuilt 1.0 to 1.4 DEFs equal those of
+       seven configurations on that build, each SIGNOFF PASS
+       (``cde_compact``'s made again once its layout was finished,
+       :doc:`r18_compact`). The rebuilt 1.0 to 1.4 DEFs equal those of
        release 1.4's build byte for byte.
      - The area-recovered derivative ``cde_compact``: ``cde_eco2``'s
        function with ``cde_spare``'s spare groups, synthesized and laid out

@@ -49,9 +49,8 @@ stay buildable and signed off. The releases are named by commit in
   `cde_eco1`, `cde_1100`, `cde_lp`, `cde_spare`, `cde_eco2` and
   `cde_compact` with the project's own checks passing on the seven layouts,
   the DEFs of releases 1.0 to 1.4 equal to their reference builds byte for
-  byte, and `signoff run --release` gave SIGNOFF PASS for the six released
-  configurations; `cde_compact`'s `--release` run is made again on the
-  finished build (`runs/r18_compact.rst`, `runs/releases.rst`).
+  byte, and `signoff run --release` gave SIGNOFF PASS for each of the seven
+  (`runs/r18_compact.rst`, `runs/releases.rst`).
 
 See [what is closed and what is open](#status).
 
