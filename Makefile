@@ -998,3 +998,26 @@ compact-readme-picture:
 # every folder that make writes lies under build/, which may be a link and stays
 clean:
 	test ! -d build || find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
+
+# alignments of the parent's bump array over the compact outline and release 1.1's, with the worst of each rail
+# (runs/r19_supply.rst)
+BUMP_LEFS := $(KIT_CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
+.PHONY: bump-regions bump-ir
+bump-regions:
+	$(PYTHON) scripts/bump_regions.py --def $(COMPACT_FINAL_DIR)/$(TOP).def --lef $(BUMP_LEFS) --name cde_compact \
+		--sources signoff/cde_compact.toml > runs/r19_regions_compact.txt
+	$(PYTHON) scripts/bump_regions.py --def $(SPARE_FINAL_DIR)/$(TOP).def --lef $(BUMP_LEFS) --name cde_spare \
+		--sources $(addprefix signoff/,cde.toml cde_eco1.toml cde_1100.toml cde_lp.toml cde_spare.toml cde_eco2.toml) \
+		> runs/r19_regions_release_1_1.txt
+
+# sign-off's drop analysis at each analysis configuration's alignment, each into its own folder; the configurations
+# named r15_ judge release 1.5's layout and need it built from commit d4b9113
+BUMP_CONFIGS := $(filter-out signoff/bumps/r15_%,$(sort $(wildcard signoff/bumps/*.toml)))
+bump-ir:
+	status=0; \
+	for config in $(BUMP_CONFIGS); do \
+		name=$$(basename $$config .toml); \
+		signoff run $$config --only ir --out build/bumps/$$name > build/bumps_$$name.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL) +ir|drop/' build/bumps_$$name.log | sed "s|^|$$name: |"; \
+	done; \
+	exit $$status
