@@ -60,6 +60,19 @@ export CLOCK_HEAD_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L 
   BUFx16f_ASAP7_75t_SL
 export CLOCK_HEAD_FAST_VT = u_spec_lo_odd_*
 
+# With two bumps of a rail over the L, the drop grows from under 0.6% beneath
+# the pads to 2.6% some 70 um away, and M8 and M9 carry most of the sideways
+# current. Straps of 1.6 um need 1.0 um of spacing and may be 2.0 um at most,
+# so the widest that fit the pitch barely add metal. Below 0.5 um the spacing
+# is 0.04 um, and M9 straps of 0.48 um at 1.08 um give each rail 44% of the
+# layer against 30%. M8 keeps its straps, since its vias to the M7 straps
+# count against M7's routing capacity, and five times as many of them moved
+# the placement and left the global route an edge over.
+export M9_STRAP_WIDTH = 0.48
+export M9_STRAP_SPACING = 0.06
+export M9_STRAP_PITCH = 1.08
+export M9_STRAP_OFFSET = 0.3
+
 # trial arrangements and settings, each laid out to global route or further in
 # the run record: the high bank under the notch beside release 1.1's cluster,
 # the copies aligned across a band with the high bank under the notch, and the
@@ -90,4 +103,10 @@ export CTS_BUF_LIST = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx
 endif
 ifneq ($(filter cde_compact_early,$(FLOW_VARIANT)),)
 export SCAN_ORDER_EARLY = 1
+endif
+ifneq ($(filter cde_compact_branch,$(FLOW_VARIANT)),)
+export SCAN_ORDER_BY_BRANCH = 1
+endif
+ifneq ($(filter cde_compact_edge,$(FLOW_VARIANT)),)
+export RAIL_STRAP_TO_EDGE = 1
 endif

@@ -64,6 +64,11 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # pitch of the M5 straps that take the rails' vias
 export RAIL_STRAP_PITCH = 5.4
+# M9 straps, which take the bumps
+export M9_STRAP_WIDTH = 1.6
+export M9_STRAP_SPACING = 1.0
+export M9_STRAP_PITCH = 5.4
+export M9_STRAP_OFFSET = 2.0
 # memory grid without halo between stacked memories, so that its straps reach every rail; off before cde_lp
 export MACRO_GRID_JOIN_STACKED = 0
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_pins.tcl

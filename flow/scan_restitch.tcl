@@ -51,6 +51,58 @@ if {[info exists ::env(SCAN_ORDER_EARLY)] && $::env(SCAN_ORDER_EARLY)} {
   set arrival_property arrival_min_rise
 }
 
+# The leaves can also go in the order of the tree itself, so that a link
+# between two leaves crosses where their branches part as late as they can.
+# Every node's children go latest subtree first, which keeps the links running
+# from later leaves to earlier ones as above.
+proc clock_path {net} {
+  set path {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || $driver in $path} {
+      break
+    }
+    set path [linsert $path 0 [$driver getName]]
+    set input "NULL"
+    foreach name {A CLK} {
+      set iterm [$driver findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+        break
+      }
+    }
+    set net $input
+  }
+  return $path
+}
+
+proc compare_paths {first second} {
+  foreach a [lindex $first 1] b [lindex $second 1] {
+    if {$a eq $b} {
+      continue
+    }
+    if {$a eq ""} {
+      return -1
+    }
+    if {$b eq ""} {
+      return 1
+    }
+    set later [expr {[dict get $::subtree_arrival $b] - [dict get $::subtree_arrival $a]}]
+    if {$later != 0} {
+      return [expr {$later > 0 ? 1 : -1}]
+    }
+    return [string compare $a $b]
+  }
+  return 0
+}
+
+set order_by_branch [expr {[info exists ::env(SCAN_ORDER_BY_BRANCH)] && $::env(SCAN_ORDER_BY_BRANCH)}]
+
 set relinked 0
 set removed_buffers 0
 set chain 0
@@ -94,8 +146,24 @@ while {[set input_buffer [$block findInst scan_in_buffer_$chain]] ne "NULL"} {
   dict for {leaf values} $arrivals {
     lappend ranked [list $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
   }
+  set sorted [lsort -real -decreasing -index 1 $ranked]
+  if {$order_by_branch} {
+    set ::subtree_arrival [dict create]
+    set paths {}
+    foreach entry $ranked {
+      lassign $entry leaf arrival
+      set path [clock_path [$block findNet $leaf]]
+      foreach node $path {
+        if {![dict exists $::subtree_arrival $node] || [dict get $::subtree_arrival $node] < $arrival} {
+          dict set ::subtree_arrival $node $arrival
+        }
+      }
+      lappend paths [list $leaf $path]
+    }
+    set sorted [lsort -command compare_paths $paths]
+  }
   set middle {}
-  foreach entry [lsort -real -decreasing -index 1 $ranked] {
+  foreach entry $sorted {
     lappend middle {*}[dict get $leaves [lindex $entry 0]]
   }
   set new_order {}
