@@ -352,7 +352,7 @@ section's own.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - K1
      - The accumulator channel's rows run from x 125.97 to 142.02 um and from
        y 43.2 um to the north edge. With no group inside, a site near its
        north end lies about 37 um from the nearest row outside it, beyond the
@@ -367,7 +367,7 @@ section's own.
        channel, 24.9 um outside it; the check and the spare report fail with
        group 00 removed (``make spare-group-removed``); global-route overflow
        0 (``runs/r16_spare_cells.rst``)
-   * - S2
+   * - K2
      - A spare flop kept from repair stops the tree builder, so a flow that
        keeps every spare from repair stops at clock-tree synthesis.
      - high
@@ -377,7 +377,7 @@ section's own.
      - The spare report (``scripts/spare_report.py``, an own check of
        ``make spare-signoff`` and ``make eco2-signoff``) on the routed
        ``cde_spare`` and ``cde_eco2``
-   * - S3
+   * - K3
      - Routing the changed nets on a routed database also moves neighbouring
        nets and clock trunks, so hold at FF, repaired to within picoseconds
        of zero, could fail with no cell left to mend it, and the shipped
@@ -390,7 +390,7 @@ section's own.
        added, removed, moved or resized, 34 nets rerouted against a ceiling
        of 40), ``slack`` at FF and the clock report on ``cde_eco2``; the list
        of changed nets and masks in ``runs/r16_spare_cells.rst``
-   * - S4
+   * - K4
      - ``ENDED``'s clear path starts at ``reg_wdata[12]`` with a minimum
        input delay of 0 ps, and the flop holding the last ``BUSY`` takes the
        synchronized ``BUSY`` through one gate. A spare flop behind a late
@@ -404,7 +404,7 @@ section's own.
        flops' arrival in the clock report (``make spare-clock-report``,
        ``make eco2-clock-report``); the ECO path report
        (``scripts/eco_paths.tcl``)
-   * - S5
+   * - K5
      - The three survivors change only which registers are clocked, so
        their checks must look at gates inside ``u_ifft`` and ``u_accum``,
        which the flattened netlists don't have; the specification also said
