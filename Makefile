@@ -641,10 +641,10 @@ period_edit = clock = design["clocks"][0]; assert clock["port"] == "clk"; clock[
 define layout_rules
 .PHONY: $(1)-place $(1)-grt $(1)-final $(1)-views $(1)-equivalence $(1)-routed-equivalence $(1)-placed-check \
 	$(1)-early $(1)-floorplan-check $(1)-ci-flow $(1)-clock-report $(1)-hold-buffers $(1)-hold-causes $(1)-picture \
-	$(1)-parent-read $(1)-signoff
+	$(1)-parent-read $(1)-signoff $(1)-route-margin
 $(1)-place $(1)-grt $(1)-final $(1)-views $(1)-equivalence $(1)-routed-equivalence $(1)-placed-check \
 		$(1)-floorplan-check $(1)-ci-flow $(1)-clock-report $(1)-hold-buffers $(1)-hold-causes $(1)-picture \
-		$(1)-parent-read: $(1)-sources
+		$(1)-parent-read $(1)-route-margin: $(1)-sources
 	$$($(2)_MAKE) $$(patsubst $(1)-%,%,$$@)
 
 $(1)-early: $(1)-sources
@@ -998,6 +998,15 @@ compact-readme-picture:
 # every folder that make writes lies under build/, which may be a link and stays
 clean:
 	test ! -d build || find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
+
+# the global route's margin: the edges within one track of their capacity, by layer and tile
+.PHONY: route-margin
+route-margin:
+	mkdir -p $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/route_margin.tcl) RUN_LOG_NAME_STEM=route_margin \
+		MARGIN_DB=$(RESULTS)/5_1_grt.odb MARGIN_DIR=$(abspath $(VIEWS)) MARGIN_TILE=20 > $(VIEWS)/route_margin.log 2>&1 \
+		|| { tail -20 $(VIEWS)/route_margin.log; exit 1; }
+	grep '^route margin' $(VIEWS)/route_margin.log
 
 # alignments of the parent's bump array over the compact outline and release 1.1's, with the worst of each rail
 # (runs/r19_supply.rst)

@@ -145,6 +145,8 @@ def main():
     parser.add_argument("--name", default="", help="the outline's name in the report")
     parser.add_argument("--worst", action="store_true", help="print only the worst offset of each rail, 'RAIL X Y'")
     parser.add_argument("--candidates", type=int, default=3, help="how many offsets of the fewest bumps to list a rail")
+    parser.add_argument("--load", nargs=2, type=float, action="append", metavar=("X", "Y"),
+                        help="judge the distance from these points alone, such as the worst pins of a run")
     parser.add_argument("--sources", nargs="*", default=[],
                         help="sign-off configurations whose bumps are counted from their source points")
     parser.add_argument("--count", type=int, help="search the offsets with this many bumps of the rail, not the fewest")
@@ -164,6 +166,8 @@ def main():
     components = read_components(options.def_path, read_sizes(options.lef))
     memories, bins = loads(components, options.memory, options.bin, options.dense)
     points = memories + bins
+    if options.load:
+        points = [(x, y, f"point ({x:g}, {y:g})") for x, y in options.load]
 
     # the rectangles, and each breakpoint line and corner, with their counts
     spans_x, spans_y = intervals(xs, period_x), intervals(ys, period_y)
