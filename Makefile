@@ -990,10 +990,12 @@ trial-picture:
 	$(PYTHON) scripts/congestion_map.py --def $(VIEWS)/cts.def --congestion $(TRIAL_CONGESTION) --units \
 		--out runs/r18_$(FLOW_VARIANT).png
 
-# the layout picture of the README, from the newest release
+# the README's layout picture from the compact's routed DEF, cells coloured by unit
 .PHONY: compact-readme-picture
 compact-readme-picture:
-	$(MAKE) --no-print-directory compact-picture
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(COMPACT_FINAL_DIR)/$(TOP).def \
+		--lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/fakeram7_64x256.lef --png doc/layout.png
 
 # every folder that make writes lies under build/, which may be a link and stays
 clean:
