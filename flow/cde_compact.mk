@@ -110,3 +110,10 @@ endif
 ifneq ($(filter cde_compact_edge,$(FLOW_VARIANT)),)
 export RAIL_STRAP_TO_EDGE = 1
 endif
+ifneq ($(filter cde_compact_south,$(FLOW_VARIANT)),)
+export SOUTH_EDGE_STRAP = 1
+endif
+ifneq ($(filter cde_compact_rowend,$(FLOW_VARIANT)),)
+export SOUTH_EDGE_STRAP = 1
+export ROW_END_VDD_STRAPS = 44.772
+endif

@@ -16,6 +16,16 @@ if {[info exists ::env(RAIL_STRAP_TO_EDGE)] && $::env(RAIL_STRAP_TO_EDGE)} {
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(RAIL_STRAP_PITCH) -offset 0.3 \
   {*}$rail_strap_reach
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# VDD straps on M5 at the rows' west ends beside a memory, whose first strap falls in the halo
+if {[info exists ::env(ROW_END_VDD_STRAPS)]} {
+  foreach x $::env(ROW_END_VDD_STRAPS) {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 200 -offset $x -nets VDD -number_of_straps 1
+  }
+}
+# a VSS strap along the south edge, so that the M5 straps reach the bottom rail
+if {[info exists ::env(SOUTH_EDGE_STRAP)] && $::env(SOUTH_EDGE_STRAP)} {
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 0.144 -nets VSS -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.192 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $::env(M9_STRAP_WIDTH) -spacing $::env(M9_STRAP_SPACING) \
