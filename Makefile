@@ -1032,3 +1032,14 @@ bump-ir:
 		grep -E '^(PASS|FAIL) +ir|drop/' build/bumps_$$name.log | sed "s|^|$$name: |"; \
 	done; \
 	exit $$status
+
+# the compact layout at every corner of the regions that leave a rail three bumps or fewer
+SWEEP_JOBS ?= 10
+.PHONY: compact-bump-sweep
+compact-bump-sweep:
+	mkdir -p build/bumps/sweep
+	$(PYTHON) scripts/bump_regions.py --def $(COMPACT_FINAL_DIR)/$(TOP).def --lef $(BUMP_LEFS) --corners 3 \
+		> build/bumps/sweep/corners.txt
+	$(PYTHON) scripts/bump_sweep.py --config signoff/cde_compact.toml --def $(COMPACT_FINAL_DIR)/$(TOP).def \
+		--corners build/bumps/sweep/corners.txt --folder build/bumps/sweep --jobs $(SWEEP_JOBS) \
+		--table runs/r19_sweep_compact.txt

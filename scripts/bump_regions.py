@@ -86,11 +86,13 @@ def breakpoints(low, high, pad, pitch, period, notch_edge):
 
 
 def intervals(points, period):
-    # the interval across the period's end wraps
+    # The cell's edges cut too. Past y = pitch the array continues at x + pitch, not at the same x, so an interval
+    # must not wrap across the cell's edge.
+    cuts = sorted(set(points) | {0.0})
     spans = []
-    for index, start in enumerate(points):
-        end = points[index + 1] if index + 1 < len(points) else points[0] + period
-        spans.append((start, end, ((start + end) / 2) % period))
+    for index, start in enumerate(cuts):
+        end = cuts[index + 1] if index + 1 < len(cuts) else period
+        spans.append((start, end, (start + end) / 2))
     return spans
 
 
@@ -127,9 +129,17 @@ def source_bumps(config, pad):
 
 
 def offset_distance(a, b, period_x, period_y):
-    dx = abs(a[0] - b[0]) % period_x
-    dy = abs(a[1] - b[1]) % period_y
-    return math.hypot(min(dx, period_x - dx), min(dy, period_y - dy))
+    # the lattice of equal alignments is spanned by (period_x, 0) and (period_x / 2, period_y)
+    return min(math.hypot(a[0] - b[0] + i * period_x + j * period_x / 2, a[1] - b[1] + j * period_y)
+               for i in (-1, 0, 1) for j in (-1, 0, 1))
+
+
+def normalised(x, y, period_x, period_y):
+    while y >= period_y:
+        x, y = x + period_x / 2, y - period_y
+    while y < 0:
+        x, y = x - period_x / 2, y + period_y
+    return round(x % period_x, 3), round(y, 3)
 
 
 def main():
@@ -149,6 +159,9 @@ def main():
                         help="judge the distance from these points alone, such as the worst pins of a run")
     parser.add_argument("--sources", nargs="*", default=[],
                         help="sign-off configurations whose bumps are counted from their source points")
+    parser.add_argument("--corners", type=int,
+                        help="list the corners of every region with at most this many bumps of the first rail, each "
+                        "just inside its region, as 'first-rail offset' and 'second-rail offset' of the same bumps")
     parser.add_argument("--count", type=int, help="search the offsets with this many bumps of the rail, not the fewest")
     options = parser.parse_args()
 
@@ -207,11 +220,11 @@ def main():
             along_y = [y0 + (y1 - y0) * j / ny for j in range(ny + 1)] + [y0 + 0.001, y1 - 0.001]
             for x in along_x:
                 for y in along_y:
-                    candidates.add((round(x % period_x, 3), round(y % period_y, 3)))
+                    candidates.add(normalised(x, y, period_x, period_y))
         for (x0, x1), (y0, y1), count in edges:
             if count[rail] == fewest[rail]:
-                candidates.add((round(x0 % period_x, 3), round(y0 % period_y, 3)))
-                candidates.add((round(x1 % period_x, 3), round(y1 % period_y, 3)))
+                candidates.add(normalised(x0, y0, period_x, period_y))
+                candidates.add(normalised(x1, y1, period_x, period_y))
         ranked = []
         for offset in sorted(candidates):
             found = counts(die, blocked, options.pitch, options.pad, offset)
@@ -237,6 +250,20 @@ def main():
         quoted.append(f"{config}: " + ", ".join(f"{len(found[rail])} {rail} bumps" for rail in RAILS)
                       + " by its source points")
 
+    if options.corners is not None:
+        inset = 0.002
+        for (x0, x1), (y0, y1), count, area in cells:
+            if count[RAILS[0]] > options.corners:
+                continue
+            for x in (x0 + inset, x1 - inset):
+                for y in (y0 + inset, y1 - inset):
+                    found = counts(die, blocked, options.pitch, options.pad, (x, y))
+                    if len(found[RAILS[0]]) != count[RAILS[0]]:
+                        raise SystemExit(f"corner ({x:.3f}, {y:.3f}) has {len(found[RAILS[0]])} bumps, its region "
+                                         f"{count[RAILS[0]]}")
+                    print(f"{count[RAILS[0]]} {x:.3f} {y:.3f} {(x + options.pitch) % period_x:.3f} {y:.3f}")
+        return
+
     if options.worst:
         for rail in RAILS:
             for rank, item in enumerate(worst[rail], 1):
@@ -256,11 +283,10 @@ def main():
     print(f"loads: {len(memories)} memories, {len(bins)} dense bins of {options.bin:g} um (top {options.dense:.0%} "
           f"of {len(bins) and int(round(len(bins) / options.dense))} occupied bins by cell area)")
     print()
-    print("regions (open rectangles; x and y ranges wrap at the cell's edge)")
+    print("regions (open rectangles of the cell)")
     print(f"{'x from':>8} {'x to':>8} {'y from':>8} {'y to':>8} {'share':>7}  " + "  ".join(f"{rail:>4}" for rail in RAILS))
     for (x0, x1), (y0, y1), count, area in cells:
-        print(f"{x0:8.3f} {x1 % period_x if x1 > period_x else x1:8.3f} {y0:8.3f} "
-              f"{y1 % period_y if y1 > period_y else y1:8.3f} {area / total:7.2%}  "
+        print(f"{x0:8.3f} {x1:8.3f} {y0:8.3f} {y1:8.3f} {area / total:7.2%}  "
               + "  ".join(f"{count[rail]:4d}" for rail in RAILS))
     print()
     for rail in RAILS:
