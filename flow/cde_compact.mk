@@ -114,6 +114,5 @@ ifneq ($(filter cde_compact_south,$(FLOW_VARIANT)),)
 export SOUTH_EDGE_STRAP = 1
 endif
 ifneq ($(filter cde_compact_rowend,$(FLOW_VARIANT)),)
-export SOUTH_EDGE_STRAP = 1
 export ROW_END_VDD_STRAPS = 44.772
 endif

@@ -24,7 +24,7 @@ if {[info exists ::env(ROW_END_VDD_STRAPS)]} {
 }
 # a VSS strap along the south edge, so that the M5 straps reach the bottom rail
 if {[info exists ::env(SOUTH_EDGE_STRAP)] && $::env(SOUTH_EDGE_STRAP)} {
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 0.144 -nets VSS -number_of_straps 1
+  add_pdn_stripe -grid core -layer M6 -width 0.16 -pitch 10.8 -offset 0.08 -nets VSS -number_of_straps 1
 }
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.192 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
