@@ -1041,5 +1041,5 @@ compact-bump-sweep:
 	$(PYTHON) scripts/bump_regions.py --def $(COMPACT_FINAL_DIR)/$(TOP).def --lef $(BUMP_LEFS) --corners 3 \
 		> build/bumps/sweep/corners.txt
 	$(PYTHON) scripts/bump_sweep.py --config signoff/cde_compact.toml --def $(COMPACT_FINAL_DIR)/$(TOP).def \
-		--corners build/bumps/sweep/corners.txt --folder build/bumps/sweep --jobs $(SWEEP_JOBS) \
+		--corners build/bumps/sweep/corners.txt --folder build/bumps/sweep --jobs $(SWEEP_JOBS) --keep \
 		--table runs/r19_sweep_compact.txt

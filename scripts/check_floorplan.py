@@ -142,6 +142,14 @@ def read_def(path):
                     xs.append(int(x) if x != "*" else xs[-1])
                     ys.append(int(y) if y != "*" else ys[-1])
                 half = int(width) / 2 if width else 0
+                if section == "SPECIALNETS" and len(xs) > 1:
+                    # A special wire ends at its points, as the database and the GDS have it; only a regular wire
+                    # runs on by half its width.
+                    for (x0, y0), (x1, y1) in zip(zip(xs, ys), zip(xs[1:], ys[1:])):
+                        across_x, across_y = (half, 0) if x0 == x1 else (0, half)
+                        layout[shapes].append((layer, ((min(x0, x1) - across_x) / units, (min(y0, y1) - across_y) / units,
+                                                       (max(x0, x1) + across_x) / units, (max(y0, y1) + across_y) / units)))
+                    continue
                 layout[shapes].append((layer, ((min(xs) - half) / units, (min(ys) - half) / units,
                                                (max(xs) + half) / units, (max(ys) + half) / units)))
             if section == "NETS":
