@@ -624,9 +624,11 @@ worked through without a failing case. The ids below are this review's own.
      - medium
      - The floorplan and integration notes state the alignment analysed and
        ask a parent whose bumps fall otherwise to analyse the drop again.
-       The worst alignment was not analysed.
-     - Sign-off ``ir`` of ``cde_compact`` at the stated alignment; open for
-       the others
+       Analysed in release 1.6 by B1 to B4 below: at its worst alignment
+       release 1.5's layout drops 2.62% and 2.55%, and the new layout with
+       dense M9 straps 2.51% and 2.53%, which stand in ``signoff/pending``.
+     - Sign-off ``ir`` of ``cde_compact`` at each rail's worst alignment
+       (run record of the supply at every bump alignment)
    * - D3
      - The crossbar channel's bits (1,280) exceed its tracks after the 10%
        reserve (1,156).
@@ -658,4 +660,85 @@ worked through without a failing case. The ids below are this review's own.
      - The band ends at 189.15 um and under the notch at 74.52 um; the
        sentence is corrected.
      - Floorplan notes
+
+Supply at every bump alignment
+------------------------------
+
+The plan's section for release 1.6 (the compact derivative's supply at every
+alignment of the parent's bump array, a new compact layout and the hand-off)
+was reviewed once against the requirements and the whole plan, working the
+bump geometry over both outlines, the feed of each rail, the cost of a grid
+change, the released layouts and the cut of CI. The outline, notch and L
+areas, the 100 × 50 um cell of alignments, the centred counts and the CI cut
+were recomputed without a failing case. All five findings were fixed in the
+plan before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A sampled grid of offsets steps over the two-bump case, which holds in
+       a band 1.5 um wide (x from 8.5 to 10 um for one rail).
+     - high
+     - The offsets are enumerated exactly, by the rectangles between the
+       breakpoints where a pad meets the die's edge or its centre the
+       notch's edge, each judged at its edges (``scripts/bump_regions.py``).
+     - ``runs/r19_regions_compact.txt`` and
+       ``runs/r19_regions_release_1_1.txt`` (2 bumps at 2.1% of the
+       compact's offsets, 3 at 72.4%), and sign-off ``ir`` at each rail's
+       worst
+   * - B2
+     - One alignment cannot be the worst for both rails, since the worst VDD
+       offset leaves three VSS bumps.
+     - high
+     - Each rail is fed from its own worst offset in one configuration, as
+       ``sources.VDD`` and ``sources.VSS`` are separate lists.
+     - ``signoff/cde_compact.toml`` (VDD from (59.999, 9.999) um, VSS from
+       (8.490, 9.999) um) and its sign-off on the new layout, SIGNOFF OPEN
+       with both drops listed
+   * - B3
+     - Release 1.5's layout drops out of the rebuild and of the alignment
+       check once the new layout takes its name.
+     - medium
+     - Release 1.5's worst alignments ran on its layout before any change,
+       the new layout keeps its outline, signal pins and clock bound, and
+       release 1.5 stays buildable from commit ``d4b9113``.
+     - ``signoff/bumps/r15_compact_*.toml`` on the build of ``d4b9113``
+       (2.62% and 2.55% at the worst, over the limit), the floorplan check
+       and sign-off ``frozen`` of the new layout
+   * - B4
+     - An IR miss after three grid changes, or on a released layout, would
+       block the release run, which allows nothing open.
+     - medium
+     - The requirements' fallback applies to the compact, and the released
+       layouts' worst alignments run in analysis configurations outside the
+       release set, a miss being listed. The fallback was taken: of five grid
+       changes only the dense M9 straps routed, and the compact is handed off
+       as not signed off.
+     - ``signoff/bumps/cde_1100_*.toml`` (the grade misses at three and four
+       bumps, up to 3.23%) and ``cde_spare_*.toml`` (2.33% at worst), listed
+       in the README and the integration notes
+   * - B5
+     - The bump counts quoted for the two outlines followed different rules
+       (a whole pad on the L, or the pad's centre off the notch).
+     - low
+     - One rule, the script's, for every outline, with the released counts
+       read from the sign-off source files.
+     - ``make bump-regions``: 7 and 7 bumps in every configuration of
+       release 1.1's outline, 6 and 5 in release 1.5's ``cde_compact``
+
+Two points came up in the work rather than in the review. The rule's worst
+offset is not always the worst: the grade's worst four-bump offset dropped
+3.23% on VSS against 2.85% at the rule's three-bump worst, because a clock
+buffer with a local drop lies 70 um from every VSS bump there, so every
+layout also ran at the worst offsets of other counts. And the compact's worst
+pins sit on a bottom rail that has one via stack and on row ends beside the
+even low bank, causes that a change to M5 or M6 would remove but that none of
+the three trials of it could route.
 

@@ -1083,13 +1083,63 @@ that density. The parent's bump array at 50 um leaves 6 bumps on VDD and 5 on
 VSS over the L, against 7 and 7 over release 1.1's, so each bump carries up to
 1.4 times the current. Scaling the whole of ``cde_spare``'s drop by the worse
 of the two factors gives about 1.8%, inside 2.5%, so the strap pitches are
-kept. Sign-off's analysis of the compact derivative gives 1.20% on VDD and
-1.77% on VSS (est.) on the layout of commit ``3ceaffd``, 0.7 points under
-the limit, and 1.21% and 1.66% on that of commit ``1fbf217``. It holds for the bump array
-aligned as in ``signoff/cde_compact.toml``, the array's VDD bump nearest the
-origin at (30.7, 12.1) um, which leaves 6 bumps on VDD and 5 on VSS over the
-L. Other alignments of a 50 um array over the smaller die leave as few as 3
-bumps on one rail, and were not analysed.
+kept for the lower layers. Sign-off's analysis of the compact derivative gave
+1.21% on VDD and 1.66% on VSS (est.) on the layout of release 1.5, with the
+bump array centred on the die (6 VDD and 5 VSS bumps over the L).
+
+The parent may place the block at any offset of its array, and over the
+compact L 2.1% of the offsets leave a rail two bumps and 72.4% leave three
+(run record of the supply at every bump alignment). The grid is therefore
+derived from the worst alignment, where each rail has two bumps at (108.5,
+49.8) and (58.5, 99.8) um and the farthest dense rows stand about 100 um
+away. There release 1.5's grid dropped 2.62% on VDD and 2.55% on VSS. The drop
+grew from under 0.6% beneath the pads to 1.7% on average 60 to 80 um away,
+and M8 and M9 carried nearly all of the sideways current, so the M9 straps
+were made denser.
+
+.. list-table:: M9 straps
+   :header-rows: 1
+
+   * - Layout
+     - Width
+     - Spacing between the rails
+     - Pitch of a pair
+     - Share of the layer a rail
+     - Straps a rail
+   * - release 1.5, and releases 1.0 to 1.4
+     - 1.6 um
+     - 1.0 um
+     - 5.4 um
+     - 30%
+     - 39 (compact)
+   * - ``cde_compact`` from release 1.6
+     - 0.48 um
+     - 0.06 um
+     - 1.08 um
+     - 44%
+     - 195 VDD, 196 VSS
+
+M8 and M9 allow straps of 2.0 um at most, and from 1.0 um wide they need 1.0
+um of spacing, so at the 5.4 um pitch a strap can only grow to 1.7 um. Under
+0.5 um the spacing is 0.04 um, which lets narrow straps cover more of the
+layer. M8 keeps its 1.6 um straps, because its vias to the M7 straps count
+against M7's routing capacity, and five times as many of them moved the
+placement and left the global route an edge over. With only M9 changed, the
+placement and the route are release 1.5's.
+
+The worst alignments found drop 2.51% on VDD and 2.53% on VSS (est.), 0.01
+and 0.03 points over the limit, where a rail's two bumps stand near (109, 60)
+and (59, 110) um. Every alignment run with three bumps or more met it, at
+2.44% at worst. The worst pins of both rails are local. VSS's lie on the
+bottom rail of the row segment between ``u_acc_b0`` and ``u_acc_b1``, which
+has a single via stack to M5 because the M5 straps end at the lowest M6
+strap, 0.37 um above the die's edge, and read about 1.1 points above the pins
+around them. VDD's lie at the west ends of the rows beside the even low bank,
+whose first M5 strap falls in the bank's halo, 0.6 points above their
+surroundings. M5 straps carried on to the die's edge, a VSS strap on M6 along
+the south edge and a VDD strap on M5 inside the row ends each moved the
+placement and left the global route an edge over, so both causes remain and
+``cde_compact`` is handed off as not signed off on its drop.
 
 An M8 strap that ends on the north edge gets a supply pin along the whole
 edge from the grid builder, across the notch, where the strap itself is cut.

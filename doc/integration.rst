@@ -327,8 +327,10 @@ which leaves 7 bumps on each rail. Each bump sits on a 20 um square pad that
 is joined by V9 vias to every M9 strap of its rail lying wholly under it,
 three or four straps. A pad is modelled by 12 feed points along each such
 strap, 300 points on VDD and 264 on VSS, which ``scripts/power_sources.py
---pitch 50 --pad 20`` generates from the final DEF. A parent whose bumps
-differ must analyse the block's drop again with feed points at its own bumps.
+--pitch 50 --pad 20`` generates from the final DEF. The same array at other
+offsets is covered in section Bump alignments, where the grade misses the
+limit at some of them. A parent whose bumps differ in pitch or pad must
+analyse the block's drop again with feed points at its own bumps.
 
 Clocks
 ------
@@ -818,8 +820,9 @@ with the derivative's outline and insertion delays.
      - x 189.297 to 210.213 um
      - x 177.705 to 234.981 um
    * - supply straps
-     - M8 and M9, 1.6 um every 5.4 um, 1 um short of the notch
-     - the same
+     - M8 1.6 um every 5.4 um; M9 0.48 um every 1.08 um from release 1.6
+       (1.6 um every 5.4 um in release 1.5); 1 um short of the notch
+     - M8 and M9 1.6 um every 5.4 um
 
 Every group keeps release 1.1's order of ports, and sign-off's ``frozen``
 check holds the order of every pin along each edge to release 1.1's layout.
@@ -861,10 +864,64 @@ release 1.1 keeps its hold margin at the ports less those 8.6 ps, or
 balances its tree to the derivative's own insertion delay, which the views
 give. The port budgets count from the derivative's own mean, as before, and
 the parent read passes with every port group inside its budget. The static
-drop leaves the parent 0.84% of the supply on VSS. The parent's bump array
-of section Power and IR drop gives the derivative 6 bumps on VDD and 5 on VSS
-over the L, with the VDD bump nearest the origin at (30.7, 12.1) um from it,
-from which ``signoff/cde_compact.toml`` takes its feed points. The drop was
-analysed for that alignment only: over the smaller die another alignment of
-the array can leave 3 bumps on one rail, and a parent whose bumps fall
-otherwise must analyse the drop again with its own feed points.
+drop is judged at the worst alignment of the parent's bump array for each
+rail, as the next section gives.
+
+Bump alignments
+~~~~~~~~~~~~~~~
+
+The drop assumes the bump model of section Power and IR drop: a 50 um array
+with VDD and VSS in a checkerboard, each bump on a 20 um pad that lies inside
+the die and is joined to every M9 strap of its rail lying wholly under it,
+and no bump whose centre is over the notch. The parent may place the block at
+any offset of that array. An offset below is the place of a VDD bump measured
+from the block's origin, and the VDD bumps repeat every 100 um in x and at
+(50, 50) um, so every alignment is an offset in a 100 × 50 um cell.
+
+.. list-table:: Drop at the worst alignments (sign-off ``ir``, est., run record of the supply at every bump alignment)
+   :header-rows: 1
+
+   * - Layout
+     - Fewest bumps of a rail
+     - Worst offset, VDD and VSS
+     - Drop there, VDD and VSS
+     - Alignments that meet 2.5%
+   * - ``cde_compact`` from release 1.6, not signed off
+     - 2 (1.1% of offsets for each rail)
+     - (59.999, 9.999) and (8.490, 9.999) um
+     - 2.51% and 2.53%
+     - every alignment run with three bumps or more of each rail (2.44% at
+       worst), and the two-bump alignments whose bumps stand near y = 50
+       and 100 um or 25 and 75 um, but not those near y = 60 and 110 um
+   * - ``cde_compact`` of release 1.5
+     - 2
+     - the same
+     - 2.62% and 2.55%
+     - those run with three bumps or more, and the far end of the two-bump
+       region
+   * - ``cde_1100`` (release 1.2)
+     - 3 (17.4% of offsets for each rail)
+     - (27.282, 33.430) and (77.282, 33.430) um
+     - 2.73% and 2.85%; 2.57% and 3.23% at four bumps
+     - those run with five bumps or more of each rail (41.0% of offsets)
+   * - ``cde_spare`` and ``cde_eco2`` (release 1.4)
+     - 3
+     - (27.282, 33.430) and (77.282, 33.430) um
+     - 1.75% and 1.82%; 2.12% and 2.33% at four bumps
+     - every alignment run
+
+``signoff/cde_compact.toml`` feeds each rail from its own worst offset, where
+release 1.6's layout misses the limit by 0.01 points on VDD and 0.03 on VSS,
+so ``cde_compact`` is handed off as not signed off with both drops listed in
+``signoff/pending``. A parent that uses it should keep three bumps of each
+rail over the L, as all but 2.1% of the offsets do, or at least place the array so that no rail is left with two bumps near y = 60 and
+110 um (offsets x from 58.49 to 60 um with y under 10 um for VDD, x from 8.49
+to 10 um with y under 10 um for VSS). The grade misses the limit where a rail
+keeps three or four bumps, so a parent that uses it must align its bumps so that each rail keeps five or more over
+the L (for instance the centred alignment of section Power and IR drop, 7
+and 7). Release 1.5's layout misses at its two-bump alignments and is
+superseded by release 1.6's, which keeps its outline, signal pins, pin order
+and clock bound, so that a parent that placed release 1.5 takes it
+unchanged. Its supply pins on M9 are now 195 VDD and 196 VSS straps of 0.48
+um at a pitch of 1.08 um, in place of 39 a rail of 1.6 um at 5.4 um, over the
+same area, and a parent's pad of 20 um lands on 18 or 19 straps of its rail.

@@ -326,6 +326,46 @@ capacity. Area is the die and the standard-cell area after the last stage.
      - 0
      - 0 (sampled deck)
      - 211.356 × 124.200 um, 5,050 um²
+   * - :doc:`r19_supply`, trial ``cde_compact_g1`` (M8 and M9 straps of
+       0.48 um)
+     - b2e1531, settings not kept
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 1
+     - not routed
+     - 211.356 × 124.200 um
+   * - :doc:`r19_supply`, trial ``cde_compact_branch`` (scan chains in the
+       tree's order)
+     - b2e1531
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 1
+     - not routed
+     - 211.356 × 124.200 um
+   * - :doc:`r19_supply`, trial ``cde_compact_edge`` (M5 straps to the
+       die's edge)
+     - b2e1531
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 1
+     - not routed
+     - 211.356 × 124.200 um
+   * - :doc:`r19_supply`, ``cde_compact`` with dense M9 straps
+     - b2e1531
+     - routed, sign-off ``ir`` at 24 alignments and the sweep of
+       ``r19_sweep_compact.txt``
+     - see the release run
+     - see the release run
+     - see the release run
+     - 0
+     - see the release run
+     - 211.356 × 124.200 um
 
 The releases, by commit, are listed in :doc:`releases`.
 

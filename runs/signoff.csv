@@ -39,14 +39,14 @@ cde_compact,core_area_um2,26250.4
 cde_compact,die_area_um2,26250.4
 cde_compact,excepted_endpoints,392
 cde_compact,exceptions,7
-cde_compact,hold_slack_ns,0.009499
+cde_compact,hold_slack_ns,0.009501
 cde_compact,max_delays_ns,1
 cde_compact,period_ns,1
-cde_compact,power_mw,44.0575
-cde_compact,setup_slack_ns,0.054074
+cde_compact,power_mw,44.0537
+cde_compact,setup_slack_ns,0.056233
 cde_compact,synth_cells,27469
 cde_compact,timed_endpoints,29046
-cde_compact,wire_length_um,380712
+cde_compact,wire_length_um,380714
 cde_eco1,bench_capture_interval_max,2
 cde_eco1,bench_cycles,26378
 cde_eco1,bench_ifft_cycles_max,1109
