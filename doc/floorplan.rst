@@ -1122,9 +1122,9 @@ were made denser.
 M8 and M9 allow straps of 2.0 um at most, and from 1.0 um wide they need 1.0
 um of spacing, so at the 5.4 um pitch a strap can only grow to 1.7 um. Under
 0.5 um the spacing is 0.04 um, which lets narrow straps cover more of the
-layer. M8 keeps its 1.6 um straps, because its vias to the M7 straps count
-against M7's routing capacity, and five times as many of them moved the
-placement and left the global route an edge over. With only M9 changed, the
+layer. M8 keeps its 1.6 um straps, because dense M8 straps, with five times
+as many vias to the M7 straps, moved the placement and left the global route
+an edge over. With only M9 changed, the
 placement and the route are release 1.5's.
 
 The worst alignments found drop 2.51% on VDD and 2.53% on VSS (est.), 0.01

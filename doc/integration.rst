@@ -830,14 +830,14 @@ The register port now stands east of the middle of the south edge. The
 origin should stand on the same grid as release 1.0's (section Placement and
 orientation), and the notch rules of that section apply to the new corner.
 
-.. list-table:: Timing and power of cde_compact (sign-off and clock report of the layout of commit 1fbf217; est. where the SRAMs count)
+.. list-table:: Timing and power of cde_compact (sign-off and clock report of the layout of commit b2e1531, release 1.6; est. where the SRAMs count)
    :header-rows: 1
 
    * - Figure
      - cde_compact
      - Release 1.1
    * - mean register latency of ``clk``, SS and FF (clock report)
-     - 254.6 and 156.9 ps
+     - 254.8 and 157.0 ps
      - 260.3 and 148.3 ps
    * - mean register latency of ``reg_clk``, SS and FF (clock report)
      - 128.0 and 72.9 ps
@@ -850,17 +850,18 @@ orientation), and the notch rules of that section apply to the new corner.
      - 45.0 ps (limit 50 ps)
      - 11.1 ps
    * - power on the workload at TT
-     - 44.06 mW (est.), leakage 0.97 mW
+     - 44.05 mW (est.), leakage 0.97 mW
      - 58.66 mW, leakage 0.953 mW
    * - static IR drop, VDD and VSS
-     - 1.21% and 1.66% (est.)
-     - 0.99% and 1.09%
+     - 2.51% and 2.53% (est.) at the worst bump alignment, over the limit
+       (next section); 1.21% and 1.66% in release 1.5 with the array centred
+     - 0.99% and 1.09%, array centred
 
 The clocks arrive earlier than release 1.1's at SS on both clocks and at FF
 on ``reg_clk``, which a parent tree balanced to release 1.1 may take as it
-is. ``clk`` arrives 8.6 ps later than release 1.1's at FF, within the 10 ps
-that the derivative was to keep, with 1.4 ps to spare; a parent balanced to
-release 1.1 keeps its hold margin at the ports less those 8.6 ps, or
+is. ``clk`` arrives 8.7 ps later than release 1.1's at FF, within the 10 ps
+that the derivative was to keep, with 1.3 ps to spare; a parent balanced to
+release 1.1 keeps its hold margin at the ports less those 8.7 ps, or
 balances its tree to the derivative's own insertion delay, which the views
 give. The port budgets count from the derivative's own mean, as before, and
 the parent read passes with every port group inside its budget. The static
