@@ -110,6 +110,28 @@ these layouts, and ``scripts/macro_grid_report.tcl`` fails on them. Release
        anew at 1.0 GHz in a 211.356 × 124.200 um L (26,250 um², 80% of the
        earlier die), 44.06 mW (est.) on the workload. Not a drop-in: new
        outline and pin places, release 1.1's pin order.
+   * - 1.6
+     - ``d99e6d7``
+     - ``bash .ci/run`` from a clean clone of ``d99e6d7`` alone on the machine
+       (26 passed, 15.1 minutes), and ``make signoff THREADS=8`` from another
+       clean clone of it (exit 0, 176 minutes beside the ``--release`` runs:
+       SIGNOFF PASS for ``cde``, ``cde_eco1``, ``cde_1100``, ``cde_lp``,
+       ``cde_spare`` and ``cde_eco2``, SIGNOFF OPEN for ``cde_compact`` with
+       ``ir`` listed, 69 own checks passing on the seven layouts), ``--release``
+       of the six signed-off configurations on that build, each SIGNOFF PASS,
+       and ``signoff lock`` passing. The rebuilt 1.0 to 1.4 DEFs equal those of
+       release 1.5's build byte for byte. ``signoff run
+       signoff/cde_compact.toml --record`` on the same layout before it
+       (commit ``b2e1531``) ended in SIGNOFF OPEN with ``ir`` open
+       (:doc:`r19_supply`).
+     - ``cde_compact`` with M9 straps of 0.48 um at 1.08 um, judged at every
+       alignment of the parent's bump array and handed off as not signed off:
+       2.51% and 2.53% (est.) at its worst alignments, listed in
+       ``signoff/pending``. Same outline, signal pins, pin order and clock
+       bound as release 1.5, whose layout stays buildable from ``d4b9113``.
+       CI without the flow checks of the grade, ``cde_lp`` and
+       ``cde_spare``. The grade misses 2.5% where a rail keeps three or four
+       bumps, which the README and the integration notes list.
 
 Release 1.5's ``cde_compact`` places copy A of the accumulator on the north
 edge, copy B on the south edge turned upside down, and the high bank facing the
@@ -120,7 +142,11 @@ clocks and power. Release 1.6 is in progress and has no row yet.
 Figures of the releases
 -----------------------
 
-Figures of release 1.5 come from ``signoff run signoff/cde_compact.toml
+Figures of release 1.6 come from ``signoff run signoff/cde_compact.toml
+--record`` on the layout of commit ``b2e1531``, rebuilt by the release run,
+and from the own checks in that run (:doc:`r19_supply`); release 1.5's
+``cde_compact`` column, now superseded, stays in the tables below. Figures of
+release 1.5 come from ``signoff run signoff/cde_compact.toml
 --record`` on the layout of commit ``1fbf217`` and from the project's own checks
 on that layout (:doc:`r18_compact`). Figures of release 1.4 come from ``signoff
 run signoff/cde_spare.toml --record`` on the layout of commit ``14d8422`` and
@@ -144,6 +170,76 @@ rounds that half period of 454.5 ps to 455 ps. The power figure is therefore
 that of a 1.099 GHz clock, and its activity-dependent part would be about 0.1%
 (under 0.05 mW) higher at 909 ps. Timing analysis and the constraints use
 909 ps.
+
+Release 1.5's ``cde_compact``, superseded by release 1.6, had these figures
+(``signoff run signoff/cde_compact.toml --record`` on the layout of commit
+``1fbf217`` and the own checks on it, :doc:`r18_compact`), with the array of
+bumps centred on the die. At its worst bump alignment it drops 2.62% on VDD
+and 2.55% on VSS (:doc:`r19_supply`).
+
+.. list-table:: Release 1.5 ``cde_compact``
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Figure
+   * - Setup at SS, 5% OCV, ``clk`` (est.) / ``reg_clk``
+     - ≥ 0
+     - +54.1 ps / met
+   * - Hold SS / FF (est.)
+     - ≥ 0
+     - +25.9 / +9.5 ps
+   * - Scan shift 100 MHz, setup / hold
+     - ≥ 0
+     - +704 / +9.5 ps
+   * - Longest of 16 scan chains
+     - ≤ 500 flops
+     - 403
+   * - Flops behind a clock gate
+     - -
+     - 97.4%
+   * - Port budgets, port registers to mean clock
+     - ≤ 50 ps
+     - met, 45.0 ps
+   * - Die area, L with empty notch
+     - ≤ 32,874 um²
+     - 26,250 um² (goal ≤ 26,300)
+   * - Utilization, routed
+     - 53% to start
+     - 67.5% (own figure)
+   * - SLVT share
+     - ≤ 28% of cells
+     - 8.3%
+   * - Static IR drop VDD / VSS (est.)
+     - ≤ 2.5%
+     - 1.21 / 1.66%
+   * - Power on the workload, TT (est.)
+     - ≤ 48.0 mW from 1.3
+     - 44.1 mW
+   * - Cells synthesized, + spares
+     - about 28,000
+     - 27,469 + 422
+   * - Slice registers within 1 um
+     - ≥ 95% per column
+     - 100%
+   * - Read to operand, crossbar
+     - ≤ 4 cycles, 1 stage
+     - 2, 1
+   * - Bench: runs, capture interval, FFT cycles
+     - bit-exact, 2, ≤ 1,400
+     - pass, 2, 1,109
+   * - DRC and LVS
+     - clean
+     - clean
+   * - Base layout kept (``frozen``)
+     - no change
+     - ports and pin order
+   * - Mean arrival vs 1.1 at SS / FF, ``clk``, ``reg_clk``
+     - ± 10 ps (1.5: ≤ +10 ps)
+     - −5.7 / +8.6, −11.8 / −0.6 ps
+   * - Spare reach
+     - ≤ 30 um
+     - 20.0 um
 
 The README's targets table gives one short figure per cell. The checks behind
 its rows are these.
