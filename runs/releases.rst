@@ -131,7 +131,10 @@ these layouts, and ``scripts/macro_grid_report.tcl`` fails on them. Release
        bound as release 1.5, whose layout stays buildable from ``d4b9113``.
        CI without the flow checks of the grade, ``cde_lp`` and
        ``cde_spare``. The grade misses 2.5% where a rail keeps three or four
-       bumps, which the README and the integration notes list.
+       bumps, which the README and the integration notes list. After
+       ``d99e6d7``, ``scripts/bump_sweep.py`` learned to tabulate existing
+       runs and ``tools/README.rst`` gained the route margin's row; no built
+       result changes with them.
 
 Release 1.5's ``cde_compact`` places copy A of the accumulator on the north
 edge, copy B on the south edge turned upside down, and the high bank facing the
