@@ -390,19 +390,21 @@ reset. A reset therefore acts only on edges of its own clock. That clock must
 run while the reset is asserted, and the reset must stay low for at least two
 of its cycles, since the first synchronizer stage may miss one edge.
 
-A core reset alone (``rst_n``) aborts a running sweep, empties the result
-FIFO and clears the counters. While it lasts ``res_valid`` is 0 and the stream
-is ignored. The register domain keeps every register. A command whose
-handshake it cuts is withdrawn and reported as ``LOST``. After the reset the
-core takes no command until it has seen the command request low and 32 core
-cycles have passed, and ``STATUS.CORE_RESET`` stays 1 until then, so a command
-written in that time is refused.
+A core reset alone (``rst_n``) aborts a running sweep, empties the result FIFO
+and clears the counters. ``res_valid`` is 0 from the second rising edge of
+``clk`` after ``rst_n`` falls to the end of the first cycle after the reset,
+and the stream is ignored while the reset lasts. The register domain keeps
+every register. A command whose handshake it cuts is withdrawn and reported as
+``LOST``. After the reset the core takes no command until it has seen the
+command request low and 32 core cycles have passed, and ``STATUS.CORE_RESET``
+stays 1 until then, so a command written in that time is refused.
 
 A register reset alone (``reg_rst_n``) returns every register to its reset
-value and clears the sticky status bits. While it lasts ``reg_ack`` is 0, and a
-request made then waits and is served after it. A running sweep, the result
+value and clears the sticky status bits. ``reg_ack`` is 0 from the second
+rising edge of ``reg_clk`` after ``reg_rst_n`` falls until the reset ends, and
+a request made then waits and is served after it. A running sweep, the result
 FIFO and the counters are left alone, and a command already in flight
-completes its handshake.
+completes its handshake without setting an outcome flag.
 
 At power-up both resets must be asserted together, with both clocks running,
 so that the command request between the domains starts from a known state.
@@ -444,7 +446,10 @@ lengths are odd, so each ``scan_out[i]`` gives the bit shifted into
 ``scan_in[i]`` a chain length of cycles earlier, inverted. ``scan_en`` is a
 static mode input that the block's sign-off holds constant in each mode and
 times no path from, so the tester must change it only while both clocks are
-stopped. In the functional mode ``scan_en`` must be 0.
+stopped. In the functional mode ``scan_en`` must be 0. After a shift every flop
+holds shifted data, the command request between the domains included, so both
+resets are asserted together, as at power-up, before the functional mode is
+used.
 
 Port timing
 -----------

@@ -136,30 +136,38 @@ Result port
 -----------
 
 A result is transferred at a rising edge of ``clk`` where ``res_valid`` and
-``res_ready`` are both 1. While ``res_valid`` is 1 and ``res_ready`` is 0,
-``res_data`` and ``res_valid`` hold. Results leave in the order in which they
-were produced. ``res_valid`` is 0 while the core is in reset and in the first
-cycle after it.
+``res_ready`` are both 1. Outside a core reset, while ``res_valid`` is 1 and
+``res_ready`` is 0, ``res_data`` and ``res_valid`` hold. Results leave in the
+order in which they were produced. A core reset forces ``res_valid`` to 0 from
+the second rising edge of ``clk`` after ``rst_n`` falls (section Resets),
+without a transfer, and it stays 0 through the reset and the first cycle after
+it.
 
 Register port
 -------------
 
 The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a write,
 ``reg_wdata``, and holds them until ``reg_ack`` is 1 for one cycle of
-``reg_clk``. For a read, ``reg_rdata`` is valid in that cycle and 0 otherwise.
+``reg_clk``. ``reg_rdata`` is 0 in every cycle except a read's acknowledge,
+in which it holds the read data.
 If ``reg_req`` is still 1 in the cycle after ``reg_ack``, that is a new
 request. Only one request is outstanding at a time. Accesses to an address
 that is not listed below are acknowledged, read as 0 and have no effect.
-``reg_ack`` is 0 while the register domain is in reset, so a request made then
-waits and is served once the reset has ended.
+``reg_ack`` is 0 while the register domain is in reset, from the second rising
+edge of ``reg_clk`` after ``reg_rst_n`` falls (section Resets), so a request
+made then waits and is served once the reset has ended.
 
 Outside a register reset, a request first sampled at a rising edge of
 ``reg_clk`` is acknowledged at that edge, so ``reg_ack`` is 1 in the cycle
 that the edge starts and back-to-back accesses take two cycles each. A read of
 a counter is the exception. It is acknowledged once its snapshot has crossed
-from the core, which takes a few cycles of each clock, and it waits first for
-a command in flight to finish. A STATUS read acknowledged at edge n shows the
-state of the cycle before that edge.
+from the core, at most nine ``reg_clk`` cycles after it is first sampled
+(seven typically). Behind a command in flight it waits for ``CMD_BUSY`` to
+fall, and it is acknowledged at most ten cycles after the edge at which
+``CMD_BUSY`` falls. A STATUS read acknowledged at edge n shows the state of the
+cycle before that edge. Cycle counts in this document are those at the
+functional periods, and those that cross between the clocks allow each
+synchronizer on the way to resolve one edge late.
 
 Registers
 ---------
@@ -306,15 +314,17 @@ it alone. The specification (section Input clipping) says when a bit is set.
      - a sweep has ended, with its last result, by ABORT or by a core reset
        (revision 2)
 
-Live bits follow the core through two-flop synchronizers and lag it by a few
-cycles. Sticky bits are cleared by writing 1 to them. A sticky bit set in the
-same cycle as a write that clears it stays set.
+Live bits other than ``CMD_BUSY`` pass a core register and a two-flop
+synchronizer. A STATUS read acknowledged at the fourth rising edge of
+``reg_clk`` after the ``clk`` edge at which the bit changes in the core, or
+later, shows the change. Sticky bits are cleared by writing 1 to them. A sticky
+bit set in the same cycle as a write that clears it stays set.
 
 End of a sweep
 ~~~~~~~~~~~~~~
 
 ``BUSY`` reaches the register side through a synchronizer, so it can still
-read 0 for a few cycles after an accepted START. Firmware that waits for a
+read 0 just after an accepted START. Firmware that waits for a
 sweep therefore clears ``ENDED`` before the START and waits for ``ENDED`` = 1,
 not for ``BUSY`` = 0.
 
@@ -342,7 +352,8 @@ A write to ``CONTROL`` with bit 0 or bit 1 set issues a command. A write with
 both bits set is an ABORT. The command, with a copy of the configuration
 registers taken at the write, crosses to the core as a four-phase request and
 acknowledge. ``CMD_BUSY`` is 1 from the write until the core's acknowledge has
-been seen low again.
+been seen low again. It falls at most nine ``reg_clk`` cycles after the
+write's acknowledge (seven typically).
 
 START is accepted when no sweep runs, the result FIFO is empty and the
 configuration is in range. The core then clears the counters and starts the
@@ -353,9 +364,10 @@ both out of range and refused for a running sweep or waiting results sets both
 
 The flag that reports the core's answer (``STARTED``, ``REFUSED`` or
 ``CFG_ERROR``), or ``LOST``, is set at the same edge at which ``CMD_BUSY``
-falls, so the first STATUS read that shows ``CMD_BUSY`` = 0 also shows the
-outcome. A ``CONTROL`` write refused at the register side, because
-``CMD_BUSY`` or ``CORE_RESET`` is 1, sets ``REFUSED`` at its own edge.
+falls, outside a register reset, so the first STATUS read that shows
+``CMD_BUSY`` = 0 also shows the outcome. A ``CONTROL`` write refused at the
+register side, because ``CMD_BUSY`` or ``CORE_RESET`` is 1, sets ``REFUSED`` at
+its own edge.
 
 ABORT stops a running sweep as soon as it reaches the core. Results already
 in the FIFO then stay there, and a result not yet in the FIFO is discarded.
@@ -365,10 +377,12 @@ Resets
 ------
 
 Each reset input passes through a two-flop synchronizer and a register of its
-own domain, so the domain enters reset at the third rising edge of its clock
-after the input falls and leaves it at the third rising edge after the input
-rises. The edges are counted from the first one at which the synchronizer sees
-the new level.
+own domain, and both its assertion and its release act on edges of that
+domain's clock, which must run while the input is low. ``reg_ack``,
+``reg_rdata`` and ``res_valid`` are 0 from the second rising edge after the
+input falls, and the rest of the domain is reset from the third. The domain
+leaves reset at the third rising edge after the input rises. The edges are
+counted from the first one at which the synchronizer sees the new level.
 
 A core reset alone (``rst_n``):
 
@@ -389,10 +403,10 @@ never starts a sweep and never loses a command without ``LOST`` or
 
 The register port sees a core reset as follows, in ``reg_clk`` cycles:
 
-* Every STATUS read acknowledged at the fourth rising edge after ``rst_n``
+* Every STATUS read acknowledged at the fifth rising edge after ``rst_n``
   falls, or later, shows ``CORE_RESET`` = 1.
 * If a STATUS read acknowledged at edge n is the first to show ``CORE_RESET``
-  = 1, every read acknowledged at edge n + 2 or later shows ``CMD_BUSY`` = 0,
+  = 1, every read acknowledged at edge n + 3 or later shows ``CMD_BUSY`` = 0,
   however long ``rst_n`` stays low. A command cut by the reset has then set
   ``LOST``. ``CMD_BUSY`` therefore falls while the core is still in reset,
   and it is 0 whenever ``CORE_RESET`` is cleared.
@@ -416,10 +430,13 @@ A register reset alone (``reg_rst_n``):
 A command that is in flight when the register reset begins completes its
 handshake, because the request and the copied configuration are not cleared by
 the register reset. A START is therefore carried out if the core accepts it,
-with the configuration written before it, and ``BUSY`` shows the outcome.
-Until that handshake has closed, ``CMD_BUSY`` stays 1. An access whose
-acknowledge falls into the first cycle of the register reset is served again
-after the reset, so a repeated ``CONTROL`` write is then refused.
+with the configuration written before it. Such a command sets no outcome flag,
+and ``BUSY`` shows whether a START was accepted. Until that handshake has
+closed, ``CMD_BUSY`` stays 1. The first cycle of a register reset is the one
+that begins at the second rising edge after ``reg_rst_n`` falls. An access
+first sampled at that edge or the next acts there, but its acknowledge is
+withdrawn and it is served again after the reset, so a repeated ``CONTROL``
+write is then refused while the first command runs.
 
 An access in the first ``reg_clk`` cycle after ``reg_rst_n`` rises waits for
 the register domain to leave reset and is acknowledged at the fourth rising
@@ -427,8 +444,9 @@ edge after ``reg_rst_n`` rises, three cycles later than outside a reset. It is
 then served as in normal operation: a read returns the reset value, and a
 write takes effect.
 
-At power-up both resets must be asserted together for a few register clock
-cycles, so that the command request starts from a known state.
+At power-up both resets must be asserted together for at least six register
+clock cycles, with both clocks running, so that the command request starts
+from a known state.
 
 Collisions
 ----------
@@ -509,9 +527,9 @@ below with its outcome. The last column names the testbench run
      - ``back_pressure`` (no ``res_ready`` for a whole sweep, then a slow
        drain)
    * - Result transfers when a core reset begins
-     - Transfers before the reset acts deliver results in order. From then
-       until the first cycle after the reset ``res_valid`` is 0, and the FIFO
-       is left empty.
+     - Transfers up to the second rising edge after ``rst_n`` falls deliver
+       results in order. From then until the first cycle after the reset
+       ``res_valid`` is 0, and the FIFO is left empty.
      - ``core_reset`` (results leaving at a slow rate), ``back_pressure`` (16
        results held)
    * - A ``spec_sob`` before the 128th beat of a slot
@@ -540,7 +558,7 @@ below with its outcome. The last column names the testbench run
      - ``core_reset``, ``back_pressure``
    * - A core reset and a command in flight
      - The command is withdrawn and ``LOST`` is set. ``CMD_BUSY`` reads 0
-       from the second cycle after ``CORE_RESET`` first reads 1.
+       from the third cycle after ``CORE_RESET`` first reads 1.
      - ``core_reset`` (START cut by a reset held for 50 cycles, STATUS read
        at every edge after ``rst_n`` falls and after it rises)
    * - A core reset and a counter read in flight
@@ -565,16 +583,18 @@ below with its outcome. The last column names the testbench run
        The sweep, the FIFO and the counters go on.
      - ``reg_reset``
    * - A register reset and a command in flight
-     - The handshake completes and ``CMD_BUSY`` stays 1 until it closes.
-       ``BUSY`` shows whether a START was accepted.
+     - The handshake completes and ``CMD_BUSY`` stays 1 until it closes. No
+       outcome flag is set, and ``BUSY`` shows whether a START was accepted.
      - ``reg_reset``
-   * - A request made during a register reset
+   * - A request made during a register reset, after its first two cycles
      - Waits and is served after the reset.
      - ``reg_reset``
-   * - An access acknowledged in the first cycle of a register reset
-     - The acknowledge is withdrawn and the access is served again after the
-       reset, so a repeated START is refused while the first one runs.
-     - ``reg_reset``
+   * - An access first sampled in the first two cycles of a register reset
+     - The access acts, its acknowledge is withdrawn and it is served again
+       after the reset, so a repeated START is refused while the first one
+       runs.
+     - ``reg_reset`` (a START first sampled in the first cycle; the second
+       cycle is not run)
    * - An access in the first cycle after ``reg_rst_n`` rises
      - Acknowledged at the fourth rising edge of ``reg_clk`` and served
        normally. A write takes effect.

@@ -35,7 +35,8 @@ Clocks, resets and modes
    * - ``rst_n``
      - reset
      - active low
-     - core domain; asynchronous assertion into a two-stage synchronizer, synchronous reset behind it
+     - core domain; synchronous assertion and release through a two-flop synchronizer and a register; the clock
+       must run while the input is low
    * - ``reg_rst_n``
      - reset
      - active low
@@ -48,6 +49,10 @@ Clocks, resets and modes
      - mode
      -
      - scan shift; ``scan_en`` = 1; both clocks at 10.000 ns
+
+``reg_clk`` runs at 4.000 ns or at any slower period below nine core periods.
+Cycle counts that the documents give at the functional periods hold at
+4.000 ns.
 
 Every flop other than a synchronizer stage is reset synchronously, because no
 ASAP7 scan flop has an asynchronous reset. Data registers that are qualified by
@@ -138,7 +143,12 @@ and are counted in ``IDLE``. Each offset's last slot is therefore at least six
 slots after the previous offset's. Six slots span at least 1,536 cycles, which
 covers the previous offset's pass and its inverse FFT (at most 1,400 cycles),
 so the single FFT engine and the accumulator copy are always free when they are
-needed. After the last slot of offset 15 no block is captured.
+needed. After the last slot of offset 15 no block is captured or counted.
+
+``SKIPPED`` and ``DROPPED`` count at the first ``clk`` edge after the one that
+samples the ``spec_sob`` of the skipped candidate or of the block that ends
+the slot, and ``IDLE`` at the first edge after the one that samples the idle
+slot's 128th beat.
 
 The set of accepted blocks is a function of the configuration and of the beat
 timing of the stream alone.
@@ -302,9 +312,11 @@ The result word is
      - mean
 
 From the first FFT read of an offset to its result entering the result FIFO
-takes at most 1,400 cycles. Results wait in a 16-entry FIFO, so a sweep never
-stalls on the result port. The sweep ends when the result of offset 15 enters
-the FIFO.
+takes at most 1,400 cycles. With the FIFO empty, ``res_valid`` rises for
+offset k at the (256/L + 1,045)th rising edge of ``clk`` after the edge that
+samples the 128th beat of offset k's last slot, the 1,109th at four lanes and
+the 1,173rd at two. Results wait in a 16-entry FIFO, so a sweep never stalls on
+the result port. The sweep ends when the result of offset 15 enters the FIFO.
 
 Memory accesses
 ---------------
