@@ -376,6 +376,10 @@ ci:
 		lp_lanes2='$(MAKE) --no-print-directory lp-lanes2' \
 		eco2_bench='$(MAKE) --no-print-directory eco2-ci-bench' \
 		eco2_enables='$(MAKE) --no-print-directory eco2-sources eco2-enable-checks' \
+		compact_bench='$(MAKE) --no-print-directory compact-ci-bench' \
+		compact_scan_shift='$(MAKE) --no-print-directory compact-scan-shift' \
+		compact_scan_shift_lanes2='$(MAKE) --no-print-directory compact-scan-shift-lanes2' \
+		compact_scan_shift_unmended='$(MAKE) --no-print-directory compact-scan-shift-unmended' \
 		compact_flow='$(MAKE) --no-print-directory compact-ci-flow' \
 		compact_placed='$(MAKE) --no-print-directory compact-placed-check' \
 		compact_early='$(MAKE) --no-print-directory compact-early' \
@@ -953,9 +957,10 @@ eco2-own-checks:
 
 # area-recovered derivative cde_compact
 # The function of cde_eco2, from the same patches, synthesized and laid out anew in a smaller L outline with spare
-# cells.
+# cells. Its own patches follow ECO 2's: the RTL's assertions are held off in scan shift, which synthesis does not
+# see, and the bench gains the scan shift run.
 COMPACT := cde_compact
-COMPACT_PATCHES := $(ECO2_PATCHES)
+COMPACT_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/$(COMPACT)_*.patch))
 $(eval $(call configuration_rules,compact,COMPACT))
 $(eval $(call layout_rules,compact,COMPACT))
 $(eval $(call memory_gate_rules,compact,COMPACT))
@@ -978,6 +983,39 @@ COMPACT_CHECKS := $(subst clocks='$(MAKE) --no-print-directory compact-clock-rep
 # final DEF with the views' SS parasitics and timing.sdc, runs/r18_compact.rst)
 COMPACT_PARENT := PARENT_OUTLINE="211.356 124.2" PARENT_NOTCH="158.49 74.52" PARENT_INSERTION="clk 198.0 reg_clk 80.6"
 COMPACT_CHECKS := $(subst compact-parent-read',compact-parent-read $(COMPACT_PARENT)',$(COMPACT_CHECKS))
+COMPACT_CHECKS += scan_shift='$(MAKE) --no-print-directory compact-scan-shift' \
+	scan_shift_lanes2='$(MAKE) --no-print-directory compact-scan-shift-lanes2' \
+	scan_shift_unmended='$(MAKE) --no-print-directory compact-scan-shift-unmended'
+
+# scan shift in the middle of a sweep with the RTL's assertions on, then both resets and a checked sweep, at both lane
+# counts; on the sources without the assertions' hold-off in shift the same run must fail on the register interface's
+# check that the core's configuration holds during a sweep
+COMPACT_SCAN_SHIFT_DIR := $(SIM_DIR)/$(COMPACT)_scan_shift
+COMPACT_UNMENDED_DIR := $(COMPACT_DIR)/unmended
+COMPACT_UNMENDED_RTL := $(patsubst $(COMPACT_SRC)/%,$(COMPACT_UNMENDED_DIR)/src/%,$(COMPACT_RTL))
+COMPACT_MEND_PATCH := eco/$(COMPACT)_rtl.patch
+
+.PHONY: compact-scan-shift compact-scan-shift-lanes2 compact-scan-shift-unmended compact-scan-shift-run
+compact-scan-shift: compact-sources
+	$(call simulate,cde_tb,$(COMPACT_SCAN_SHIFT_DIR)/lanes4,$(addprefix $(COMPACT_SRC)/,$(CELL_MODELS)) $(COMPACT_RTL) \
+		$(COMPACT_SRC)/tb/cde_tb.sv,+test=scan_shift)
+
+compact-scan-shift-lanes2: $(SIM_DIR)/$(COMPACT)_lanes2/cde.sv
+	$(call simulate,cde_tb,$(COMPACT_SCAN_SHIFT_DIR)/lanes2,$(addprefix $(COMPACT_SRC)/,$(CELL_MODELS)) \
+		$(filter-out %/cde.sv,$(COMPACT_RTL)) $< $(COMPACT_SRC)/tb/cde_tb.sv,+test=scan_shift)
+
+compact-scan-shift-unmended: compact-sources
+	rm -rf $(COMPACT_UNMENDED_DIR)
+	mkdir -p $(COMPACT_UNMENDED_DIR)/src
+	cp -r $(COMPACT_SRC)/rtl $(COMPACT_SRC)/tb $(COMPACT_UNMENDED_DIR)/src/
+	patch -s -R -p1 -d $(COMPACT_UNMENDED_DIR)/src < $(COMPACT_MEND_PATCH)
+	! grep -q "scan_en !== 1'b0" $(COMPACT_UNMENDED_RTL)
+	! $(MAKE) --no-print-directory compact-scan-shift-run
+	grep -m1 -A1 'cde_reg_if.sv:492' $(COMPACT_UNMENDED_DIR)/run/run.log
+
+compact-scan-shift-run:
+	$(call simulate,cde_tb,$(COMPACT_UNMENDED_DIR)/run,$(addprefix $(COMPACT_UNMENDED_DIR)/src/,$(CELL_MODELS)) \
+		$(COMPACT_UNMENDED_RTL) $(COMPACT_UNMENDED_DIR)/src/tb/cde_tb.sv,+test=scan_shift)
 
 # the picture of a trial arrangement after the tree is built, registers coloured by unit and the edges that the
 # global route's full route left over, for the run record
