@@ -372,7 +372,8 @@ The releases, by commit, are listed in :doc:`releases`.
 Records of runs that decided something without a layout:
 :doc:`r01_trial_synthesis` (lane count), :doc:`r03_mutants` and
 :doc:`r07_mutants` (mutant survivors), :doc:`r20_interface_bounds` (reset
-edges and the cycle bounds of the clock crossings).
+edges and the cycle bounds of the clock crossings), :doc:`r21_scan_shift` (the
+RTL's assertions in scan shift).
 
 The base layout of commit 77d1b55 was rebuilt on this machine as the
 reference for the hold and overflow work. Its sign-off run gave SIGNOFF PASS

@@ -134,13 +134,16 @@ these layouts, and ``scripts/macro_grid_report.tcl`` fails on them. Release
        bumps, which the README and the integration notes list. After
        ``d99e6d7``, ``scripts/bump_sweep.py`` learned to tabulate existing
        runs and ``tools/README.rst`` gained the route margin's row; no built
-       result changes with them.
+       result changes with them. From ``4e919bf`` the sources of
+       ``cde_compact`` hold the RTL's assertions off in scan shift and its
+       bench has the ``scan_shift`` run, with the netlist and layout of the
+       release (:doc:`r21_scan_shift`).
 
 Release 1.5's ``cde_compact`` places copy A of the accumulator on the north
 edge, copy B on the south edge turned upside down, and the high bank facing the
 even low bank across the crossbar channel. It is not a drop-in, and the
 integration notes (section Area-recovered derivative) give its outline, pins,
-clocks and power. Release 1.6 is in progress and has no row yet.
+clocks and power.
 
 Figures of the releases
 -----------------------

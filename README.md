@@ -22,6 +22,13 @@ its worst bump alignments, the grade's miss there listed, CI back within 20 minu
 README shortened with the history in `runs/releases.rst`, unique review ids, and release
 1.5's paths, cells and repair buffers traced (`runs/r19_layout_reading.rst`).
 
+Closed after the release: from commit `4e919bf` the sources of `cde_compact` hold the
+RTL's assertions off in scan shift, and its bench has a scan shift run that fails without
+that (`runs/r21_scan_shift.rst`). The netlist and layout are those of release 1.6. The
+interface specification, the specification and the integration notes give the reset edges
+and the cycle bounds of the clock crossings as the RTL has them, and the rules that were
+missing (`runs/r20_interface_bounds.rst`).
+
 ## Targets
 
 Each column names the commit of its layout and the run that measured it, either
@@ -67,7 +74,7 @@ reason given in `runs/releases.rst`.
 * 1.3: `3b4c28a`, `cde_lp`, the power-recovered layout (`runs/r15_power_recovery.rst`)
 * 1.4: `89ac3a3`, `cde_spare` and `cde_eco2`, spare cells and `STATUS.ENDED` in metal (`runs/r16_spare_cells.rst`)
 * 1.5: `d4b9113`, `cde_compact`, the area-recovered derivative (`runs/r18_compact.rst`)
-* 1.6: `d99e6d7`, `cde_compact` with dense M9 straps, judged at every bump alignment and handed off as not signed off on its drop (`runs/r19_supply.rst`). Release 1.5's layout stays buildable from `d4b9113`.
+* 1.6: `d99e6d7`, `cde_compact` with dense M9 straps, judged at every bump alignment and handed off as not signed off on its drop (`runs/r19_supply.rst`). Release 1.5's layout stays buildable from `d4b9113`. From `4e919bf` the sources of `cde_compact` also carry `eco/cde_compact_rtl.patch` (assertions held off in scan shift) and `eco/cde_compact_tb.patch` (the `scan_shift` run), with the same netlist and layout; the sources of releases 1.0 to 1.4 do not.
 
 Each release is named by its commit, stays buildable from it and passed `signoff run
 --release` for each configuration it signed off (release 1.6 hands `cde_compact` off as not signed off), and `runs/releases.rst` gives its run, what it closed and the figures of
@@ -83,6 +90,8 @@ Area-recovered derivative) give its outline, pins, clocks and power.
 | The grade `cde_1100` (frozen) misses 2.5% where a rail keeps three or four bumps (up to 3.23% on VSS), and meets it with five or more (41.0% of offsets). `cde_spare` meets it at every alignment run (2.33% at worst); `cde_eco2` and releases 1.0, 1.1 and 1.3 were not run at other alignments. | `runs/r19_supply.rst`, `doc/integration.rst` (Bump alignments) |
 | `cde_compact`'s `clk` latency at FF meets its bound by 1.3 ps and its port registers stand 43.3 ps from the mean at SS (limit 50). Its global route has 8 edges within one track of capacity. Ordering the scan chains by the clock tree's branches left the global route an edge over, so the scan class of hold buffers stays at 206. | `runs/r19_supply.rst`, `runs/r18_compact.rst` |
 | No hand-off view is committed, so sign-off's `rebuilt` has nothing to compare. | `runs/r18_compact.rst` |
+| The RTL assertions of releases 1.0 to 1.4 still fail in a scan shift, since only `cde_compact`'s sources carry the hold-off. Sign-off does not run `scan_shift`, because the bench already has its twelve runs, and no netlist runs it. | `runs/r21_scan_shift.rst` |
+| `reg_reset` checks an access in the first cycle of a register reset, not in the second, which behaves alike. A START whose handshake the core closed before its reset acted reports `STARTED`, which the interface's sentence on a command cut "at any point before `CMD_BUSY` falls" does not say. | `runs/r20_interface_bounds.rst` |
 | Release 1.4's `cde_eco2` views came from a database without via resistance. A rebuild writes them correctly and the DEF is unchanged. | `runs/r17_release_1_4_findings.rst` |
 | Spare gates are enabled by their clock's reset, because a tied-off enable left 18 spare flops undecided in `equiv`. ECO 2's `equiv` compares with the base's netlist carrying the same logic, and the equivalence checker proves the routed netlist only with the two spare flops named. | `runs/r16_spare_cells.rst` |
 | Three mutants (FFT top-row enable, `fft_running`, `read_pending_q`) survive sign-off's mutant runs (28 of 30). ECO 2's enable probes catch them but cannot bind in the flattened runs, and the benches of 1.0 to 1.3 miss them. | `runs/r07_mutants.rst`, `runs/r16_spare_cells.rst` |
@@ -107,6 +116,7 @@ fails CI.
 | `flow`, `placed`, `early`, `floorplan` | synthesis and the flow through global placement with the placed netlist's equivalence proof, then `scripts/check_placed.tcl`, `signoff run --early` and `scripts/check_floorplan.py` on the placed DEF |
 | `scan`, `gated` | scan shift of the placed netlist through all 16 chains, the gated share |
 | `eco1_*`, `grade_bench`, `grade_lanes2`, `lp_bench`, `lp_gate_open`, `lp_lanes2`, `eco2_*` | the benches of each patched copy, the always-open memory gate (which must fail) and ECO 2's enable probes |
+| `compact_bench`, `compact_scan_shift`, `compact_scan_shift_lanes2`, `compact_scan_shift_unmended` | `cde_compact`'s sign-off bench, the scan shift run at four and two lanes, and the same run on its sources without the RTL patch, which must fail |
 | `compact_flow`, `compact_placed`, `compact_early`, `compact_floorplan` | the four flow checks on `cde_compact` |
 | `grade_flow` to `spare_floorplan` (12 checks) | the four flow checks on the grade, `cde_lp` and `cde_spare`, up to release 1.5 |
 
