@@ -127,7 +127,8 @@ to bring it within its 20-minute aim, and `make signoff` still rebuilds and sign
 configurations off. `cde` and `cde_compact` keep their flow, placed, early and
 floorplan checks, and the placed equivalence proof and every bench stay. `bash .ci/run`
 with an empty HOME, alone on the machine, passed the 26 checks in 15.1 minutes on a clean
-clone of `d99e6d7`.
+clone of `d99e6d7`, and the 30 checks, with the compact's bench and scan shift runs, in
+16.6 minutes on a clean clone of `48757f6`.
 
 `make signoff` rebuilds the seven configurations one after another from a clean checkout
 to GDS and hand-off views, and runs `signoff run signoff/NAME.toml` and the own checks
