@@ -395,7 +395,8 @@ and clears the counters. ``res_valid`` is 0 from the second rising edge of
 ``clk`` after ``rst_n`` falls to the end of the first cycle after the reset,
 and the stream is ignored while the reset lasts. The register domain keeps
 every register. A command whose handshake it cuts is withdrawn and reported as
-``LOST``. After the reset the core takes no command until it has seen the
+``LOST``, unless the core had answered in the handshake's last cycles
+(Sokoto-CDE interface, section Resets). After the reset the core takes no command until it has seen the
 command request low and 32 core cycles have passed, and ``STATUS.CORE_RESET``
 stays 1 until then, so a command written in that time is refused.
 

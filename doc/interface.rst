@@ -391,9 +391,12 @@ A core reset alone (``rst_n``):
 * leaves every register of the register domain as it was, and leaves the
   register port serving requests throughout.
 
-A command whose handshake a core reset cuts at any point before ``CMD_BUSY``
-falls is withdrawn by the register side and reported with ``LOST``. Once the
-core has left reset it takes no command until it has seen the request low and
+A command whose handshake a core reset cuts is withdrawn by the register side
+and reported with ``LOST``. If ``rst_n`` falls within the last four ``reg_clk``
+cycles before ``CMD_BUSY`` falls, the core may already have answered, and its
+answer is then the outcome instead of ``LOST``. The reset then ends the sweep
+of an accepted START, which sets ``ENDED`` (revision 2). Once the core has left
+reset it takes no command until it has seen the request low and
 at least 32 core cycles have passed, and ``CORE_RESET`` stays 1 until then. The
 32 cycles let the register side see even the shortest core reset, which holds
 while the register clock period is below nine core periods (both modes). A
@@ -407,8 +410,8 @@ The register port sees a core reset as follows, in ``reg_clk`` cycles:
   falls, or later, shows ``CORE_RESET`` = 1.
 * If a STATUS read acknowledged at edge n is the first to show ``CORE_RESET``
   = 1, every read acknowledged at edge n + 3 or later shows ``CMD_BUSY`` = 0,
-  however long ``rst_n`` stays low. A command cut by the reset has then set
-  ``LOST``. ``CMD_BUSY`` therefore falls while the core is still in reset,
+  however long ``rst_n`` stays low. The outcome of a command in flight has
+  then been set. ``CMD_BUSY`` therefore falls while the core is still in reset,
   and it is 0 whenever ``CORE_RESET`` is cleared.
 * Once the request is low, every read acknowledged at the thirteenth rising
   edge after ``rst_n`` rises, or later, shows ``CORE_RESET`` = 0 (with both
@@ -557,10 +560,13 @@ below with its outcome. The last column names the testbench run
        registers keep their values.
      - ``core_reset``, ``back_pressure``
    * - A core reset and a command in flight
-     - The command is withdrawn and ``LOST`` is set. ``CMD_BUSY`` reads 0
-       from the third cycle after ``CORE_RESET`` first reads 1.
+     - The command is withdrawn and ``LOST`` is set, unless ``rst_n`` falls
+       within the last four cycles before ``CMD_BUSY`` falls, when the core's
+       answer may stand instead. ``CMD_BUSY`` reads 0 from the third cycle
+       after ``CORE_RESET`` first reads 1.
      - ``core_reset`` (START cut by a reset held for 50 cycles, STATUS read
-       at every edge after ``rst_n`` falls and after it rises)
+       at every edge after ``rst_n`` falls and after it rises). No run puts
+       the reset in the last four cycles.
    * - A core reset and a counter read in flight
      - The read is answered with its snapshot or with 0, and never sets
        ``LOST``.
@@ -694,6 +700,8 @@ below with its outcome. The last column names the testbench run
    * - A START in flight when a core reset begins (revision 2)
      - ``LOST`` is set. ``ENDED`` is set only if the core took the START and
        the register side saw ``BUSY`` = 1 before the reset acted, so whether
-       it is set is not specified.
+       it is set is not specified. In the last four cycles before ``CMD_BUSY``
+       falls the START's own outcome may stand instead (section Resets), and
+       an accepted START then sets ``ENDED``.
      - ``core_reset`` (the passes of a START cut by a core reset agree on
        STATUS at every edge, ``ENDED`` included)

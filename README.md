@@ -27,7 +27,10 @@ RTL's assertions off in scan shift, and its bench has a scan shift run that fail
 that (`runs/r21_scan_shift.rst`). The netlist and layout are those of release 1.6. The
 interface specification, the specification and the integration notes give the reset edges
 and the cycle bounds of the clock crossings as the RTL has them, and the rules that were
-missing (`runs/r20_interface_bounds.rst`).
+missing (`runs/r20_interface_bounds.rst`). They also say that a core reset whose `rst_n`
+falls within the last four `reg_clk` cycles before `CMD_BUSY` falls can leave the core's
+answer as a command's outcome in place of `LOST`, a bound derived as the crossing bounds
+were and not run by the bench.
 
 ## Targets
 
@@ -91,7 +94,7 @@ Area-recovered derivative) give its outline, pins, clocks and power.
 | `cde_compact`'s `clk` latency at FF meets its bound by 1.3 ps and its port registers stand 43.3 ps from the mean at SS (limit 50). Its global route has 8 edges within one track of capacity. Ordering the scan chains by the clock tree's branches left the global route an edge over, so the scan class of hold buffers stays at 206. | `runs/r19_supply.rst`, `runs/r18_compact.rst` |
 | No hand-off view is committed, so sign-off's `rebuilt` has nothing to compare. | `runs/r18_compact.rst` |
 | The RTL assertions of releases 1.0 to 1.4 still fail in a scan shift, since only `cde_compact`'s sources carry the hold-off. Sign-off does not run `scan_shift`, because the bench already has its twelve runs, and no netlist runs it. | `runs/r21_scan_shift.rst` |
-| `reg_reset` checks an access in the first cycle of a register reset, not in the second, which behaves alike. A START whose handshake the core closed before its reset acted reports `STARTED`, which the interface's sentence on a command cut "at any point before `CMD_BUSY` falls" does not say. | `runs/r20_interface_bounds.rst` |
+| `reg_reset` checks an access in the first cycle of a register reset, not in the second, which behaves alike. | `runs/r20_interface_bounds.rst` |
 | Release 1.4's `cde_eco2` views came from a database without via resistance. A rebuild writes them correctly and the DEF is unchanged. | `runs/r17_release_1_4_findings.rst` |
 | Spare gates are enabled by their clock's reset, because a tied-off enable left 18 spare flops undecided in `equiv`. ECO 2's `equiv` compares with the base's netlist carrying the same logic, and the equivalence checker proves the routed netlist only with the two spare flops named. | `runs/r16_spare_cells.rst` |
 | Three mutants (FFT top-row enable, `fft_running`, `read_pending_q`) survive sign-off's mutant runs (28 of 30). ECO 2's enable probes catch them but cannot bind in the flattened runs, and the benches of 1.0 to 1.3 miss them. | `runs/r07_mutants.rst`, `runs/r16_spare_cells.rst` |
